@@ -1,0 +1,37 @@
+# ======================================================================
+# abstract.tcl
+# Placed block's LEF and one corner's timing view
+# ======================================================================
+
+# One session per corner, since a session with both corners loaded
+# writes the slow clock-to-output into the fast view. The constraints
+# are read without their driving cells, which would be counted into
+# every arc of the view.
+
+set corner $::env(ABSTRACT_CORNER)
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_ODB)
+
+set constraints [open $::env(ABSTRACT_SDC) r]
+set text        [read $constraints]
+close $constraints
+set filtered    [open $::env(ABSTRACT_DIR)/view.sdc w]
+foreach line [split $text "\n"] {
+  if { ![string match {set_driving_cell*} [string trim $line]] } {
+    puts $filtered $line
+  }
+}
+close $filtered
+read_sdc $::env(ABSTRACT_DIR)/view.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(ABSTRACT_NAME)_$corner -cell_name $::env(ABSTRACT_NAME) \
+  $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME)_$corner.lib
+
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME).lef
+}
