@@ -1,0 +1,52 @@
+# ======================================================================
+# trk_lane.limits.toml
+# Sign-off limits of the tracking lane
+# ======================================================================
+
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Clocks by mode
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.94117
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk_half"
+modes = ["func"]
+period_ns = 1.88235
+uncertainty_ns = [0.008, 0.0565]
+
+[[timing.clock]]
+name = "clk_qtr"
+modes = ["func"]
+period_ns = 3.76470
+uncertainty_ns = [0.008, 0.113]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+uncertainty_ns = [0.008, 0.3]

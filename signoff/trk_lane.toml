@@ -1,0 +1,124 @@
+# ======================================================================
+# trk_lane.toml
+# Sign-off configuration of the tracking lane
+# ======================================================================
+
+include = "signoff/trk_lane.limits.toml"
+design  = "designs/trk_lane.json"
+
+[files]
+synth = "build/trk_lane/synth.v"
+def   = "build/trk_lane/final.def"
+gds   = "build/trk_lane/final.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/trk_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trk_lane.shift.sdc"]
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+# Set by the team from the top's channel routing, as derived in the
+# functional constraints
+
+[[timing.port]]
+name       = "sample_*"
+input_ns   = [0.0, 0.45]
+
+[[timing.port]]
+name       = "core_reset"
+input_ns   = [0.0, 0.45]
+
+[[timing.port]]
+name       = "div_clear"
+input_ns   = [0.0, 0.45]
+
+[[timing.port]]
+name       = "epoch"
+input_ns   = [0.0, 0.45]
+
+[[timing.port]]
+name       = "bias_*"
+input_ns   = [0.0, 0.45]
+
+[[timing.port]]
+name       = "report_*"
+output_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name       = "div_phase*"
+output_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name       = "ring_*"
+input_ns   = [0.0, 5.0]
+output_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["shift"]
+input_ns   = [0.0, 5.0]
+output_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_ns   = [0.0, 0.4]
+output_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name       = "*"
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4.0
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by placement, after synthesis"
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_ring_node.*.request*", "u_lane_ring_node.*.acknowledge*", "u_lane_ports.core_reset*", "u_lane_ports.ring_reset*"]
+to     = ["*u_sync_*"]
+reason = "handshake toggles and reset levels between clk_ring and clk_core pass a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_ring_node.*"]
+to     = ["u_channel_control.armed_*", "u_lane_ring_node.command_*"]
+reason = "configuration words stay stable from before the CTRL write until the core takes the command"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_ring_node.u_status_snapshot.*"]
+to     = ["u_lane_ring_node.u_status_snapshot.status_copy*"]
+reason = "status words are held while the snapshot handshake copies them into the ring domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["lane_index"]
+reason = "tied to the lane's number at the top"
+
+# ======================================================================
+# Power
+# ======================================================================
+
+[power]
+workload = "test=workload"
