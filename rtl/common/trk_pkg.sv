@@ -8,7 +8,7 @@ package trk_pkg;
   // ------------------------------------------------------------------------
   // Sizes
   // ------------------------------------------------------------------------
-  localparam int TAPS          = 8;
+  localparam int TAPS          = 6;
   localparam int PROMPT        = TAPS / 2;
   localparam int HIST          = 32;
   localparam int WINDOW_BASE   = 12;
