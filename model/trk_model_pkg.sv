@@ -217,13 +217,12 @@ package trk_model_pkg;
       config_lock_epochs = LOCK_EPOCHS_DEFAULT;
     endfunction
 
-    // Running satellites stop at the next boundary, as if STOP had been written
+    // Both satellites get STOP at the next boundary, running or not, so a start written before that
+    // boundary is dropped
     function void ring_reset();
       ring_reset_registers();
-      for (int s = 0; s < 2; s++) begin
-        if (run_l1[s])
-          arm_stop[s] = 1'b1;
-      end
+      for (int s = 0; s < 2; s++)
+        arm_stop[s] = 1'b1;
     endfunction
 
     function void core_reset();
@@ -651,6 +650,12 @@ package trk_model_pkg;
         staged_code_word[s] = 32'(longint'(loop_code_rate[s]) + longint'(code_adjust[s]));
       end
 
+      // stopped channels hold no lock, also for the estimate of the epoch they ran last
+      if (!run_l1[s])
+        lock_count[2 * s] = 0;
+      if (!run_l2[s])
+        lock_count[2 * s + 1] = 0;
+
       // satellite report
       after_l1          = ran_whole[2 * s] && locked(2 * s);
       after_l2          = ran_whole[2 * s + 1] && locked(2 * s + 1);
@@ -664,12 +669,6 @@ package trk_model_pkg;
       sat_words[s][59]    = estimate_valid[s];
       sat_words[s][51:48] = loop_slot[s];
       sat_words[s][47:32] = 16'(estimate[s]);
-
-      // stopped channels hold no lock
-      if (!run_l1[s])
-        lock_count[2 * s] = 0;
-      if (!run_l2[s])
-        lock_count[2 * s + 1] = 0;
     endfunction
 
     // ==================================================================
@@ -804,7 +803,6 @@ package trk_model_pkg;
         lanes[k].core_reset();
       for (int a = 0; a < 256; a++)
         bias_accumulator[a] = '0;
-      table_rdata    = '0;
       epoch_count    = 0;
       overrun        = 0;
       buffer_full[0] = 1'b0;
@@ -815,6 +813,7 @@ package trk_model_pkg;
 
     function void ring_reset();
       temp_bin         = '0;
+      table_rdata      = '0;
       table_address    = '0;
       table_wdata_low  = '0;
       table_wdata_high = '0;
@@ -827,7 +826,7 @@ package trk_model_pkg;
     // ==================================================================
 
     function bit top_readable(bit [7:0] address);
-      return (address <= 8'h06) || ((address >= 8'h10) && (address <= 8'h16) && (address != 8'h13));
+      return (address <= 8'h06) || ((address >= 8'h10) && (address <= 8'h16));
     endfunction
 
     function bit top_writable(bit [7:0] address);
