@@ -13,34 +13,35 @@ cases through it and recomputed its budgets, and reported only faults that
 they could show with a failing case. The first review looked at ordinary
 operation (O), limits, errors and mode changes (L) and budgets (B). A second
 review of the corrected plan found the cases S1 to S5. Every fix below is
-part of the Cicely-TRK tracking array specification.
+part of the Cicely-TRK tracking array specification, which now sets ``TAPS``
+to 6.
 
 The findings are listed in the following table, each with the test or run
-that is to cover it. A finding is closed when that run passes, and the
-results stand in the run records. "Planned" marks a run that does not exist
-yet.
+that is to cover it. The bench runs are selected with ``+test=``. A finding
+is closed when that run passes, and the results stand in the run records.
+"Planned" marks a run that has not passed yet.
 
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | ID     | Failing case                     | Severity    | Fix                            | Test or run            |
 +========+==================================+=============+================================+========================+
 | O1     | Every lane is the same macro and | high        | A static lane_index input,     | +test=workload,        |
 |        | had no index, so all eight       |             | tied by the top. Lane k sends  | comparing every dump   |
-|        | started one report schedule on   |             | in time slot k, 16 bits per    | word of every lane and |
-|        | the same epoch cycle. About four |             | clk_qtr cycle, and the top     | band-channel with the  |
-|        | words per clk_qtr cycle met a    |             | writes one word every four     | model.                 |
-|        | single-port buffer that takes    |             | clk_qtr cycles.                |                        |
-|        | one, and 192 of 256 words were   |             |                                |                        |
+|        | started one report schedule on   |             | in time slot k (SLOT_QTR = 108 | word of every lane and |
+|        | the same epoch cycle. About four |             | clk_qtr cycles), 16 bits per   | band-channel with the  |
+|        | words per clk_qtr cycle met a    |             | clk_qtr cycle, and the top     | model (planned).       |
+|        | single-port buffer that takes    |             | writes one word every four     |                        |
+|        | one, and 192 of 256 words were   |             | clk_qtr cycles.                |                        |
 |        | lost.                            |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | O2,    | A divider of a counter flop      | high        | The divider is a 2-bit counter | +test=dividers for the |
-| B1, B2 | (clock-to-Q 97 to 125 ps at SS)  |             | that enables two clock gates   | in-phase start.        |
-|        | and a multiplexing gate (about   |             | (41 to 60 ps). scan_mode on    | Clock-tree reports,    |
-|        | 50 ps) took about 147 ps against |             | the gates' test enable         | the insertion and skew |
-|        | its 80 ps, so divided insertion  |             | replaces the bypass            | table of every divided |
-|        | reached 737 ps against 714 ps.   |             | multiplexer, and the counter   | clock, and sign-off    |
-|        | Core and divided sinks in one    |             | flops are ordinary sinks.      | timing at both corners |
-|        | lane then differed by 110 ps     |             | Budgets are 330 + 250 ps for   | in both modes          |
-|        | against 80 ps, and balancing     |             | clk_core and 330 + 60 + 60 +   | (planned).             |
+| B1, B2 | (clock-to-Q 97 to 125 ps at SS)  |             | that enables two clock gates   | in-phase start         |
+|        | and a multiplexing gate (about   |             | (41 to 60 ps). scan_mode on    | (planned). Clock-tree  |
+|        | 50 ps) took about 147 ps against |             | the gates' test enable         | reports, the insertion |
+|        | its 80 ps, so divided insertion  |             | replaces the bypass            | and skew table of      |
+|        | reached 737 ps against 714 ps.   |             | multiplexer, and the counter   | every divided clock,   |
+|        | Core and divided sinks in one    |             | flops are ordinary sinks.      | and sign-off timing at |
+|        | lane then differed by 110 ps     |             | Budgets are 330 + 250 ps for   | both corners in both   |
+|        | against 80 ps, and balancing     |             | clk_core and 330 + 60 + 60 +   | modes (planned).       |
 |        | them needed 670 ps of core       |             | 130 ps for the divided clocks, |                        |
 |        | insertion against 595 ps.        |             | with a core-to-divided offset  |                        |
 |        |                                  |             | in a lane of at most 40 ps,    |                        |
@@ -48,10 +49,11 @@ yet.
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | O3     | At TAPS = 6 the lanes wrote 192  | medium      | TAPS in a package read by both | +test=workload for     |
 |        | words, yet 256 were streamed     |             | levels, 32 x TAPS words per    | packet length and      |
-|        | with dump_tlast on word 255. The |             | packet with dump_tlast on the  | content,               |
-|        | first buffer streamed after      |             | last, a full flag per buffer,  | +test=backpressure for |
-|        | reset had never been written.    |             | and dump_tvalid low until a    | the first packet after |
-|        |                                  |             | buffer has been filled since   | reset.                 |
+|        | with dump_tlast on word 255. The |             | packet (192 at the chosen TAPS | content,               |
+|        | first buffer streamed after      |             | = 6) with dump_tlast on the    | +test=backpressure for |
+|        | reset had never been written.    |             | last, a full flag per buffer,  | the first packet after |
+|        |                                  |             | and dump_tvalid low until a    | reset (both planned).  |
+|        |                                  |             | buffer has been filled since   |                        |
 |        |                                  |             | reset.                         |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | O4     | No lane unit ran on clk_qtr, so  | low         | The lane's dump read-out runs  | The lane's clock-tree  |
@@ -59,19 +61,23 @@ yet.
 |        | the divided-clock table had      |             |                                | insertion table        |
 |        | empty lane rows.                 |             |                                | (planned).             |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
-| L1     | Gates of idle channels stayed    | high        | A channel's gate is open while | +test=handover (stop   |
-|        | closed through core reset, so    |             | it runs, during core reset and | and restart in a later |
-|        | their flops kept unknown values. |             | in the epoch transfer cycle,   | epoch), and the        |
-|        | A channel disabled in mid-epoch  |             | and a bank is cleared when its | four-state simulation  |
-|        | and restarted later dumped stale |             | channel starts.                | for unknown control    |
-|        | samples with the new ones.       |             |                                | outputs after reset.   |
+| L1     | Gates of idle channels stayed    | high        | A bank's gate is open during   | +test=handover (stop   |
+|        | closed through core reset, so    |             | core reset, in the bank's read | and restart in a later |
+|        | their flops kept unknown values. |             | cycle of every sample that its | epoch), and the        |
+|        | A channel disabled in mid-epoch  |             | channel runs and of every      | four-state simulation  |
+|        | and restarted later dumped stale |             | epoch sample, and for a        | for unknown control    |
+|        | samples with the new ones.       |             | registered write. At every     | outputs after reset    |
+|        |                                  |             | boundary each bank restarts    | (both planned).        |
+|        |                                  |             | from sample 0's contribution,  |                        |
+|        |                                  |             | which is 0 for a stopped       |                        |
+|        |                                  |             | channel.                       |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | L2     | With dump_tready low across an   | high        | A full flag per buffer, and    | +test=backpressure     |
 |        | epoch, the collector overwrote   |             | only an empty buffer is        | (ready low across two  |
 |        | the buffer being streamed, and   |             | filled. An epoch that finds    | epochs, early strobe), |
 |        | one packet mixed two epochs. A   |             | none is dropped and counted,   | +test=core_reset       |
-|        | reset in mid-packet and epochs   |             | and a strobe during a fill is  | (reset in mid-packet). |
-|        | closer than the fill did the     |             | ignored and counted. Words     |                        |
+|        | reset in mid-packet and epochs   |             | and a strobe during a fill is  | (reset in mid-packet), |
+|        | closer than the fill did the     |             | ignored and counted. Words     | both planned.          |
 |        | same.                            |             | carry the epoch tag and index, |                        |
 |        |                                  |             | and a reset in mid-packet      |                        |
 |        |                                  |             | abandons the packet and        |                        |
@@ -84,19 +90,19 @@ yet.
 |        | copied the reset L1 state.       |             | command, an L2 start is        | it), +test=ring_reset, |
 |        |                                  |             | accepted only while L1 is      | +test=handover (L2     |
 |        |                                  |             | locked, and L2 stops with L1.  | start before L1 lock   |
-|        |                                  |             |                                | refused).              |
+|        |                                  |             |                                | refused), all planned. |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | L4     | scan_en and scan_mode registered | medium-high | The lane's scan ports pass     | The scan shift         |
 |        | in the lane became chain flops,  |             | through unregistered and are   | simulation through     |
-|        | so a shifted 0 changed the mode  |             | timed in shift. Ring chains    | every chain, and       |
-|        | in mid-shift. The ring chain got |             | are timed on clk_ring.         | sign-off timing in     |
-|        | core-clocked registers at its    |             |                                | shift at both levels   |
-|        | ends.                            |             |                                | (planned).             |
+|        | so a shifted 0 changed the mode  |             | timed in shift (5.0 ns at the  | every chain, and       |
+|        | in mid-shift. The ring chain got |             | lane, 4.0 ns at the top's      | sign-off timing in     |
+|        | core-clocked registers at its    |             | pins). Ring chains are timed   | shift at both levels   |
+|        | ends.                            |             | on clk_ring.                   | (planned).             |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | L5     | Two antipodal satellites on one  | medium-low  | Sum and count saturate, and a  | +test=bias, with an    |
 |        | slot give 2,000 updates per      |             | count of 0xFFFFFF marks the    | entry preloaded near   |
-|        | second, so a 24-bit count        |             | entry full.                    | full by a host write.  |
-|        | wrapped after 2.3 h.             |             |                                |                        |
+|        | second, so a 24-bit count        |             | entry full.                    | full by a host write   |
+|        | wrapped after 2.3 h.             |             |                                | (planned).             |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | B3     | With the input delay referred to | low         | The limit states a minimum     | Sign-off timing at     |
 |        | the pin, hold on the west input  |             | input delay of 0 ps, and the   | both corners in both   |
@@ -108,17 +114,18 @@ yet.
 |        | ps still needs hold repair.      |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | B4     | Every column already had four    | low         | No delay registers. Every      | An assertion in the    |
-|        | registers, so extra delay        |             | column has the same depth.     | top RTL, active in     |
-|        | registers for the near lanes     |             |                                | every bench run, that  |
-|        | would have made them a cycle     |             |                                | the column registers   |
-|        | late.                            |             |                                | carry each sample      |
-|        |                                  |             |                                | three cycles after the |
-|        |                                  |             |                                | pin, so every lane     |
+|        | registers, so extra delay        |             | column has the same depth.     | top RTL that the       |
+|        | registers for the near lanes     |             |                                | column registers carry |
+|        | would have made them a cycle     |             |                                | each sample three      |
+|        | late.                            |             |                                | cycles after the pin,  |
+|        |                                  |             |                                | so every lane          |
 |        |                                  |             |                                | registers it on the    |
-|        |                                  |             |                                | fourth.                |
+|        |                                  |             |                                | fourth. It is checked  |
+|        |                                  |             |                                | in every bench run     |
+|        |                                  |             |                                | (planned).             |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
-| S1     | A start command loaded the code  | high        | The command only arms the      | +test=handover.        |
-|        | state whenever it reached the    |             | channel. Generator state, chip |                        |
+| S1     | A start command loaded the code  | high        | The command only arms the      | +test=handover         |
+|        | state whenever it reached the    |             | channel. Generator state, chip | (planned).             |
 |        | lane, so the code phase depended |             | count and NCO phases load at   |                        |
 |        | on host timing and on ring       |             | the next epoch boundary, and   |                        |
 |        | position. Lane 3 is seven nodes  |             | sample 0 is the first          |                        |
@@ -131,32 +138,35 @@ yet.
 |        | value of 1 on scan_en stops the  |             | a clock gate's test enable.    |                        |
 |        | clock at those gates in timing   |             |                                |                        |
 |        | analysis. The block has 12,288   |             |                                |                        |
-|        | accumulator flops behind them.   |             |                                |                        |
+|        | accumulator flops behind them at |             |                                |                        |
+|        | TAPS = 8 and 9,216 at TAPS = 6.  |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | S3     | Satellites tracked on L1 alone   | medium      | An estimate-valid bit, set     | +test=bias, in which   |
-|        | were counted in the              |             | only when both bands were      | an L1-only satellite   |
-|        | differential-bias estimates. A   |             | locked for the whole epoch.    | must leave its entry   |
-|        | satellite that gave 0 for 1,000  |             | Biases are always returned,    | unchanged.             |
-|        | epochs while tracked on L1       |             | and sum and count change only  |                        |
-|        | alone, then 40 for 1,000 epochs  |             | on a valid estimate.           |                        |
-|        | on both bands, came out with a   |             |                                |                        |
+|        | were counted in the              |             | only when both bands ran the   | an L1-only satellite   |
+|        | differential-bias estimates. A   |             | whole epoch and were locked    | must leave its entry   |
+|        | satellite that gave 0 for 1,000  |             | before and after its update.   | unchanged (planned).   |
+|        | epochs while tracked on L1       |             | Biases are always returned,    |                        |
+|        | alone, then 40 for 1,000 epochs  |             | and sum and count change only  |                        |
+|        | on both bands, came out with a   |             | on a valid estimate.           |                        |
 |        | mean of 20 instead of 40.        |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | S4     | The bias accumulator SRAM was    | medium      | After each core reset the      | +test=bias, in which   |
 |        | never cleared before its first   |             | engine writes zero to all 256  | every entry must read  |
 |        | read-modify-write, so the first  |             | words before it serves reports | zero after a core      |
-|        | sums started from whatever it    |             | or host accesses.              | reset.                 |
+|        | sums started from whatever it    |             | or host accesses.              | reset (planned).       |
 |        | held.                            |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | S5     | A host write to the accumulator  | low         | The engine's read and          | +test=bias, with host  |
 |        | that fell between the engine's   |             | write-back are one atomic      | writes repeated over   |
-|        | read and its write-back was      |             | operation, and no host access  | the                    |
-|        | lost.                            |             | to that SRAM is granted in     | read-modify-writes.    |
-|        |                                  |             | between.                       |                        |
+|        | read and its write-back was      |             | operation, and no host access  | the read-modify-writes |
+|        | lost.                            |             | to that SRAM is granted while  | (planned).             |
+|        |                                  |             | any read-modify-write is       |                        |
+|        |                                  |             | between the two.               |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 
-Two points of the plan were found sound and are kept as stated. The SRAM
-column fits only with gaps of 4 um, because the stock halo of 10 um would
-need 198 um of the 192 um die height. The 24-bit accumulators hold a 1 ms
+Two points of the plan were found sound. The 24-bit accumulators hold a 1 ms
 epoch because the mixer output stays within +-48, below the +-63 that would
-still fit.
+still fit. The SRAM column was planned with gaps of 4 um, because the stock
+halo of 10 um would have needed 198 um of the planned 192 um die height. The
+die is now 220.590 um high, so either spacing fits, and the gaps of 4 um are
+kept.

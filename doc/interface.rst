@@ -19,11 +19,11 @@ cites by section.
 
 Multi-byte values on the ring and the bias link are sent least significant
 byte first, and report link words least significant beat first. Signed
-values are two's complement. ``TAPS`` = 8, and figures that depend on it are
-given at that value unless stated. A "cycle" is a cycle of the clock named
-with it. Every functional port of the top is driven by a BUFx2_ASAP7_75t_R
-cell and loaded with 4 fF, and port budgets count from the mean clock
-arrival at the block's registers.
+values are two's complement. ``TAPS`` = 6, and figures that depend on it are
+given at that value. A "cycle" is a cycle of the clock named with it. At
+both levels every input port is driven by a BUFx2_ASAP7_75t_R cell and every
+output port is loaded with 4 fF, and port budgets count from the mean clock
+arrival at the level's registers.
 
 -----------
 2 Top ports
@@ -82,32 +82,47 @@ The ports of ``cicely_trk`` are listed in the following table.
 +-----------------+------+--------+------------+----------------+--------------------------------------+
 
 The budgets of the top's ports are given in the following table. The minimum
-delays are 0 ps, so hold on the sample inputs is repaired inside the block.
-``div_phase`` is a registered output, and its budget is set in the top's
-constraints.
+delays are 0 ps, so hold on the inputs is repaired inside the block.
+``div_phase`` shares the sample inputs' 425 ps outside the block, which
+leaves 488 ps for its register beside the pin.
 
-+--------------------------------+---------+-----------+----------------+----------------+
-| Ports                          | Mode    | Clock     | Input delay    | Output delay   |
-+================================+=========+===========+================+================+
-| sample_l1, sample_l2,          | func    | clk_core  | 0 to 425 ps    | -              |
-| sample_strobe                  |         |           |                |                |
-+--------------------------------+---------+-----------+----------------+----------------+
-| epoch_strobe                   | func    | clk_qtr   | 0 to 1,700 ps  | -              |
-+--------------------------------+---------+-----------+----------------+----------------+
-| dump_tdata, dump_tvalid,       | func    | clk_qtr   | -              | 0 to 1,880 ps  |
-| dump_tlast                     |         |           |                |                |
-+--------------------------------+---------+-----------+----------------+----------------+
-| dump_tready                    | func    | clk_qtr   | 0 to 1,700 ps  | -              |
-+--------------------------------+---------+-----------+----------------+----------------+
-| ring_in_data, ring_in_valid,   | func,   | clk_ring  | 0 to 4.0 ns    | 0 to 4.0 ns    |
-| ring_out_data, ring_out_valid  | shift   |           |                |                |
-+--------------------------------+---------+-----------+----------------+----------------+
-| scan_in, scan_out of chains 2  | shift   | clk_ring  | 0 to 4.0 ns    | 0 to 4.0 ns    |
-| and 6 + 4k                     |         |           |                |                |
-+--------------------------------+---------+-----------+----------------+----------------+
-| scan_in, scan_out of the other | shift   | clk_core  | 0 to 4.0 ns    | 0 to 4.0 ns    |
-| chains                         |         |           |                |                |
-+--------------------------------+---------+-----------+----------------+----------------+
++--------------------------------+----------+------------+----------------------+----------------+
+| Ports                          | Mode     | Clock      | Input delay          | Output delay   |
++================================+==========+============+======================+================+
+| sample_l1, sample_l2,          | func     | clk_core   | 0 to 425 ps          | -              |
+| sample_strobe                  |          |            |                      |                |
++--------------------------------+----------+------------+----------------------+----------------+
+| div_phase                      | func     | clk_core   | -                    | 0 to 425 ps    |
++--------------------------------+----------+------------+----------------------+----------------+
+| epoch_strobe                   | func     | clk_qtr    | 0 to 1,700 ps        | -              |
++--------------------------------+----------+------------+----------------------+----------------+
+| dump_tdata, dump_tvalid,       | func     | clk_qtr    | -                    | 0 to 1,880 ps  |
+| dump_tlast                     |          |            |                      |                |
++--------------------------------+----------+------------+----------------------+----------------+
+| dump_tready                    | func     | clk_qtr    | 0 to 1,700 ps        | -              |
++--------------------------------+----------+------------+----------------------+----------------+
+| ring_in_data, ring_in_valid,   | func,    | clk_ring   | 0 to 4.0 ns          | 0 to 4.0 ns    |
+| ring_out_data, ring_out_valid  | shift    |            |                      |                |
++--------------------------------+----------+------------+----------------------+----------------+
+| scan_in, scan_out of chains 2  | func,    | clk_ring   | 0 to 4.0 ns          | 0 to 4.0 ns    |
+| and 6 + 4k                     | shift    |            |                      |                |
++--------------------------------+----------+------------+----------------------+----------------+
+| scan_in, scan_out of the other | shift    | clk_core   | 0 to 4.0 ns          | 0 to 4.0 ns    |
+| chains                         |          |            |                      |                |
++--------------------------------+----------+------------+----------------------+----------------+
+| scan_in, scan_out of the other | func     | clk_core   | 0 to 400 ps          | 0 to 400 ps    |
+| chains                         |          |            |                      |                |
++--------------------------------+----------+------------+----------------------+----------------+
+| scan_en, scan_mode             | shift    | clk_core   | 0 to 4.0 ns          | -              |
++--------------------------------+----------+------------+----------------------+----------------+
+| rst_core_n, rst_ring_n         | func,    | none       | bounded to one core  | -              |
+|                                | shift    |            | period (941.17 ps)   |                |
+|                                |          |            | to the synchronizer  |                |
++--------------------------------+----------+------------+----------------------+----------------+
+
+In func mode ``scan_en`` and ``scan_mode`` are held at 0. The core chains
+carry no data in func mode, and their 400 ps budget only keeps every
+endpoint constrained.
 
 ------------
 3 Lane ports
@@ -116,7 +131,8 @@ constraints.
 The ports of ``trk_lane`` are listed in the following table. Every
 core-domain port is registered in ``lane_ports``, and every ring-domain port
 in the ring node, so each crossing of the lane boundary runs from a register
-to a register.
+to a register. All signal pins are on the lane's north edge on M5
+(specification section 14.1).
 
 +------------------------------+---------+---------+------------+----------------------------------------+
 | Port                         | Dir     | Width   | Clock      | Function                               |
@@ -163,21 +179,46 @@ to a register.
 |                              |         |         |            | unregistered                           |
 +------------------------------+---------+---------+------------+----------------------------------------+
 
-The lane's port budgets are given in the following table. The lanes' signal
-pins are on the edge that faces the central channel (specification section
-14.1).
+The lane's port budgets are given in the following table. The minimum delays
+are 0 ps, and hold between the levels is repaired at the top, which sees
+both clock arrivals.
 
-+------------------------------------+------------------+------------------+--------------------------+
-| Ports                              | Clock            | Outside the lane | Inside the lane          |
-+====================================+==================+==================+==========================+
-| core-domain inputs and outputs     | clk_core         | 450 ps           | 463 ps (941 ps less 28   |
-|                                    |                  |                  | ps uncertainty)          |
-+------------------------------------+------------------+------------------+--------------------------+
-| ring_reset, ring_in_*, ring_out_*, | clk_ring         | 5.0 ns           | 5.0 ns                   |
-| scan chain 3                       |                  |                  |                          |
-+------------------------------------+------------------+------------------+--------------------------+
-| scan chains 0 to 2                 | clk_core (shift) | 5.0 ns           | 5.0 ns                   |
-+------------------------------------+------------------+------------------+--------------------------+
++--------------------------------+----------+-----------+----------------+----------------------------+
+| Ports                          | Mode     | Clock     | Outside the    | Inside the lane            |
+|                                |          |           | lane           |                            |
++================================+==========+===========+================+============================+
+| core-domain inputs and outputs | func,    | clk_core  | 450 ps         | 463 ps (941 ps less 28 ps  |
+|                                | shift    |           |                | uncertainty and 450 ps) in |
+|                                |          |           |                | func                       |
++--------------------------------+----------+-----------+----------------+----------------------------+
+| ring_reset, ring_in_*,         | func,    | clk_ring  | 5.0 ns         | 5.0 ns                     |
+| ring_out_*, scan chain 3       | shift    |           |                |                            |
++--------------------------------+----------+-----------+----------------+----------------------------+
+| scan chains 0 to 2, scan_en,   | shift    | clk_core  | 5.0 ns         | 5.0 ns                     |
+| scan_mode                      |          |           |                |                            |
++--------------------------------+----------+-----------+----------------+----------------------------+
+| scan chains 0 to 2             | func     | clk_core  | 400 ps         | the rest of the period     |
++--------------------------------+----------+-----------+----------------+----------------------------+
+| lane_index                     | func,    | none      | bounded to one | -                          |
+|                                | shift    |           | core period    |                            |
++--------------------------------+----------+-----------+----------------+----------------------------+
+
+The 450 ps outside the lane cover the path between the lane's port register
+and the top's register across a channel of at most 12 um, as given in the
+following table. Ring bytes pass from one lane straight to the next, so each
+lane of a ring link takes half of the 10 ns ring period. The scan ports pass
+through the top unregistered, and their 5 ns leave 1 ns beyond the top's 4
+ns pin budget for the wire to the lane.
+
+=====================================  ===================  ===================
+Part                                   Top to lane (ps)     Lane to top (ps)
+=====================================  ===================  ===================
+clock to output                        125                  -
+channel wire and buffer                80                   80
+setup                                  -                    50
+skew between the levels                100                  100
+total                                  305 of 450           230 of 450
+=====================================  ===================  ===================
 
 ----------------------------------
 4 Samples, epoch and divider phase
@@ -196,9 +237,10 @@ attached to the first sample whose strobe is captured after it
 ``clk_qtr`` rising edge therefore falls exactly on each core edge at which
 ``div_phase`` changes to 3, and a ``clk_half`` rising edge on each core edge
 at which it changes to 1 or 3. Logic that drives ``epoch_strobe`` or takes
-the stream on ``clk_qtr`` can run in step with the block from it. While the
-dividers are cleared, ``div_phase`` reads 0, and while core reset is
-asserted the divided clocks pass every core edge.
+the stream on ``clk_qtr`` can run in step with the block from it. The
+``div_phase`` register is not reset. While the dividers are cleared,
+``div_phase`` reads 0, and while core reset is asserted the divided clocks
+pass every core edge.
 
 -------------
 5 Dump stream
@@ -206,8 +248,7 @@ asserted the divided clocks pass every core edge.
 
 The dumps leave on an AXI4-Stream master without TKEEP, TSTRB, TID, TDEST or
 TUSER. One packet carries one epoch and holds ``PACKET_WORDS`` = 32 x
-``TAPS`` words (256 at ``TAPS`` = 8). Word n of a packet carries word index
-n, which is::
+``TAPS`` = 192 words. Word n of a packet carries word index n, which is::
 
     n = k x 4 x TAPS + b x TAPS + t
 
@@ -224,11 +265,13 @@ Bits   Field
 =====  =====================================
 
 ``dump_tlast`` is high on word ``PACKET_WORDS`` - 1 only. ``dump_tvalid``
-stays low until a buffer has been filled since reset. While ``dump_tvalid``
-is high and ``dump_tready`` low, ``dump_tdata`` and ``dump_tlast`` hold.
-Packets leave in the order of their epochs. A gap in the tags shows an epoch
-dropped for want of a buffer, and a packet that ends before word
-``PACKET_WORDS`` - 1, followed by tag 0, shows a core reset.
+stays low until a buffer has been filled since reset, and it rises two
+``clk_qtr`` cycles after the buffer's full flag. While ``dump_tvalid`` is
+high and ``dump_tready`` low, ``dump_tdata`` and ``dump_tlast`` hold. One
+idle cycle separates two packets. Packets leave in the order of their
+epochs. A gap in the tags shows an epoch dropped for want of a buffer, and a
+packet that ends before word ``PACKET_WORDS`` - 1, followed by tag 0, shows
+a core reset.
 
 -----------------------
 6 Report and bias links
@@ -238,14 +281,15 @@ dropped for want of a buffer, and a packet that ends before word
 ~~~~~~~~~~~~~~~
 
 After each epoch boundary, lane k sends on ``report_data`` and
-``report_valid`` in its time slot (specification section 8.1). It sends 4 x
-``TAPS`` dump words and then two satellite words, A before B. The dump words
-come in the order b = 0 to 3, and within each b in the order t = 0 to
-``TAPS`` - 1. Every word is four beats, bits 15:0 first, and every beat is
-held for one ``clk_qtr`` cycle with ``report_valid`` high. ``report_valid``
-is high for the 136 beats of the slot and low otherwise. The top frames by
-counting beats, and restarts its framing whenever ``report_valid`` is low.
-The word formats are given in the following table.
+``report_valid`` in its time slot, whose timing is given in the
+specification, section 8.1. It sends 4 x ``TAPS`` = 24 dump words and then
+two satellite words, A before B. The dump words come in the order b = 0 to
+3, and within each b in the order t = 0 to ``TAPS`` - 1. Every word is four
+beats, bits 15:0 first, and every beat is held for one ``clk_qtr`` cycle
+(four core cycles) with ``report_valid`` high. ``report_valid`` is high for
+the 104 beats of the slot and low otherwise. The top frames by counting
+beats, and restarts its framing whenever ``report_valid`` is low. The word
+formats are given in the following table.
 
 =====  =====================  ==========================
 Bits   Dump word              Satellite word
@@ -284,7 +328,8 @@ Byte  Content
 7, 8  L2 carrier bias, bits 7:0 then 15:8
 ====  ===================================
 
-Frames can follow each other without a gap. The lane counts nine bytes per
+Frames can follow each other without a gap. The top sends one frame at a
+time on one link and queues up to two frames. The lane counts nine bytes per
 frame and restarts its count whenever ``bias_valid`` is low. It takes the
 frame as the pending biases of satellite s when the ninth byte arrives, and
 applies them at the next boundary.
@@ -299,8 +344,9 @@ applies them at the next boundary.
 The ring runs from ``ring_in`` through the top node (node 0), then lanes 7,
 6, 5, 4, 0, 1, 2 and 3 (nodes k + 1), and back through the top to
 ``ring_out``. Each node registers the bytes through, so packets leave in the
-order in which they entered and with a fixed latency. The host matches
-answers to requests by their order.
+order in which they entered and with a fixed latency. The top node serves
+its own requests on the way in, before the lanes. The host matches answers
+to requests by their order.
 
 7.2 Packets and status
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -328,36 +374,76 @@ op            Meaning
 2'b00, 2'b11  none, the packet passes every node unchanged
 ============  ============================================
 
-The addressed node executes the request as the packet passes and sets the
-status byte. For a read it replaces bytes 2 to 5 with the register value.
-The value and the status of a read are taken together, as the first data
-byte passes. A write takes effect when its status byte arrives, so a packet
-cut short by an idle cycle changes nothing. Bytes after the seventh of a
-longer burst pass unchanged. Other nodes pass every byte unchanged. The
-status codes are given in the following table.
+A header whose bits 5:4 are not 0 addresses no node, and the packet passes
+unchanged. The addressed node executes the request as the packet passes and
+sets the status byte. For a read it replaces bytes 2 to 5 with the register
+value. The value and the status of a read are taken together, as the first
+data byte passes. A write takes effect, and its status is decided, when its
+status byte arrives, so a packet cut short by an idle cycle changes nothing.
+Bytes after the seventh of a longer burst pass unchanged until the next idle
+cycle. Other nodes pass every byte unchanged. The status codes are given in
+the following table. A node answers 03 before 02, and 02 before 01.
 
-+----------+----------------------------------------------------------------------------+
-| Status   | Meaning                                                                    |
-+==========+============================================================================+
-| 8'h00    | No node took the packet (node 9 to 15, another op, or bits 5:4 not 0).     |
-+----------+----------------------------------------------------------------------------+
-| 8'h01    | Done. A read carries the register value in bytes 2 to 5.                   |
-+----------+----------------------------------------------------------------------------+
-| 8'h02    | Error. The register's logic is in reset or has no status copy yet, or a    |
-|          | command or table access is still pending and the register belongs to it    |
-|          | (section 10). Nothing is written, and a read carries 0.                    |
-+----------+----------------------------------------------------------------------------+
-| 8'h03    | No such register at this node. Nothing is written, and a read carries 0.   |
-+----------+----------------------------------------------------------------------------+
++----------+------------------------------------------------------------------------------+
+| Status   | Meaning                                                                      |
++==========+==============================================================================+
+| 8'h00    | No node took the packet (node 9 to 15, another op, or bits 5:4 not 0).       |
++----------+------------------------------------------------------------------------------+
+| 8'h01    | Done. A read carries the register value in bytes 2 to 5.                     |
++----------+------------------------------------------------------------------------------+
+| 8'h02    | Busy. The register's logic is in reset or has no status copy yet, or a       |
+|          | command or table access is still pending and the register belongs to it      |
+|          | (section 7.3). Nothing is written, and a read carries 0.                     |
++----------+------------------------------------------------------------------------------+
+| 8'h03    | No such register at this node, or an access that the register does not allow |
+|          | (a write to a read-only register). Nothing is written, and a read carries 0. |
++----------+------------------------------------------------------------------------------+
 
-Registers are 32 bits wide. Bits above a register's width read 0 and are
-ignored on writes. A read of a write-only register (``CTRL``, ``TBL_CMD``)
-returns 0. A write to a read-only register is answered with status 03 and
-changes nothing. Registers of the core and half domains are reached through
-ring-domain copies. Status values are refreshed continuously by a snapshot
-handshake, so a read returns a value a few ``clk_ring`` cycles old, with all
-bits of one register from the same core cycle. Commands are posted by a
-four-phase handshake.
+Registers are 32 bits wide. A read returns the register's implemented bits,
+zero-extended, and bits above a register's width are ignored on writes. A
+read of a write-only register (``CTRL``, ``TBL_CMD``) returns 0 with status
+01, or 02 during a core reset. Registers of the core and half domains are
+reached through ring-domain copies. Status values reach the ring domain by a
+snapshot handshake that refreshes them every six ``clk_ring`` cycles (60
+ns), with all bits of one register from the same core cycle. Commands and
+table accesses are posted by a four-phase handshake. A ``CTRL`` write
+reaches the lane's core domain 2 to 4 core cycles after the ring edge at
+which the lane takes the status byte (specification section 6.1).
+
+7.3 Busy status
+~~~~~~~~~~~~~~~
+
+The conditions under which a register answers status 02 are given in the
+following table. A command or table access is pending from its accepted
+write until its handshake completes.
+
++----------------------------------------------+------------------------------------------+
+| Register and access                          | Status 02 while                          |
++==============================================+==========================================+
+| Lane CTRL, read or write                     | the core domain is in reset              |
++----------------------------------------------+------------------------------------------+
+| Lane CTRL, write                             | a command of the same lane is pending    |
++----------------------------------------------+------------------------------------------+
+| Lane SLOT to L1_DOPPLER of either satellite, | a command of the same lane is pending    |
+| LOOP_GAINS, LOCK_MIN, LOCK_EPOCHS, write     | (writes during a core reset are taken)   |
++----------------------------------------------+------------------------------------------+
+| Lane STATUS, L1_WORD, L2_WORD, CODE_WORD,    | the core domain is in reset, and until   |
+| EPOCH_SAMPLES, read                          | the node's first status copy after it    |
++----------------------------------------------+------------------------------------------+
+| Top STATUS, OVERRUN, EPOCH_IGNORED,          | the core domain is in reset, and until   |
+| EPOCH_COUNT, DIV_MISMATCH, TBL_STATUS, read  | the node's first status copy after it    |
++----------------------------------------------+------------------------------------------+
+| TBL_CMD, read or write                       | the core domain is in reset              |
++----------------------------------------------+------------------------------------------+
+| TBL_CMD, write                               | an access is pending                     |
++----------------------------------------------+------------------------------------------+
+| TBL_ADDR, TBL_WDATA_LO, TBL_WDATA_HI, write  | an access is pending                     |
++----------------------------------------------+------------------------------------------+
+| TBL_RDATA_LO, TBL_RDATA_HI, read             | the core domain is in reset, or an       |
+|                                              | access is pending                        |
++----------------------------------------------+------------------------------------------+
+
+Ring-domain registers answer as usual during a core reset.
 
 ----------------
 8 Lane registers
@@ -389,11 +475,11 @@ given in the following table. Offsets 0x7 and 0xC to 0xF answer status 03.
 +---------+--------------+---------+---------+-------------+------------------------------------------+
 | 0x8     | STATUS       | R       | core    | 0x0         | [7:0] as in the following table          |
 +---------+--------------+---------+---------+-------------+------------------------------------------+
-| 0x9     | L1_WORD      | R       | half    | 0x0         | [31:0] L1 frequency word in effect       |
+| 0x9     | L1_WORD      | R       | core    | 0x0         | [31:0] L1 frequency word in effect       |
 +---------+--------------+---------+---------+-------------+------------------------------------------+
-| 0xA     | L2_WORD      | R       | half    | 0x0         | [31:0] L2 frequency word in effect       |
+| 0xA     | L2_WORD      | R       | core    | 0x0         | [31:0] L2 frequency word in effect       |
 +---------+--------------+---------+---------+-------------+------------------------------------------+
-| 0xB     | CODE_WORD    | R       | half    | 0x0         | [31:0] code word in effect               |
+| 0xB     | CODE_WORD    | R       | core    | 0x0         | [31:0] code word in effect               |
 +---------+--------------+---------+---------+-------------+------------------------------------------+
 
 The configuration registers (``SLOT`` to ``L1_DOPPLER``) are taken by the
@@ -401,22 +487,22 @@ lane only when a ``CTRL`` write with ``START_L1`` reaches its core domain.
 Writing them has no effect on a running channel. The ``STATUS`` bits are
 given in the following table.
 
-===  ==============  ===========================================================================
+===  ==============  ========================================================================
 Bit  Name            Meaning
-===  ==============  ===========================================================================
+===  ==============  ========================================================================
 0    L1 run          L1 runs
 1    L2 run          L2 runs
 2    L1 lock         L1 is locked
 3    L2 lock         L2 is locked
 4    L1 start armed  START_L1 waits for the boundary
 5    L2 start armed  START_L2 waits for the boundary
-6    stop armed      STOP waits for the boundary
-7    L2_REFUSED      sticky, set when START_L2 is refused, cleared by a CTRL write with START_L2
-===  ==============  ===========================================================================
+6    stop armed      STOP waits for the boundary (also after a ring reset)
+7    L2_REFUSED      sticky, set by a refused START_L2, cleared by a CTRL write with START_L2
+===  ==============  ========================================================================
 
 The lane-wide registers are given in the following table. Their values are
-taken into use by ``START_L1`` like the satellite's configuration. Any other
-address answers status 03.
+captured by ``START_L1`` like the satellite's configuration. Addresses 0x25
+and above answer status 03.
 
 +----------+----------------+---------+---------+-------------+---------------------------------------+
 | Address  | Name           | Access  | Domain  | Reset       | Bits                                  |
@@ -433,6 +519,7 @@ address answers status 03.
 +----------+----------------+---------+---------+-------------+---------------------------------------+
 | 0x24     | EPOCH_SAMPLES  | R       | core    | 0x0         | [23:0] sample strobes of the last     |
 |          |                |         |         |             | completed epoch, saturating           |
+|          |                |         |         |             | (specification section 4.5)           |
 +----------+----------------+---------+---------+-------------+---------------------------------------+
 
 ---------------
@@ -442,48 +529,48 @@ address answers status 03.
 The top's registers (node 0) are given in the following table. Any other
 address answers status 03.
 
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| Address  | Name           | Access  | Domain    | Reset       | Bits                                |
-+==========+================+=========+===========+=============+=====================================+
-| 0x00     | ID             | R       | ring      | 0x43540001  | [31:0] block identifier             |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x01     | TEMP_BIN       | RW      | ring      | 0x0         | [3:0] temperature bin of the bias   |
-|          |                |         |           |             | lookups                             |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x02     | STATUS         | R       | core, qtr | 0x0         | [5:0] as in the following table     |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x03     | OVERRUN        | R       | qtr       | 0x0         | [15:0] epochs dropped for want of   |
-|          |                |         |           |             | an empty buffer, saturating         |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x04     | EPOCH_IGNORED  | R       | qtr       | 0x0         | [15:0] epoch strobes ignored during |
-|          |                |         |           |             | a fill, saturating                  |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x05     | EPOCH_COUNT    | R       | qtr       | 0x0         | [7:0] tag of the next forwarded     |
-|          |                |         |           |             | epoch                               |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x06     | DIV_MISMATCH   | R       | core      | 0x0         | [7:0] bit k sticky, lane k's        |
-|          |                |         |           |             | divider differed from the top's     |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x10     | TBL_ADDR       | RW      | ring      | 0x0         | [7:0] entry {slot, temperature      |
-|          |                |         |           |             | bin}, [8] table (0 bias table, 1    |
-|          |                |         |           |             | accumulator)                        |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x11     | TBL_WDATA_LO   | RW      | ring      | 0x0         | [31:0] write word bits 31:0         |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x12     | TBL_WDATA_HI   | RW      | ring      | 0x0         | [31:0] write word bits 63:32        |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x13     | TBL_CMD        | W       | half      | -           | [1:0] 1 read or 2 write, each       |
-|          |                |         |           |             | starting one access, reads 0        |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x14     | TBL_RDATA_LO   | R       | half      | 0x0         | [31:0] word of the last completed   |
-|          |                |         |           |             | read, bits 31:0                     |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x15     | TBL_RDATA_HI   | R       | half      | 0x0         | [31:0] word of the last completed   |
-|          |                |         |           |             | read, bits 63:32                    |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
-| 0x16     | TBL_STATUS     | R       | half      | 0x0         | [0] access pending, [1] accumulator |
-|          |                |         |           |             | clear running                       |
-+----------+----------------+---------+-----------+-------------+-------------------------------------+
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| Address  | Name           | Access  | Domain      | Reset       | Bits                                |
++==========+================+=========+=============+=============+=====================================+
+| 0x00     | ID             | R       | ring        | 0x43540001  | [31:0] block identifier             |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x01     | TEMP_BIN       | RW      | ring        | 0x0         | [3:0] temperature bin of the bias   |
+|          |                |         |             |             | lookups                             |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x02     | STATUS         | R       | core, qtr   | 0x0         | [5:0] as in the following table     |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x03     | OVERRUN        | R       | qtr         | 0x0         | [15:0] epochs dropped for want of   |
+|          |                |         |             |             | an empty buffer, saturating         |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x04     | EPOCH_IGNORED  | R       | qtr         | 0x0         | [15:0] epoch strobes ignored during |
+|          |                |         |             |             | a fill, saturating                  |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x05     | EPOCH_COUNT    | R       | qtr         | 0x0         | [7:0] tag of the next accepted      |
+|          |                |         |             |             | epoch                               |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x06     | DIV_MISMATCH   | R       | core        | 0x0         | [7:0] bit k sticky, lane k's        |
+|          |                |         |             |             | divider differed from the top's     |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x10     | TBL_ADDR       | RW      | ring        | 0x0         | [7:0] entry {slot, temperature      |
+|          |                |         |             |             | bin}, [8] table (0 bias table, 1    |
+|          |                |         |             |             | accumulator)                        |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x11     | TBL_WDATA_LO   | RW      | ring        | 0x0         | [31:0] write word bits 31:0         |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x12     | TBL_WDATA_HI   | RW      | ring        | 0x0         | [31:0] write word bits 63:32        |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x13     | TBL_CMD        | W       | half        | -           | 1 read or 2 write, each starting    |
+|          |                |         |             |             | one access, reads 0                 |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x14     | TBL_RDATA_LO   | R       | half        | 0x0         | [31:0] word of the last completed   |
+|          |                |         |             |             | read, bits 31:0                     |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x15     | TBL_RDATA_HI   | R       | half        | 0x0         | [31:0] word of the last completed   |
+|          |                |         |             |             | read, bits 63:32                    |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x16     | TBL_STATUS     | R       | ring, half  | 0x0         | [0] access pending, [1] accumulator |
+|          |                |         |             |             | clear running                       |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
 
 The ``STATUS`` bits are given in the following table.
 
@@ -503,8 +590,12 @@ The host reaches the bias table and the bias accumulator through the
 ``TBL_WDATA_HI``, then writes 2 to ``TBL_CMD``. For a read it sets
 ``TBL_ADDR``, writes 1 to ``TBL_CMD``, polls ``TBL_STATUS`` until bit 0 is
 0, and reads ``TBL_RDATA_LO`` and ``TBL_RDATA_HI``. One access is pending at
-a time. The bias table word is laid out as in the Cicely-TRK tracking array
-specification, section 7, and the accumulator word as in section 10.
+a time. ``TBL_STATUS`` bit 0 is the ring node's own pending flag, and bit 1
+a status copy. Any other value written to ``TBL_CMD`` is accepted with
+status 01 and starts nothing. ``TBL_RDATA`` keeps the word of the last
+completed read across table writes and core resets, and only a ring reset
+clears it. The bias table word is laid out as in the Cicely-TRK tracking
+array specification, section 7, and the accumulator word as in section 10.
 
 The entry address is {slot code[3:0], temperature bin[3:0]}. Slot codes 14
 and 15 are not GLONASS slots, so their 32 entries are not used by reports.
@@ -521,43 +612,45 @@ or resource, or states that the order is free.
 
 The outcomes on the bias SRAMs are given in the following table.
 
-+--------------------------------+--------------------------------------------------------+
-| Case                           | Outcome                                                |
-+================================+========================================================+
-| Two reports address one        | The read-modify-write pipeline forwards the pending    |
-| accumulator entry back to back | sum to the second read, so both updates count, in      |
-| (two satellites on one slot,   | report order. The result equals two updates one after  |
-| in one lane or in turn).       | the other.                                             |
-+--------------------------------+--------------------------------------------------------+
-| Engine and host request the    | The engine goes first and the host access waits. In    |
-| bias table in one clk_half     | other cycles the order is free. A frame carries the    |
-| cycle.                         | word from before or after a host write, never a mix,   |
-|                                | because the word is read in one access.                |
-+--------------------------------+--------------------------------------------------------+
-| Engine and host request the    | The engine goes first. The read-modify-write is        |
-| accumulator.                   | atomic, and no host access is granted between the      |
-|                                | engine's read and its write-back. A host write         |
-|                                | therefore lands wholly before an update (which adds to |
-|                                | it) or wholly after it (which overwrites it), and      |
-|                                | either order is allowed. A host read returns the word  |
-|                                | before or after an update, never between.              |
-+--------------------------------+--------------------------------------------------------+
-| A host access is posted while  | TBL_CMD is accepted (status 01) and the access waits   |
-| the accumulator clear sweep    | until the sweep ends (TBL_STATUS bit 0 stays 1 until   |
-| runs.                          | then). A read of the accumulator then returns 0.       |
-+--------------------------------+--------------------------------------------------------+
-| A report arrives while the     | It waits and is served after the sweep.                |
-| clear sweep runs.              |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| TBL_CMD is written while the   | Status 02, the write is dropped.                       |
-| previous access is pending.    |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| TBL_ADDR, TBL_WDATA_LO or      | Status 02, and the write is dropped or the read        |
-| TBL_WDATA_HI is written, or    | carries 0. The pending access keeps the address and    |
-| TBL_RDATA_LO or TBL_RDATA_HI   | data that stood at its TBL_CMD write.                  |
-| is read, while an access is    |                                                        |
-| pending.                       |                                                        |
-+--------------------------------+--------------------------------------------------------+
++----------------------------------+--------------------------------------------------------+
+| Case                             | Outcome                                                |
++==================================+========================================================+
+| Two reports address one          | The read-modify-write pipeline forwards the pending    |
+| accumulator entry back to back   | sum to the second read, so both updates count, in      |
+| (two satellites on one slot, in  | report order. The result equals two updates one after  |
+| one lane or in turn).            | the other.                                             |
++----------------------------------+--------------------------------------------------------+
+| Engine and host request the bias | The engine goes first and the host access waits for a  |
+| table in one clk_half cycle.     | half cycle in which the engine starts no lookup. A     |
+|                                  | frame carries the word from before or after a host     |
+|                                  | write, never a mix, because the word is read in one    |
+|                                  | access.                                                |
++----------------------------------+--------------------------------------------------------+
+| Engine and host request the      | The engine goes first. The read-modify-write is        |
+| accumulator.                     | atomic, and no host access to the accumulator is       |
+|                                  | granted while any read-modify-write is between its     |
+|                                  | read and its write-back. A host write therefore lands  |
+|                                  | wholly before an update (which adds to it) or wholly   |
+|                                  | after it (which overwrites it), and either order is    |
+|                                  | allowed. A host read returns the word before or after  |
+|                                  | an update, never between.                              |
++----------------------------------+--------------------------------------------------------+
+| A host access is posted while    | TBL_CMD is accepted (status 01) and the access waits   |
+| the accumulator clear sweep      | until the sweep ends (TBL_STATUS bit 0 stays 1 until   |
+| runs.                            | then). A read of the accumulator then returns 0.       |
++----------------------------------+--------------------------------------------------------+
+| A report arrives while the clear | It waits in the report queue and is served after the   |
+| sweep runs.                      | sweep.                                                 |
++----------------------------------+--------------------------------------------------------+
+| TBL_CMD is written while the     | Status 02, the write is dropped.                       |
+| previous access is pending.      |                                                        |
++----------------------------------+--------------------------------------------------------+
+| TBL_ADDR, TBL_WDATA_LO or        | Status 02, and the write is dropped or the read        |
+| TBL_WDATA_HI is written, or      | carries 0. The pending access keeps the address and    |
+| TBL_RDATA_LO or TBL_RDATA_HI is  | data that stood at its TBL_CMD write.                  |
+| read, while an access is         |                                                        |
+| pending.                         |                                                        |
++----------------------------------+--------------------------------------------------------+
 
 10.2 Epochs, fills and drains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,150 +658,158 @@ The outcomes on the bias SRAMs are given in the following table.
 The outcomes of epochs against fills and drains are given in the following
 table.
 
-+--------------------------------+--------------------------------------------------------+
-| Case                           | Outcome                                                |
-+================================+========================================================+
-| An epoch strobe arrives while  | It is not forwarded to the lanes, and EPOCH_IGNORED    |
-| a fill runs.                   | increments. The tag does not advance.                  |
-+--------------------------------+--------------------------------------------------------+
-| An epoch is forwarded while    | The fill runs without writes, OVERRUN increments, and  |
-| both buffers are full (one     | the tag advances, so the stream shows a gap in the     |
-| being drained, one waiting).   | tags. The satellite reports are served.                |
-+--------------------------------+--------------------------------------------------------+
-| An epoch is forwarded while    | The empty buffer is filled. Fill and drain run         |
-| one buffer is being drained    | together.                                              |
-| and the other is empty.        |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| Epoch strobes closer than      | Not allowed. Only the outcome of a strobe during a     |
-| MIN_EPOCH_QTR.                 | fill is specified.                                     |
-+--------------------------------+--------------------------------------------------------+
-| An epoch strobe arrives during | Ignored and not counted.                               |
-| core reset.                    |                                                        |
-+--------------------------------+--------------------------------------------------------+
++----------------------------------+--------------------------------------------------------+
+| Case                             | Outcome                                                |
++==================================+========================================================+
+| An epoch strobe arrives while a  | It is not accepted and not forwarded to the lanes, and |
+| fill runs.                       | EPOCH_IGNORED increments. The tag does not advance.    |
++----------------------------------+--------------------------------------------------------+
+| An epoch is accepted while both  | The fill runs without writes, OVERRUN increments, and  |
+| buffers are full (one being      | the tag advances, so the stream shows a gap in the     |
+| drained, one waiting).           | tags. The satellite reports are served.                |
++----------------------------------+--------------------------------------------------------+
+| An epoch is accepted while one   | The empty buffer is filled. Fill and drain run         |
+| buffer is being drained and the  | together.                                              |
+| other is empty.                  |                                                        |
++----------------------------------+--------------------------------------------------------+
+| No sample strobe follows an      | The fill does not end, and later epoch strobes are     |
+| accepted epoch, or a lane does   | ignored and counted. The fill has no timeout.          |
+| not report.                      |                                                        |
++----------------------------------+--------------------------------------------------------+
+| Epoch strobes closer than        | Not allowed. Only the outcome of a strobe during a     |
+| MIN_EPOCH_QTR.                   | fill is specified.                                     |
++----------------------------------+--------------------------------------------------------+
+| An epoch strobe arrives during   | Ignored and not counted.                               |
+| core reset.                      |                                                        |
++----------------------------------+--------------------------------------------------------+
 
 10.3 Commands and the L2 handover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outcomes of commands and of the L2 handover are given in the following
-table.
+table. The order in which a boundary decides the armed commands is given in
+the specification, section 6.2.
 
-+--------------------------------+--------------------------------------------------------+
-| Case                           | Outcome                                                |
-+================================+========================================================+
-| A CTRL write reaches a lane    | Status 02, the write is dropped.                       |
-| while the lane's previous      |                                                        |
-| command is still in its        |                                                        |
-| handshake.                     |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| A satellite configuration      | Status 02, the write is dropped, so the command        |
-| register or a lane-wide RW     | captures the values that stood at its CTRL write.      |
-| register of a lane is written  |                                                        |
-| while that lane's command is   |                                                        |
-| in its handshake.              |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| Several commands are armed for | At the boundary STOP wins. An armed START_L1 or        |
-| one satellite before a         | START_L2 is then dropped, and START_L2 is not refused  |
-| boundary.                      | (L2_REFUSED unchanged). Without STOP, START_L1 acts if |
-|                                | L1 is stopped and is dropped if L1 runs.               |
-+--------------------------------+--------------------------------------------------------+
-| START_L1 and START_L2 are      | L1 starts, and START_L2 is refused because L1 does not |
-| armed for the same boundary.   | run at that boundary. L2_REFUSED is set.               |
-+--------------------------------+--------------------------------------------------------+
-| START_L2 is armed and L1 is    | Refused, L2_REFUSED is set. It stays set until a CTRL  |
-| not locked, or not running, at | write with START_L2.                                   |
-| the boundary.                  |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| START_L2 is armed while L2     | Accepted. L2 restarts with carrier phase 0 and         |
-| already runs and L1 is locked. | residual 0.                                            |
-+--------------------------------+--------------------------------------------------------+
-| The same command is written    | It acts once. A second START_L1 captures the           |
-| twice before the boundary.     | configuration again, and the later values are used.    |
-+--------------------------------+--------------------------------------------------------+
-| L1 stops (STOP, or a ring      | L2 stops at the same boundary.                         |
-| reset) while L2 runs.          |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| A start command is armed after | The stop of the ring reset wins at that boundary, so   |
-| a ring reset but before the    | the start is dropped. Starts are written after the     |
-| next boundary.                 | first boundary that follows a ring reset.              |
-+--------------------------------+--------------------------------------------------------+
-| A command meets an epoch       | A command acts at the first boundary after it has been |
-| boundary.                      | armed in the lane's core domain. One that arrives      |
-|                                | there fewer than 64 core cycles before a boundary may  |
-|                                | act at that boundary or the next. Seen from the pins,  |
-|                                | a command whose packet enters ring_in at least 2 us    |
-|                                | before a forwarded epoch strobe acts at that strobe's  |
-|                                | boundary, and one whose packet enters after the strobe |
-|                                | acts at a later boundary. In the 2 us before a strobe  |
-|                                | the order is free.                                     |
-+--------------------------------+--------------------------------------------------------+
++----------------------------------+--------------------------------------------------------+
+| Case                             | Outcome                                                |
++==================================+========================================================+
+| A CTRL write reaches a lane      | Status 02, the write is dropped.                       |
+| while the lane's previous        |                                                        |
+| command is still pending.        |                                                        |
++----------------------------------+--------------------------------------------------------+
+| A satellite configuration        | Status 02, the write is dropped, so the command        |
+| register or a lane-wide RW       | captures the values that stood at its CTRL write.      |
+| register of a lane is written    |                                                        |
+| while that lane's command is     |                                                        |
+| pending.                         |                                                        |
++----------------------------------+--------------------------------------------------------+
+| Several commands are armed for   | At the boundary STOP wins. An armed START_L1 or        |
+| one satellite before a boundary. | START_L2 is then dropped, and START_L2 is not refused  |
+|                                  | (L2_REFUSED unchanged). Without STOP, START_L1 acts if |
+|                                  | L1 is stopped and is dropped if L1 runs.               |
++----------------------------------+--------------------------------------------------------+
+| START_L1 and START_L2 are armed  | L1 starts, and START_L2 is refused because L1 does not |
+| for the same boundary.           | run at that boundary. L2_REFUSED is set.               |
++----------------------------------+--------------------------------------------------------+
+| START_L2 is armed and L1 is not  | Refused, L2_REFUSED is set. It stays set until a CTRL  |
+| locked, or not running, at the   | write with START_L2. A refusal wins over such a write  |
+| boundary.                        | in the same core cycle.                                |
++----------------------------------+--------------------------------------------------------+
+| START_L2 is armed while L2       | Accepted. L2 restarts with carrier phase 0, residual 0 |
+| already runs and L1 is locked.   | and the start word, and its lock count is 0 after that |
+|                                  | boundary's update.                                     |
++----------------------------------+--------------------------------------------------------+
+| The same command is written      | It acts once. A second START_L1 captures the           |
+| twice before the boundary.       | configuration again, and the later values are used.    |
++----------------------------------+--------------------------------------------------------+
+| L1 stops (STOP, or a ring reset) | L2 stops at the same boundary.                         |
+| while L2 runs.                   |                                                        |
++----------------------------------+--------------------------------------------------------+
+| A start command is armed after a | The stop that the ring reset armed wins at that        |
+| ring reset but before the next   | boundary, so the start is dropped, whether the         |
+| boundary.                        | satellite ran or not. Starts are written after the     |
+|                                  | first boundary that follows a ring reset.              |
++----------------------------------+--------------------------------------------------------+
+| A command meets an epoch         | A command acts at the first boundary whose sample-0    |
+| boundary.                        | strobe reaches the lane's port register at least four  |
+|                                  | core cycles after the command reached the core domain  |
+|                                  | (specification section 6.1). Seen from the pins, a     |
+|                                  | command whose packet enters ring_in at least 2 us      |
+|                                  | before an accepted epoch strobe acts at that strobe's  |
+|                                  | boundary, and one whose packet enters after the strobe |
+|                                  | acts at a later boundary. In the 2 us before a strobe  |
+|                                  | the order is free.                                     |
++----------------------------------+--------------------------------------------------------+
 
 10.4 Resets
 ~~~~~~~~~~~
 
 The outcomes around resets are given in the following table.
 
-+--------------------------------+--------------------------------------------------------+
-| Case                           | Outcome                                                |
-+================================+========================================================+
-| A ring access to a core or     | Status 02 and read data 0. Reads of the status         |
-| half register of a node during | registers (lane STATUS, L1_WORD, L2_WORD, CODE_WORD,   |
-| a core reset.                  | EPOCH_SAMPLES, top STATUS to DIV_MISMATCH and          |
-|                                | TBL_STATUS) answer 02 also until the node's first      |
-|                                | status copy after the reset has arrived, a few         |
-|                                | clk_ring cycles later. Ring-domain registers answer as |
-|                                | usual.                                                 |
-+--------------------------------+--------------------------------------------------------+
-| A core reset while a command   | The command or access is dropped. No command or access |
-| or table access is in its      | that was posted before the reset is served after it.   |
-| handshake.                     |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| A ring reset while a command   | The command is dropped, or armed if the core had       |
-| is in its handshake.           | already taken it. In both cases the stop that the ring |
-|                                | reset arms wins at the next boundary, so every running |
-|                                | channel stops and no start acts (specification section |
-|                                | 12.2).                                                 |
-+--------------------------------+--------------------------------------------------------+
-| A core reset in the middle of  | dump_tvalid falls without dump_tlast. The buffers      |
-| a stream packet.               | become empty and the tag restarts at 0, so the next    |
-|                                | packet starts with word 0 and tag 0.                   |
-+--------------------------------+--------------------------------------------------------+
-| A core reset during a report   | Both ends of every link are reset together, and the    |
-| or bias frame.                 | frame is abandoned. The biases return to 0.            |
-+--------------------------------+--------------------------------------------------------+
-| A ring reset in the middle of  | Bytes in the ring are lost and ring_out_valid is 0. A  |
-| a ring packet.                 | burst that is still running when the reset ends is     |
-|                                | dropped whole. A node frames a new packet only after   |
-|                                | one idle cycle.                                        |
-+--------------------------------+--------------------------------------------------------+
-| An access in the first cycle   | Core reset: a sample strobe or epoch strobe captured   |
-| after a reset ends.            | at the first accepted edge is taken (specification     |
-|                                | section 12.1). Ring reset: a packet that starts in the |
-|                                | first cycle out of reset, without an idle cycle before |
-|                                | it, is dropped whole and gets no answer. A packet that |
-|                                | follows one idle cycle out of reset is taken.          |
-+--------------------------------+--------------------------------------------------------+
++----------------------------------+--------------------------------------------------------+
+| Case                             | Outcome                                                |
++==================================+========================================================+
+| A ring access to a core or half  | Status 02 and read data 0, as given in section 7.3.    |
+| register of a node during a core | Ring-domain registers answer as usual.                 |
+| reset.                           |                                                        |
++----------------------------------+--------------------------------------------------------+
+| A core reset while a command or  | The command or access is dropped. No command or access |
+| table access is pending.         | that was posted before the core reset ends is          |
+|                                  | delivered after it. A command accepted more than about |
+|                                  | four core cycles before the reset starts reaches the   |
+|                                  | core before it, and the reset then clears it. One that |
+|                                  | is accepted just before the ring node sees the reset   |
+|                                  | may be dropped.                                        |
++----------------------------------+--------------------------------------------------------+
+| A ring reset while a command is  | The command is dropped, or armed if the core had       |
+| pending.                         | already taken it. In both cases the stop that the ring |
+|                                  | reset arms wins at the next boundary, so every running |
+|                                  | channel stops and no start acts (specification section |
+|                                  | 12.2).                                                 |
++----------------------------------+--------------------------------------------------------+
+| A ring reset while a table       | The access completes in the core domain. Its read data |
+| access runs.                     | are not guaranteed to reach TBL_RDATA, which the ring  |
+|                                  | reset clears.                                          |
++----------------------------------+--------------------------------------------------------+
+| A core reset in the middle of a  | dump_tvalid falls without dump_tlast. The buffers      |
+| stream packet.                   | become empty and the tag restarts at 0, so the next    |
+|                                  | packet starts with word 0 and tag 0.                   |
++----------------------------------+--------------------------------------------------------+
+| A core reset during a report or  | Both ends of every link are reset together, and the    |
+| bias frame.                      | frame is abandoned. The biases return to 0.            |
++----------------------------------+--------------------------------------------------------+
+| A ring reset in the middle of a  | Bytes in the ring are lost and ring_out_valid is 0. A  |
+| ring packet.                     | burst that is still running when the reset ends is     |
+|                                  | dropped whole and leaves no bytes on the ring.         |
++----------------------------------+--------------------------------------------------------+
+| An access in the first cycle     | Core reset: a sample strobe or epoch strobe captured   |
+| after a reset ends.              | at the first accepted edge is taken (specification     |
+|                                  | section 12.1). Ring reset: a packet whose first byte   |
+|                                  | reaches a node in its first cycle out of reset is      |
+|                                  | served, provided that the node's input was idle in its |
+|                                  | last reset cycle.                                      |
++----------------------------------+--------------------------------------------------------+
 
 10.5 Other cases
 ~~~~~~~~~~~~~~~~
 
 The remaining cases are given in the following table.
 
-+--------------------------------+--------------------------------------------------------+
-| Case                           | Outcome                                                |
-+================================+========================================================+
-| TEMP_BIN is written while      | Not allowed. The host writes TEMP_BIN only from        |
-| reports are being served.      | MIN_EPOCH_QTR clk_qtr cycles after an epoch strobe     |
-|                                | until the next strobe. A write takes effect for the    |
-|                                | reports that start after it.                           |
-+--------------------------------+--------------------------------------------------------+
-| A configuration register is    | No effect on the running channel. The value is used by |
-| written while its satellite    | the next START_L1.                                     |
-| runs.                          |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| dump_tready is low while       | dump_tdata and dump_tlast hold until the handshake.    |
-| dump_tvalid is high.           |                                                        |
-+--------------------------------+--------------------------------------------------------+
-| Sample strobes closer than     | Not allowed.                                           |
-| eight core cycles.             |                                                        |
-+--------------------------------+--------------------------------------------------------+
-
++----------------------------------+--------------------------------------------------------+
+| Case                             | Outcome                                                |
++==================================+========================================================+
+| TEMP_BIN is written while        | Not allowed. The host writes TEMP_BIN only from        |
+| reports are being served.        | MIN_EPOCH_QTR clk_qtr cycles after an epoch strobe     |
+|                                  | until the next strobe. A write takes effect for the    |
+|                                  | reports that start after it.                           |
++----------------------------------+--------------------------------------------------------+
+| A configuration register is      | No effect on the running channel. The value is used by |
+| written while its satellite      | the next START_L1.                                     |
+| runs.                            |                                                        |
++----------------------------------+--------------------------------------------------------+
+| dump_tready is low while         | dump_tdata and dump_tlast hold until the handshake.    |
+| dump_tvalid is high.             |                                                        |
++----------------------------------+--------------------------------------------------------+
+| Sample strobes closer than eight | Not allowed.                                           |
+| core cycles.                     |                                                        |
++----------------------------------+--------------------------------------------------------+

@@ -25,9 +25,9 @@ The front end delivers complex 4-bit samples of both bands at 132.8125 MS/s,
 one sample per band every eight core cycles, covering all fourteen FDMA
 slots (k = -7 to +6). In a lane, each band-channel removes its slot offset
 and Doppler with a carrier NCO and mixer, and correlates the result with the
-satellite's P code at TAPS delays one sample apart. At each epoch (nominally
-1 ms) the sums are dumped, the loop engine closes the carrier and code
-loops, and the dumps leave through the top.
+satellite's P code at ``TAPS`` delays one sample apart. At each epoch
+(nominally 1 ms) the sums are dumped, the loop engine closes the carrier and
+code loops, and the dumps leave through the top.
 
 The main figures are listed in the following table.
 
@@ -43,23 +43,23 @@ The main figures are listed in the following table.
 | Channels         | 16 satellites, 32 band-channels (2 satellites and 4 band-channels per  |
 |                  | lane)                                                                  |
 +------------------+------------------------------------------------------------------------+
-| Taps             | TAPS = 8 per band-channel (6 to 8 allowed), one sample apart           |
+| Taps             | TAPS = 6 per band-channel, one sample apart, prompt tap PROMPT = 3     |
+|                  | with early tap 2 and late tap 4                                        |
 +------------------+------------------------------------------------------------------------+
 | Accumulators     | 24-bit I and Q per tap, saturating                                     |
 +------------------+------------------------------------------------------------------------+
-| Epoch            | nominal 1 ms, at least MIN_EPOCH_QTR = 1,248 clk_qtr cycles (4.70 us)  |
-|                  | at TAPS = 8                                                            |
+| Epoch            | nominal 1 ms, at least MIN_EPOCH_QTR = 992 clk_qtr cycles (3.73 us)    |
 +------------------+------------------------------------------------------------------------+
-| Output           | AXI4-Stream, 64 bits, PACKET_WORDS = 32 x TAPS words per epoch         |
+| Output           | AXI4-Stream, 64 bits, PACKET_WORDS = 32 x TAPS = 192 words per epoch   |
 +------------------+------------------------------------------------------------------------+
 | Configuration    | byte-wide ring on clk_ring through the top and every lane              |
 +------------------+------------------------------------------------------------------------+
 | Memories         | four fakeram_256x64 (two dump buffers, bias table, bias accumulator)   |
 +------------------+------------------------------------------------------------------------+
-| Size             | about 24,000 instances per lane and 12,000 of the top, 204,000 in all  |
-|                  | (estimate)                                                             |
+| Size             | 24,055 cells per lane and 7,724 cells of the top's own logic after     |
+|                  | synthesis, 200,164 in all, plus the four SRAM macros                   |
 +------------------+------------------------------------------------------------------------+
-| Die              | about 385 x 192 um, lanes in two rows of four                          |
+| Die              | 440.694 x 220.590 um, lanes of 87.912 x 99.630 um in two rows of four  |
 +------------------+------------------------------------------------------------------------+
 
 1.1 L1-to-L2 handover
@@ -90,12 +90,28 @@ two-dimensional search over code phase and Doppler set out in
 1.2 Size
 ~~~~~~~~
 
-The constant ``TAPS`` (taps per band-channel) sets the size. It is 8 and may
-be set from 6 to 8 without changing the sample rate. It lives in the package
-``trk_pkg``, which both levels read, because a hardened lane is instantiated
-without parameter overrides. The estimate is 24,000 placed instances per
-lane and 12,000 of the top's own, 204,000 in all, plus four SRAM macros. The
-counts of each build stand in the run records: (measured in the run record).
+The constant ``TAPS`` (taps per band-channel) sets the size. It lives in the
+package ``trk_pkg``, which both levels read, because a hardened lane is
+instantiated without parameter overrides. ``TAPS`` could be set from 6 to 8
+without changing the sample rate, and it was set to 6 because at that value
+the synthesized lane (24,055 cells) came nearest its estimate of 24,000
+instances, as recorded in "TAPS selection from the first synthesis". The
+figures that follow from it are given in the following table.
+
+=============  ======================  ============================
+Constant       Definition              Value at TAPS = 6
+=============  ======================  ============================
+PROMPT         TAPS / 2                3 (early tap 2, late tap 4)
+LANE_WORDS     4 x TAPS                24 dump words per lane
+PACKET_WORDS   32 x TAPS               192 words per packet
+SLOT_QTR       4 x (4 x TAPS + 2) + 4  108 clk_qtr cycles
+MIN_EPOCH_QTR  8 x SLOT_QTR + 128      992 clk_qtr cycles (3.73 us)
+=============  ======================  ============================
+
+The top's own logic synthesized to 7,724 cells, well under the estimate of
+12,000, because its dump buffers and bias tables are SRAM macros and the
+collector holds one word per link. The placed counts of each build are
+(measured in the run record).
 
 -------
 2 Units
@@ -127,7 +143,7 @@ The lane's units are listed in data-flow order in the following table.
 |                        |        | and the L2 tap window, each at its own offset.           |
 +------------------------+--------+----------------------------------------------------------+
 | ``channel_control``    | core   | Run state, armed commands, loads at the epoch boundary,  |
-|                        |        | biases in use.                                           |
+|                        |        | biases in use, sample count.                             |
 +------------------------+--------+----------------------------------------------------------+
 | ``correlator``         | core   | Four tap updates per core cycle into 4 x TAPS complex    |
 |                        |        | accumulators, banked and clock-gated per band-channel,   |
@@ -137,7 +153,8 @@ The lane's units are listed in data-flow order in the following table.
 |                        |        | the report link in the lane's time slot.                 |
 +------------------------+--------+----------------------------------------------------------+
 | ``loop_engine``        | half   | Discriminators, lock detection, carrier and code         |
-|                        |        | filters, the L2 aiding path and the bias-link receiver.  |
+|                        |        | filters, the L2 aiding path, the bias-link receiver and  |
+|                        |        | the pending biases.                                      |
 +------------------------+--------+----------------------------------------------------------+
 | ``lane_ring_node``     | ring   | Ring forwarding, configuration and status registers,     |
 |                        |        | handshakes into the core domain.                         |
@@ -170,9 +187,11 @@ The top's units are listed in the following table.
 +----------------------+------------+--------------------------------------------------------+
 | ``stream_out``       | qtr        | AXI4-Stream master that drains the full buffers.       |
 +----------------------+------------+--------------------------------------------------------+
-| ``bias_engine``      | half       | Bias-table lookups, bias-link senders,                 |
-|                      |            | differential-bias read-modify-write, host table        |
-|                      |            | access.                                                |
+| ``bias_engine``      | half       | Bias-table lookups, differential-bias                  |
+|                      |            | read-modify-write, host table access.                  |
++----------------------+------------+--------------------------------------------------------+
+| ``bias_sender``      | half, core | Queue of two bias frames and the byte senders of the   |
+|                      |            | eight bias links.                                      |
 +----------------------+------------+--------------------------------------------------------+
 | ``divider_check``    | core       | Comparison of every lane's divider phase with the      |
 |                      |            | top's.                                                 |
@@ -191,38 +210,67 @@ The top registers the samples at the west pins and passes them through a
 pipeline of equal depth to every lane. The stages are the west input
 register (cycle 1), a register in the middle of the central channel (cycle
 2), one register per lane column feeding the two lanes of that column (cycle
-3) and the lane's input register (cycle 4). Every lane therefore registers
+3) and the lane's port register (cycle 4). Every lane therefore registers
 each sample on the same core cycle, the fourth after the pin.
 ``sample_strobe`` marks a sample for one core cycle, and strobes are at
-least eight core cycles apart.
+least eight core cycles apart. The sample registers load only on a strobe.
 
-The epoch strobe is captured by a ``clk_qtr`` register at the west edge. The
-epoch is attached to the first sample whose strobe the west input register
-captures at a core edge later than that ``clk_qtr`` edge. The tag follows
-that sample through the same pipeline, so each lane sees ``epoch`` high in
-the same cycle as the tagged sample's strobe. The tagged sample is sample 0
-of the new epoch, and samples are numbered from it within the epoch.
+The epoch strobe is captured by a ``clk_qtr`` register at the west edge, at
+the ``clk_qtr`` edge Q. The epoch is accepted unless a fill is running
+(section 9.1). An accepted epoch is attached to the first sample whose
+strobe the west input register captures at a core edge after Q. A sample
+captured at Q itself is not tagged. The tag joins the sample at the central
+register and follows it through the same pipeline, so each lane sees
+``epoch`` high in the same cycle as the tagged sample's strobe. The tagged
+sample is sample 0 of the new epoch, and samples are numbered from it within
+the epoch. An accepted epoch must be followed by a sample strobe, because
+the fill that it starts ends only when all eight lanes have reported
+(section 9.1).
 
-3.2 Correlator schedule
-~~~~~~~~~~~~~~~~~~~~~~~
+3.2 Sample pipeline and correlator schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The correlator updates four taps per core cycle and repeats its schedule
-every eight core cycles, which is the sample period. The schedule is given
-in the following table. With ``TAPS`` below 8, the second cycle of each pair
-updates ``TAPS`` - 4 taps.
+A lane processes each sample in the pipeline given in the following table.
+Its cycles are counted from cycle 0, the core cycle in which the lane's port
+register (the fourth stage above) holds the sample and its strobe.
 
-==========  ==============  ===============  ===============
-Core cycle  Band-channel b  Channel          Taps (TAPS = 8)
-==========  ==============  ===============  ===============
-0           0               satellite A, L1  0 to 3
-1           0               satellite A, L1  4 to 7
-2           1               satellite A, L2  0 to 3
-3           1               satellite A, L2  4 to 7
-4           2               satellite B, L1  0 to 3
-5           2               satellite B, L1  4 to 7
-6           3               satellite B, L2  0 to 3
-7           3               satellite B, L2  4 to 7
-==========  ==============  ===============  ===============
++----------+------------------------------------------------------------------------+
+| Cycle    | Step                                                                   |
++==========+========================================================================+
+| 0        | Port register. The epoch boundary loads (starts, stops, biases and run |
+|          | state) take effect at the end of this cycle.                           |
++----------+------------------------------------------------------------------------+
+| 1        | Carrier table index and phase step.                                    |
++----------+------------------------------------------------------------------------+
+| 2        | Cosine and sine, code step (code NCO, P-code advance and history       |
+|          | shift).                                                                |
++----------+------------------------------------------------------------------------+
+| 3        | Mixer outputs and tap windows registered.                              |
++----------+------------------------------------------------------------------------+
+| 4 to 11  | Correlator reads, read j in cycle 4 + j.                               |
++----------+------------------------------------------------------------------------+
+| 5 to 12  | Correlator sums.                                                       |
++----------+------------------------------------------------------------------------+
+| 6 to 13  | Accumulator writes.                                                    |
++----------+------------------------------------------------------------------------+
+
+The correlator updates four taps per read and repeats its schedule every
+eight core cycles, which is the sample period. The schedule is given in the
+following table. With ``TAPS`` = 6, the second read of each pair updates two
+taps.
+
+======  ==============  ===============  ===============
+Read j  Band-channel b  Channel          Taps (TAPS = 6)
+======  ==============  ===============  ===============
+0       0               satellite A, L1  0 to 3
+1       0               satellite A, L1  4 and 5
+2       1               satellite A, L2  0 to 3
+3       1               satellite A, L2  4 and 5
+4       2               satellite B, L1  0 to 3
+5       2               satellite B, L1  4 and 5
+6       3               satellite B, L2  0 to 3
+7       3               satellite B, L2  4 and 5
+======  ==============  ===============  ===============
 
 The lane thus takes one sample per band every eight core cycles. The
 workload run of the testbench measures this as ``core_cycles_per_sample``
@@ -283,16 +331,19 @@ CODE_RATE_NOMINAL  165,250,130  5.11 Mchip/s             +0.06 LSB
 Each satellite has a 32-bit code phase and a 32-bit code word. After the
 history shift of section 4.3, the code phase advances by the code word, and
 a carry out of bit 31 advances the P-code generator by one chip. At the
-nominal word there are 25.99 samples per chip.
+nominal word there are 25.99 samples per chip. While L1 is stopped, the
+satellite's generator, code NCO and chip history hold.
 
 The generator is a 25-bit shift register g with output chip g[24]. An
 advance shifts g left by one and enters g[24] xor g[2] (polynomial 1 + x^3 +
-x^25), and counts one chip. An advance that would bring the chip count to
-``PCODE_LENGTH`` (5,110,000) instead restarts the generator with g all ones
-and a count of 0, so every period holds exactly 5,110,000 chips (1 s). From
-the all-ones state the restart is first reached after about 1.06e9 core
-cycles, which is why a start command loads both the state and the chip
-count. A short test can then start a channel just before the restart.
+x^25), and counts one chip in a 23-bit count. An advance that would bring
+the count to ``PCODE_LENGTH`` (5,110,000) instead restarts the generator
+with g all ones and a count of 0, so every period holds exactly 5,110,000
+chips (1 s). From the all-ones state the restart is first reached after
+about 1.06e9 core cycles, which is why a start command loads both the state
+and the chip count. A short test can then start a channel just before the
+restart. A loaded count at or above 5,110,000 counts up, wraps at 2^23 and
+restarts the generator when it next reaches 5,110,000.
 
 4.3 Chip history and tap windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,9 +357,10 @@ of band-channel b then reads::
 
 where ``WINDOW_BASE`` = 12 and the code bias is the satellite's L1 or L2
 code bias in samples (16-bit signed). The tap index grows with delay. The
-prompt tap is ``PROMPT`` = ``TAPS``/2, the early tap ``PROMPT`` - 1 and the
-late tap ``PROMPT`` + 1. At ``TAPS`` = 8 the window spans seven samples (53
-ns, 0.27 chip), and the code bias can move it by -12 to +12 samples.
+prompt tap is ``PROMPT`` = ``TAPS``/2 = 3, the early tap ``PROMPT`` - 1 and
+the late tap ``PROMPT`` + 1. At ``TAPS`` = 6 the window spans five samples
+(37.6 ns, 0.19 chip), and the code bias can move it by -12 to +14 samples
+(offsets 0 to 26).
 
 4.4 Accumulators
 ~~~~~~~~~~~~~~~~
@@ -328,23 +380,31 @@ of wrapping.
 
 At the boundary (the sample-0 strobe), the accumulators of every
 band-channel are copied to the shadow registers and restart from sample 0's
-contribution. The shadow of an epoch therefore holds the sums over its
-samples 0 to N - 1. A stopped channel contributes 0, so its accumulators are
-zero from the first boundary after it stops, and a channel that starts does
-so from zero. A dump never holds samples of an earlier epoch.
+contribution. Each shadow is captured in its read cycle of sample 0, so all
+of them are complete after cycle 11 of that sample. The shadow of an epoch
+therefore holds the sums over its samples 0 to N - 1. A stopped channel
+contributes 0, so its accumulators are zero from the first boundary after it
+stops, and a channel that starts does so from zero. A dump never holds
+samples of an earlier epoch.
 
 ``EPOCH_SAMPLES`` counts the sample strobes of the last completed epoch,
-whether channels run or not (24 bits, saturating).
+whether channels run or not (24 bits, saturating). It reads 0 after a core
+reset until the first boundary, and its first value counts all sample
+strobes since the reset.
 
 -------------
 5 Loop engine
 -------------
 
 The loop engine runs on ``clk_half``. It has one datapath shared by the four
-band-channels and a dedicated L2 aiding path, and it takes 16 ``clk_half``
-cycles per boundary, eight per satellite. It uses the shadow registers of
-every band-channel that ran the whole ended epoch, meaning that the channel
-was running at the boundary that opened the epoch.
+band-channels and a dedicated L2 aiding path. At each boundary the lane
+requests it in core cycles 12 and 13 of sample 0, after the shadows are
+complete, and it then takes 32 ``clk_half`` cycles, 16 per satellite. It
+serves satellite A before B, and within a satellite L2 before L1. It uses
+the shadow registers of each band-channel that ran the whole ended epoch,
+meaning that the channel was running at the boundary that opened the epoch.
+The commands of the boundary act before the engine works on the ended epoch
+(section 6).
 
 5.1 Discriminators and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,15 +418,18 @@ The prompt, early and late sums are IP, QP (tap ``PROMPT``), IE, QE
 The lock condition of an epoch is \|IP\| >= ``LOCK_MIN`` and \|IP\| >= 2 x
 \|QP\|. Each band-channel counts epochs that meet it, saturating at 3 and
 returning to 0 on an epoch that does not. The channel is locked while the
-count is at least max(``LOCK_EPOCHS``, 1). A stopped channel has a count of
-0 and is not locked.
+count is at least max(``LOCK_EPOCHS``, 1). A band-channel that is stopped at
+a boundary, or started there (an L2 restarted by ``START_L2`` included), has
+a count of 0 after that boundary's update. A stopped channel is therefore
+never locked.
 
 5.2 Filters and frequency words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The filters and frequency words are given in the following table. ``>>>`` is
 an arithmetic (floor) shift, sat32 saturates to 32-bit signed, and slot_k =
-``SLOT`` - 7 as a signed value.
+``SLOT`` - 7 as a signed value. The L1 loop output is formed from the
+Doppler state after its update.
 
 +------------------------------+----------------------------------------------------------+
 | Quantity                     | Update after each epoch that the channel ran whole       |
@@ -378,7 +441,8 @@ an arithmetic (floor) shift, sat32 saturates to 32-bit signed, and slot_k =
 | Code adjustment (code_adj)   | code_adj = sat32(code_adj + (d_code >>> KC))             |
 +------------------------------+----------------------------------------------------------+
 | L2 residual (resid)          | resid = sat32(resid + (d_car >>> KL2)), with the L2      |
-|                              | discriminator, only if L2 ran the whole epoch            |
+|                              | discriminator, only if L2 ran the whole epoch and was    |
+|                              | not restarted at this boundary                           |
 +------------------------------+----------------------------------------------------------+
 | L1 frequency word            | (slot_k x L1_SLOT_STEP + out) mod 2^32                   |
 +------------------------------+----------------------------------------------------------+
@@ -388,7 +452,8 @@ an arithmetic (floor) shift, sat32 saturates to 32-bit signed, and slot_k =
 +------------------------------+----------------------------------------------------------+
 
 The gains are fields of ``LOOP_GAINS``, given in the following table. They
-are taken into use at ``START_L1``.
+are captured with ``START_L1`` (section 6) and used from the boundary at
+which it acts.
 
 ====  ===============  =====  ==============================
 Gain  LOOP_GAINS bits  Reset  Use
@@ -401,7 +466,8 @@ KL2   15:12            12     L2 residual gain
 
 At ``START_L1`` the loop output and the Doppler state both take
 ``L1_DOPPLER`` and the code adjustment is 0. At ``START_L2`` the residual is
-0 and the L2 word uses the loop output in use.
+0 and the L2 word uses the loop output in effect, the one formed by the
+update of the previous boundary.
 
 5.3 L2 aiding path
 ~~~~~~~~~~~~~~~~~~
@@ -434,25 +500,45 @@ L2 residual takes this up with the ionospheric part.
 5.4 Update timing
 ~~~~~~~~~~~~~~~~~
 
-New words computed from the dump of epoch n take effect at sample
-``APPLY_SAMPLE`` = 32 of epoch n + 1, when the NCOs load the staged words.
-The engine's 16 half cycles are well inside the 128 half cycles (32 samples
-x 8 core cycles / 2) before that sample. Between a start and the first
-apply, the start values hold. The first update after a start uses the first
-full epoch, because an update needs a channel that ran the whole epoch.
+New words computed from the dump of epoch n are staged and load into the
+NCOs at sample ``APPLY_SAMPLE`` = 32 of epoch n + 1, in cycle 0 of that
+sample, so the phase increments of sample 32 already use them. The engine
+finishes within 40 of the 128 half cycles (32 samples x 8 core cycles / 2)
+before that sample. The loads are given in the following table. A word that
+is not loaded at sample 32 is replaced by the next boundary's update.
+
++----------------------------------+------------------------------------------------------+
+| Word                             | Loaded at sample 32 when                             |
++==================================+======================================================+
+| L1 frequency word and code word  | L1 runs and ran the whole previous epoch             |
++----------------------------------+------------------------------------------------------+
+| L2 frequency word                | L2 runs and L1 ran the whole previous epoch (an L2   |
+|                                  | started at the boundary included, whose start word   |
+|                                  | holds until sample 32)                               |
++----------------------------------+------------------------------------------------------+
+
+Between a start and the first load, the start values hold. The first update
+after ``START_L1`` uses the first full epoch, because an update needs a
+channel that ran the whole epoch. A stopped band-channel keeps its words,
+and ``L1_WORD``, ``L2_WORD`` and ``CODE_WORD`` read the words in effect in
+the core domain.
 
 5.5 Satellite report
 ~~~~~~~~~~~~~~~~~~~~
 
 After each boundary the lane reports, for each satellite, the epoch just
-ended. The report carries the satellite's slot, whether L1 ran the whole
-epoch, an estimate and its valid bit. The estimate is::
+ended. The report carries the satellite's slot code, whether L1 ran the
+whole epoch, an estimate and its valid bit. The slot code is the ``SLOT``
+captured by the last ``START_L1`` that acted, and 0 after a core reset. The
+estimate is computed from both bands' shadows in each report::
 
     estimate = sat16((d_code_L1 - d_code_L2) >>> 4)
 
-and it is valid only when both bands ran the whole epoch and both were
-locked before and after this update. Satellites tracked on L1 alone
-therefore never enter the differential-bias accumulation.
+It is valid only when both bands ran the whole epoch and both were locked
+before and after this update. A band that stops at the boundary has a lock
+count of 0 after the update (section 5.1), so its last report is not valid.
+Satellites tracked on L1 alone therefore never enter the differential-bias
+accumulation.
 
 ------------------
 6 Channel commands
@@ -461,12 +547,29 @@ therefore never enter the differential-bias accumulation.
 Channels run only after a start command written to the lane's ``CTRL``
 register (the register map is in the Cicely-TRK interface specification,
 section 8). A command does not act when it is written. It is taken into the
-lane's core domain, where it only arms the satellite. ``START_L1`` also
-captures the satellite's configuration registers and the lane's loop
-settings at that moment. The armed command then acts at the next epoch
-boundary, on the sample-0 strobe, and sample 0 of that epoch is the first
-sample it affects. Code phase and carrier phase are therefore defined by the
-epoch, and not by the host's timing or the lane's position on the ring.
+lane's core domain, where it only arms the satellite. The armed command then
+acts at the next epoch boundary, on the sample-0 strobe, and sample 0 of
+that epoch is the first sample it affects. Code phase and carrier phase are
+therefore defined by the epoch, and not by the host's timing or the lane's
+position on the ring.
+
+6.1 Command timing
+~~~~~~~~~~~~~~~~~~
+
+A ``CTRL`` write reaches the lane's core domain as a one-cycle
+``command_valid``, 2 to 4 core cycles after the ring edge at which the lane
+takes the packet's status byte. In that cycle ``START_L1`` captures the
+satellite's configuration registers (``SLOT`` to ``L1_DOPPLER``) and the
+lane's ``LOOP_GAINS``, ``LOCK_MIN`` and ``LOCK_EPOCHS``, and a write with
+``START_L2`` clears ``L2_REFUSED``. Later writes to those registers do not
+affect the captured start, but a second ``START_L1`` before the boundary
+captures them again. The command is armed three core cycles after
+``command_valid``. It acts at a boundary whose sample-0 strobe is in the
+lane's port register (cycle 0) at least four core cycles after
+``command_valid``, and otherwise at the next boundary.
+
+6.2 Loads and rules
+~~~~~~~~~~~~~~~~~~~
 
 The loads of each command are given in the following table.
 
@@ -475,25 +578,39 @@ The loads of each command are given in the following table.
 +==============+==========================================================================+
 | START_L1     | Generator state from PCODE_STATE, chip count from CHIP_COUNT, code phase |
 |              | from CODE_PHASE, code word from CODE_RATE, every history entry from the  |
-|              | loaded state's output chip, L1 carrier phase 0, Doppler state and loop   |
-|              | output from L1_DOPPLER, code adjustment 0, both lock counts 0. SLOT,     |
+|              | loaded state's output chip, L1 carrier phase 0, L1 word from slot_k x    |
+|              | L1_SLOT_STEP + L1_DOPPLER, Doppler state and loop output from            |
+|              | L1_DOPPLER, code adjustment 0, both lock counts 0. The captured SLOT,    |
 |              | LOOP_GAINS, LOCK_MIN and LOCK_EPOCHS are taken into use.                 |
 +--------------+--------------------------------------------------------------------------+
-| START_L2     | L2 carrier phase 0, L2 residual 0, L2 word from the loop output in use   |
-|              | (section 5.3).                                                           |
+| START_L2     | L2 carrier phase 0, L2 residual 0, L2 word from slot_k x L2_SLOT_STEP +  |
+|              | round79(out) with the loop output in effect (section 5.2).               |
 +--------------+--------------------------------------------------------------------------+
-| STOP         | Both bands stop. Generator, NCOs and words hold.                         |
+| STOP         | Both bands stop. Generator, code NCO, chip history, carrier phases and   |
+|              | words hold.                                                              |
 +--------------+--------------------------------------------------------------------------+
 
 After ``START_L1`` acts, sample 0 of the epoch is the channel's first
 correlated sample, and the loaded generator state already drives its history
-shift. ``START_L1`` is taken only if L1 is stopped at that boundary.
-``START_L2`` is accepted only if L1 runs and is locked at that boundary.
-Otherwise it is refused, and the sticky ``L2_REFUSED`` status bit is set.
+shift. At a boundary the commands are decided in the following order.
+
+1. ``STOP`` wins over any armed start. Both bands stop, and an armed start
+   is dropped without setting ``L2_REFUSED``.
+2. ``START_L1`` acts only if L1 is stopped. For a running L1 it is dropped
+   without any other effect.
+3. ``START_L2`` is judged against the run state and lock of L1 as they stand
+   at the boundary, that is, the lock from the previous update. It is
+   accepted only if L1 runs and is locked. Otherwise it is refused and the
+   sticky ``L2_REFUSED`` status bit is set. A ``START_L1`` acting at the same
+   boundary therefore makes a ``START_L2`` of that boundary refused. If a
+   refusal and a ``CTRL`` write with ``START_L2`` fall in the same core
+   cycle, the refusal wins.
+4. ``START_L2`` for a running L2 restarts it with carrier phase 0, residual
+   0 and the start word.
+
 After ``STOP`` acts, sample 0 of the new epoch is no longer correlated. L2
-also stops whenever L1 stops. How commands combine, and what happens when
-they meet a reset or an epoch, is specified in the Cicely-TRK interface
-specification, section 10.
+also stops whenever L1 stops. The outcomes when commands meet a reset or an
+epoch are given in the Cicely-TRK interface specification, section 10.
 
 --------
 7 Biases
@@ -512,10 +629,14 @@ Bits   Field            Unit             Applied to
 63:48  L2 carrier bias  2^-16 cycle      L2 mixer table index
 =====  ===============  ===============  ====================
 
-The lane holds the biases it receives as pending and applies them at the
-next boundary, on sample 0. All biases are 0 after a core reset. The code
-bias moves the tap window (section 4.3), and the carrier bias offsets the
-mixer index (section 4.1).
+The loop engine holds the last frame received for each satellite as its
+pending biases, outside the satellite's clock gate. At each boundary the
+lane applies the pending biases, on sample 0, whether the satellite runs or
+not. All biases are 0 after a core reset. The code bias moves the tap window
+(section 4.3), and the carrier bias offsets the mixer index (section 4.1).
+Biases act one boundary after the report that fetched them, so the first
+epoch after ``START_L1`` uses the bias-table entry of the previous slot
+code.
 
 -----------------------------
 8 Links between lanes and top
@@ -525,28 +646,32 @@ mixer index (section 4.1).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After each boundary, every lane sends its dumps and satellite reports to the
-top on its report link, 16 bits per ``clk_qtr`` cycle. The lanes count
-``clk_qtr`` cycles from the first ``clk_qtr`` edge after their epoch pulse,
-which is the same edge in every lane. Lane k starts k x ``SLOT_QTR`` cycles
-after lane 0, and lane 0 starts within a few cycles of that edge, after a
-pipeline latency that is the same in every lane. ``SLOT_QTR`` = 4 x (4 x
-``TAPS`` + 2) + 4 = 140 cycles at ``TAPS`` = 8. A slot holds 4 x ``TAPS``
-dump words and two satellite words, four beats each (136 beats), followed by
-4 idle cycles. The words are sent every epoch, whether the channels run or
-not.
+top on its report link, 16 bits per ``clk_qtr`` cycle. A lane counts
+``clk_qtr`` cycles from the first ``clk_qtr`` edge after its epoch port
+register rises, which is the same edge in all lanes (qtr cycle 0). Beat j of
+lane k is in the lane's quarter-rate output register in qtr cycle k x
+``SLOT_QTR`` + j + 4 and reaches ``report_data`` one core cycle later,
+through the lane's port register. Each beat therefore lasts four core cycles
+at the pin. ``SLOT_QTR`` = 4 x (4 x ``TAPS`` + 2) + 4 = 108 cycles at
+``TAPS`` = 6. A slot holds 4 x ``TAPS`` = 24 dump words and two satellite
+words, four beats each (104 beats), followed by 4 idle cycles. The words are
+sent every epoch, whether the channels run or not.
 
-The lanes send in turn, so the top writes one dump word every four
-``clk_qtr`` cycles into a single-port buffer, with one holding register per
-link. All eight slots take 8 x 140 = 1,120 ``clk_qtr`` cycles (4.22 us). The
-beat and word formats are in the Cicely-TRK interface specification, section
-6.
+The top registers each link on ``clk_core`` and samples the register on
+``clk_qtr``, so each beat is taken once. The lanes send in turn, so the top
+writes one dump word every four ``clk_qtr`` cycles into a single-port
+buffer, with one holding register per link. All eight slots take 8 x 108 =
+864 ``clk_qtr`` cycles (3.25 us). The beat and word formats are in the
+Cicely-TRK interface specification, section 6.
 
 8.2 Bias link
 ~~~~~~~~~~~~~
 
 For each satellite report the top returns a frame of nine bytes on that
-lane's bias link, one byte per ``clk_half`` cycle (section 10). The frame
-format is in the Cicely-TRK interface specification, section 6.
+lane's bias link, one byte per ``clk_half`` cycle (section 10). A gap in
+``bias_valid`` restarts the lane's framing, and frames can follow each other
+without a gap. The frame format is in the Cicely-TRK interface
+specification, section 6.
 
 ---------------------------------
 9 Dump buffers, stream and epochs
@@ -556,34 +681,42 @@ format is in the Cicely-TRK interface specification, section 6.
 ~~~~~~~~~~~~~~~~~~~~
 
 The two dump buffers (``u_dump_buffer_a`` and ``u_dump_buffer_b``) each have
-a full flag, clear after reset. At each forwarded epoch the collector takes
-an empty buffer, A if both are empty, and writes each dump word at word
-index k x 4 x ``TAPS`` + b x ``TAPS`` + t, tagged with the epoch count. The
-buffer is marked full when its last word is written.
+a full flag, clear after reset. The buffer is chosen when an epoch is
+accepted, A if it is empty and otherwise B. The fill starts at the next
+``clk_qtr`` edge. The collector writes each dump word into the SRAM at the
+second ``clk_qtr`` edge after the one that takes its last beat, at word
+index k x 4 x ``TAPS`` + b x ``TAPS`` + t from the b and t fields of the
+word, tagged with the epoch count. A dump word with t >= ``TAPS`` is
+dropped. The full flag is set on the edge that writes the last word.
 
-``EPOCH_COUNT`` increments at every forwarded epoch and starts from 0 after
-a core reset. A packet's tag is the count of the epoch strobe that closed
-the interval it holds. After a core reset every channel is stopped, so the
-first packet (tag 0) holds zeros.
+``EPOCH_COUNT`` increments at each accepted epoch and starts from 0 after a
+core reset. A packet's tag is the count of the epoch strobe that closed the
+interval it holds. After a core reset every channel is stopped, so the first
+packet (tag 0) holds zeros.
 
-A fill runs from the forwarded epoch until the last lane's last word has
-arrived. An epoch strobe that arrives during a fill is not forwarded. It is
-ignored and counted in ``EPOCH_IGNORED``, because a boundary in the lanes
-would overwrite shadow registers that are still being sent. An epoch that
-finds no empty buffer is still forwarded and runs its fill without writes.
-Its dump words are dropped, the drop is counted in ``OVERRUN``, and the
-epoch count still advances, so the consumer sees a gap in the tags. The
-satellite reports of such an epoch are served as usual.
+A fill ends when all eight links have sent 4 x ``TAPS`` + 2 words. It has no
+timeout, so a lane that does not report stalls it. An epoch strobe that
+arrives during a fill is ignored and counted in ``EPOCH_IGNORED``, because a
+boundary in the lanes would overwrite shadow registers that are still being
+sent. An epoch that finds no empty buffer is still accepted and runs its
+fill without writes. Its dump words are dropped, the drop is counted in
+``OVERRUN``, and the epoch count still advances, so the consumer sees a gap
+in the tags. The satellite reports of such an epoch are served as usual, in
+the order lane 0 satellite A, lane 0 satellite B, lane 1 satellite A and so
+on.
 
 9.2 Stream
 ~~~~~~~~~~
 
 The stream drains the full buffers in the order in which they were filled,
-one packet per buffer, and marks a buffer empty after the handshake of its
-last word. The packet format is given in the Cicely-TRK interface
-specification, section 5. With ``dump_tready`` held high a packet takes
-``PACKET_WORDS`` ``clk_qtr`` cycles (0.96 us at ``TAPS`` = 8), so the two
-buffers absorb a stall of about one epoch.
+one packet per buffer. The first ``dump_tvalid`` of a packet follows the
+full flag by two ``clk_qtr`` cycles. A packet carries one word per
+``clk_qtr`` cycle while ``dump_tready`` is high, one idle cycle separates
+two packets, and the buffer becomes empty at the handshake of its last word.
+The packet format is given in the Cicely-TRK interface specification,
+section 5. With ``dump_tready`` held high a packet takes ``PACKET_WORDS`` =
+192 ``clk_qtr`` cycles (0.72 us), so the two buffers absorb a stall of about
+one epoch.
 
 9.3 Minimum epoch interval
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,17 +724,17 @@ buffers absorb a stall of about one epoch.
 Epoch strobes must be at least ``MIN_EPOCH_QTR`` = 8 x ``SLOT_QTR`` + 128
 ``clk_qtr`` cycles apart. The interval covers the eight lane slots, during
 which the shadow registers must hold, plus a margin. The margin covers the
-tagging of the epoch to a sample and the pipeline to the lanes, the link and
-collector registers, and the last lane's bias frames, which must reach the
-lane before the next boundary. The sum at ``TAPS`` = 8 is given in the
-following table.
+tagging of the epoch to a sample and the pipeline to the lanes, the four
+cycles before a lane's first beat, the link and collector registers, and the
+last lane's bias frames, which must reach the lane before the next boundary.
+The sum at ``TAPS`` = 6 is given in the following table.
 
 ==============================  ==============  =======
 Part                            clk_qtr cycles  Time
 ==============================  ==============  =======
-8 lane slots of SLOT_QTR = 140  1,120           4.22 us
+8 lane slots of SLOT_QTR = 108  864             3.25 us
 margin                          128             0.48 us
-MIN_EPOCH_QTR                   1,248           4.70 us
+MIN_EPOCH_QTR                   992             3.73 us
 ==============================  ==============  =======
 
 A strobe during a fill is ignored and counted (section 9.1). No other
@@ -613,8 +746,8 @@ is 265,625 ``clk_qtr`` cycles.
 --------------
 
 For each satellite report (lane k, satellite s), the bias engine reads the
-bias table at address {slot, ``TEMP_BIN``} and sends the word as a frame on
-lane k's bias link. The biases are returned for every report. If the
+bias table at address {slot code, ``TEMP_BIN``} and sends the word as a
+frame on lane k's bias link. The biases are returned for each report. If the
 report's estimate is valid, the engine also adds the estimate to the bias
 accumulator at the same address by a read-modify-write. The accumulator word
 holds a 40-bit signed sum (bits 63:24) and a 24-bit count (bits 23:0). A
@@ -622,17 +755,43 @@ count of 0xFFFFFF marks the entry full, and a full entry does not change.
 Otherwise the sum adds the sign-extended estimate and the count increments.
 A sum that would overflow saturates and marks the entry full.
 
-Antipodal satellites share a slot, so two reports can address one entry back
-to back. The read-modify-write pipeline forwards the pending sum to the next
-read of the same address, so both updates count. The host reaches both SRAMs
-through the top's table registers. The engine has priority, and its
-read-modify-write is atomic with respect to host accesses. The outcomes are
-given in the Cicely-TRK interface specification, section 10.
+The engine runs on ``clk_half`` in the stages given in the following table.
 
-After each core reset the engine writes zero to all 256 accumulator words
-(256 ``clk_half`` cycles, 0.48 us) before it serves reports or host
-accesses, so that the accumulation restarts from zero after every core
-reset, whatever the SRAM held.
++----------------+------------------------------------------------------------------------+
+| Stage          | Work                                                                   |
++================+========================================================================+
+| Report queue   | Holds up to two satellite reports in arrival order.                    |
++----------------+------------------------------------------------------------------------+
+| Lookup         | Reads the bias table and, for a valid estimate, the accumulator. A     |
+|                | report enters this stage only while the frame queue has room and, for  |
+|                | a valid estimate, while no write-back holds the accumulator port.      |
++----------------+------------------------------------------------------------------------+
+| Read data      | Pushes the frame into the frame queue (two frames), which the links    |
+|                | send one frame at a time.                                              |
++----------------+------------------------------------------------------------------------+
+| Update         | Forms the new sum and count.                                           |
++----------------+------------------------------------------------------------------------+
+| Write-back     | Writes the accumulator entry.                                          |
++----------------+------------------------------------------------------------------------+
+
+Antipodal satellites share a slot, so two reports can address one entry back
+to back. A read of an address still in the pipeline takes the newest pending
+sum, from the update stage first and then from the write-back, so both
+updates count.
+
+The host reaches both SRAMs through the top's table registers. The SRAM
+ports are granted in the order clear sweep, engine, host. The host is
+granted only in a half cycle in which the engine starts no lookup, and a
+host access to the accumulator also waits while any read-modify-write is
+between its read and its write-back. A granted host read or write completes
+one half cycle later. The outcomes are given in the Cicely-TRK interface
+specification, section 10.
+
+After each core reset the engine writes zero to all 256 accumulator words,
+from the first ``clk_half`` edge after core reset falls (256 ``clk_half``
+cycles, 0.48 us), and it serves no report or host access until the sweep
+ends. The accumulation thus restarts from zero after each core reset,
+whatever the SRAM held.
 
 ---------
 11 Clocks
@@ -661,8 +820,8 @@ The clocks are listed in the following table.
 
 Each divider (one in the top and one in each lane) is a 2-bit counter on
 ``clk_core`` that enables two integrated clock gates. The ``clk_half`` gate
-is enabled while count[0] is 1, and the ``clk_qtr`` gate while the count is
-3. Both gates are also enabled while the level's core reset is asserted, so
+is enabled while count[0] is 1, and the ``clk_qtr`` gate while the count is 3.
+Both gates are also enabled while the level's core reset is asserted, so
 that every flop sees clock edges during reset. A gate passes core edge e
 when its enable after edge e - 1 is 1.
 
@@ -685,19 +844,21 @@ the first divided edges after the release fall where the counters place
 them.
 
 Each lane returns its count on ``div_phase``. The top compares it with its
-own count, delayed by the same number of registers, from two core cycles
-after core reset on. A mismatch sets the lane's sticky ``DIV_MISMATCH`` bit.
+own count, delayed by two registers like the lane's, from two core edges
+after its core reset falls. A mismatch sets the lane's sticky
+``DIV_MISMATCH`` bit.
 
 11.3 Clock tree
 ~~~~~~~~~~~~~~~
 
 ``clk_core`` enters at the southwest corner, climbs the west margin to the
-central channel and runs east to the middle of the lane array. An H-tree
-then reaches the eight lane clock pins and the top's strip with equal wire
-and buffer depth. Each lane places its divider gates beside its clock pin,
-and the counter flops are ordinary core sinks. The clock tree is routed on
-M5 to M7 with double spacing. The insertion budgets are given in the
-following table.
+central channel and runs east to the middle of the lane array. An H-tree of
+equal buffer depth then reaches the four lane columns, each of which feeds
+the clock pins of its south and north lane, and a branch of the same depth
+reaches the top's strip. Each lane places its divider gates beside its clock
+pin, and the counter flops are ordinary core sinks. The top's clock tree is
+routed on M5 to M7 and the lane's on M4 to M6, both with double spacing. The
+insertion budgets are given in the following table.
 
 ========================================  =============  ======================
 Segment                                   clk_core (ps)  clk_half, clk_qtr (ps)
@@ -724,8 +885,10 @@ multicycle path is used. Core-to-divided crossings stay inside one level.
 Every functional signal that crosses a lane boundary is registered on
 ``clk_core`` or ``clk_ring`` on both sides, so each lane's timing view is
 exact. ``clk_ring`` is asynchronous to the other clocks, and its crossings
-pass synchronizers or handshakes. The timing targets are given in the
-following table.
+pass synchronizers or handshakes. Every path between ``clk_ring`` and the
+core clocks is bounded to one core period, clock latency aside, and has no
+hold check, and the same bound applies from the reset pins and from
+``lane_index``. The timing targets are given in the following table.
 
 +------------------------------------+----------------------------------------------------+
 | Target                             | Value                                              |
@@ -734,10 +897,14 @@ following table.
 +------------------------------------+----------------------------------------------------+
 | Hold corners                       | SS and FF                                          |
 +------------------------------------+----------------------------------------------------+
+| Constrained periods                | clk_core 941.17 ps in func and 10 ns in shift,     |
+|                                    | clk_ring 10 ns                                     |
++------------------------------------+----------------------------------------------------+
 | On-chip variation                  | 5% on extracted parasitics                         |
 +------------------------------------+----------------------------------------------------+
-| Setup uncertainty                  | 3% of each period: 28 ps clk_core, 56.5 ps         |
-|                                    | clk_half, 113 ps clk_qtr                           |
+| Setup uncertainty                  | 28.3 ps clk_core, 56.5 ps clk_half, 113 ps clk_qtr |
+|                                    | (3% of each period), 300 ps clk_ring, and 300 ps   |
+|                                    | on every clock in shift                            |
 +------------------------------------+----------------------------------------------------+
 | Hold uncertainty                   | 8 ps                                               |
 +------------------------------------+----------------------------------------------------+
@@ -772,29 +939,37 @@ While ``rst_core_n`` is low, the dividers are cleared, every clock gate is
 open and every core, half and quarter flop is reset. The release follows
 section 11.2. A core reset alone clears the run state of every channel. All
 channels stop, armed commands are dropped, and accumulators, shadows, loop
-states and biases return to 0. The configuration registers keep their
-values, so the channels stay stopped until they are started again. The dump
-buffers become empty, the epoch count restarts at 0, and a packet in
+states, slot codes and biases return to 0. The configuration registers keep
+their values, so the channels stay stopped until they are started again. The
+dump buffers become empty, the epoch count restarts at 0, and a packet in
 progress ends without ``dump_tlast``. The bias accumulator is cleared by the
-sweep of section 10, while the bias table keeps its contents.
+sweep of section 10, while the bias table and ``TBL_RDATA`` keep their
+contents.
 
 The logic leaves reset on the core edge R + 17, counting from the edge R at
 which the dividers leave clear. Seen at the pins, that is the core edge
 after which ``div_phase`` returns to 0 for the fourth time after the clear.
 A sample strobe captured by the west input register at that edge is the
-first accepted, and an epoch strobe captured at the next ``clk_qtr`` edge (R
-+ 20) is the first accepted.
+first accepted, and an epoch strobe captured at the next ``clk_qtr`` edge (R +
+20) is the first accepted.
 
 12.2 Ring reset
 ~~~~~~~~~~~~~~~
 
-A ring reset alone returns the ring nodes and the configuration registers to
-their reset values. Running channels stop at the next epoch boundary, as if
-``STOP`` had been written for every satellite. That stop stays armed from
-the ring reset until the next boundary and wins there, so no start armed
-before that boundary acts, including one that was in its handshake when the
-reset came. After the reset a node frames packets only after it has seen one
-idle cycle (``ring_in_valid`` = 0).
+A ring reset alone returns the ring nodes, the configuration registers,
+``TEMP_BIN`` and the table registers (``TBL_RDATA`` included) to their reset
+values. While the lane's core domain sees the ring reset, ``STOP`` is armed
+on both of its satellites, whether they run or not. That stop stays armed
+until the next boundary and wins there, so all running channels stop, and no
+start armed before that boundary acts, including one that was in its
+handshake when the reset came. A ring reset does not hold the core domain,
+and a table access that is already running completes.
+
+While the ring reset is asserted, a node's output is idle and its input is
+ignored. A burst that is running when the reset ends is dropped whole and
+does not leave the node. A packet whose first byte reaches a node in its
+first cycle out of reset is served, provided that the node's input was idle
+in its last reset cycle.
 
 12.3 Ports in reset
 ~~~~~~~~~~~~~~~~~~~
@@ -802,32 +977,34 @@ idle cycle (``ring_in_valid`` = 0).
 No port accepts a transfer while the logic behind it is in reset. The ports'
 behaviour during each reset is given in the following table.
 
-+----------------------------+----------------------------------+--------------------------+
-| Port                       | While the core domain is in      | While the ring domain is |
-|                            | reset                            | in reset                 |
-+============================+==================================+==========================+
-| sample_l1, sample_l2,      | ignored                          | accepted                 |
-| sample_strobe              |                                  |                          |
-+----------------------------+----------------------------------+--------------------------+
-| epoch_strobe               | ignored and not counted          | accepted                 |
-+----------------------------+----------------------------------+--------------------------+
-| dump_tvalid, dump_tlast,   | 0                                | unaffected               |
-| dump_tdata                 |                                  |                          |
-+----------------------------+----------------------------------+--------------------------+
-| dump_tready                | ignored                          | unaffected               |
-+----------------------------+----------------------------------+--------------------------+
-| div_phase                  | the top divider's count, 0 while | unaffected               |
-|                            | the dividers are cleared         |                          |
-+----------------------------+----------------------------------+--------------------------+
-| ring_in_data,              | accepted, and core and half      | ignored                  |
-| ring_in_valid              | registers answer status 02       |                          |
-+----------------------------+----------------------------------+--------------------------+
-| ring_out_data,             | packets forwarded                | ring_out_valid = 0       |
-| ring_out_valid             |                                  |                          |
-+----------------------------+----------------------------------+--------------------------+
-| scan_in, scan_out,         | not used in func mode            | not used in func mode    |
-| scan_en, scan_mode         |                                  |                          |
-+----------------------------+----------------------------------+--------------------------+
++----------------------------+------------------------------------+--------------------------+
+| Port                       | While the core domain is in reset  | While the ring domain is |
+|                            |                                    | in reset                 |
++============================+====================================+==========================+
+| sample_l1, sample_l2,      | ignored                            | accepted                 |
+| sample_strobe              |                                    |                          |
++----------------------------+------------------------------------+--------------------------+
+| epoch_strobe               | ignored and not counted            | accepted                 |
++----------------------------+------------------------------------+--------------------------+
+| dump_tvalid, dump_tlast,   | 0                                  | unaffected               |
+| dump_tdata                 |                                    |                          |
++----------------------------+------------------------------------+--------------------------+
+| dump_tready                | ignored                            | unaffected               |
++----------------------------+------------------------------------+--------------------------+
+| div_phase                  | the top divider's count (not       | unaffected               |
+|                            | reset), 0 while the dividers are   |                          |
+|                            | cleared                            |                          |
++----------------------------+------------------------------------+--------------------------+
+| ring_in_data,              | accepted, and registers of the     | ignored                  |
+| ring_in_valid              | core and half domains answer       |                          |
+|                            | status 02                          |                          |
++----------------------------+------------------------------------+--------------------------+
+| ring_out_data,             | packets forwarded                  | ring_out_valid = 0       |
+| ring_out_valid             |                                    |                          |
++----------------------------+------------------------------------+--------------------------+
+| scan_in, scan_out,         | not used in func mode              | not used in func mode    |
+| scan_en, scan_mode         |                                    |                          |
++----------------------------+------------------------------------+--------------------------+
 
 --------
 13 Modes
@@ -843,7 +1020,7 @@ The two modes are given in the following table.
 |        |           |         | clk_ring 100 MHz               | ring crossings bounded       |
 +--------+-----------+---------+--------------------------------+------------------------------+
 | shift  | 1         | 1       | clk_core 100 MHz clocks every  | scan chains, the core chains |
-|        |           |         | core, half and quarter flop;   | on clk_core and the ring     |
+|        |           |         | core, half and quarter flop,   | on clk_core and the ring     |
 |        |           |         | clk_ring 100 MHz               | chains on clk_ring           |
 +--------+-----------+---------+--------------------------------+------------------------------+
 
@@ -851,9 +1028,9 @@ In shift mode, the case value of ``scan_en`` is applied only at the SE pins
 of the scan flops, and never at a clock gate's test enable. Timing analysis
 passes no edge through a gate whose enable or test enable is held constant
 at 1, so a case value there would stop the clock of every flop behind the
-gate. Hold in shift would then go unchecked on the accumulators (12,288
-flops in the block). For the same reason ``scan_mode`` is never held at 1 at
-the divider gates in timing analysis, so that they stay timed in both modes.
+gate. Hold in shift would then go unchecked on the accumulators (9,216 flops
+in the block at ``TAPS`` = 6). For the same reason ``scan_mode`` is left
+free in shift timing, which times the divider gates as open.
 
 ------------
 14 Floorplan
@@ -862,64 +1039,81 @@ the divider gates in timing analysis, so that they stay timed in both modes.
 14.1 Lane
 ~~~~~~~~~
 
-The lane outline follows from its scan netlist at 58% utilization. The first
-estimate is given in the following table.
+The lane outline follows from its scan netlist at 58% utilization, with the
+core's height and width in the ratio 84:74 and a margin of four placement
+rows (1.08 um) on each side. The derivation is given in the following table.
 
-====================================  ==============================
-Step                                  Figure
-====================================  ==============================
-lane cell area after scan (estimate)  about 3,600 um2
-at 58% utilization                    3,600 / 0.58 = about 6,200 um2
-lane core, width x height             74 x 84 um (6,216 um2)
-measured cell area and outline        (measured in the run record)
-====================================  ==============================
++----------------------------------------------+----------------------------------------------+
+| Step                                         | Figure                                       |
++==============================================+==============================================+
+| scan netlist cell area (flops counted as     | 4,835.6 um2                                  |
+| their scan versions)                         |                                              |
++----------------------------------------------+----------------------------------------------+
+| core area at 58% utilization                 | 4,835.6 / 0.58 = 8,337 um2                   |
++----------------------------------------------+----------------------------------------------+
+| core width, rounded up to the 0.054 um site  | sqrt(8,337 x 74 / 84) = 85.70, so 85.752 um  |
++----------------------------------------------+----------------------------------------------+
+| core height, rounded up to the 0.27 um row   | 8,337 / 85.752 = 97.23, so 97.470 um         |
++----------------------------------------------+----------------------------------------------+
+| core                                         | 85.752 x 97.470 um (8,358 um2, 57.9%         |
+|                                              | utilization)                                 |
++----------------------------------------------+----------------------------------------------+
+| outline with the 1.08 um margin              | 87.912 x 99.630 um                           |
++----------------------------------------------+----------------------------------------------+
 
-All signal pins of a lane are on the edge that faces the central channel, on
-M5 because that edge is horizontal and M5 is the highest vertical layer of
-the lane. ``clk_core`` takes the middle of the edge. The 82 signal pins use
-a small part of the about 1,540 M5 tracks along the 74 um edge. The lane's
-supply pins are its M6 straps. The lane's flow keeps a margin of four
-placement rows (1.08 um) inside its outline. If it is kept, the outline is
-about 76 x 86 um and the die grows by about 9 um in width.
+All signal pins of a lane are on its north edge, which faces the central
+channel, on M5 because that edge is horizontal and M5 is the highest
+vertical layer of the lane. ``clk_core`` takes the middle of the edge. The
+82 signal pins use a small part of the about 1,790 M5 tracks along the
+85.752 um core width. The lane's supply pins are its M6 straps, which the
+top's M7 straps join from above.
 
 14.2 Die
 ~~~~~~~~
 
 The die is a 2:1 rectangle. The lanes stand in two rows of four with 10 um
-channels (the specification's limit is 12 um), and the top's own region is a
-45 um strip along the east edge. The die follows from the sums in the
-following table.
+channels between the columns and between the last column and the strip, and
+the top's own region is a 45 um strip along the east edge. The die follows
+from the sums in the following table, with the width rounded up to the
+placement site and the height to the row.
 
-=========================  ========================  ============
-Direction                  Sum                       Total
-=========================  ========================  ============
-width                      4 + 4 x 74 + 4 x 10 + 45  385 um
-height from the 2:1 ratio  385 / 2                   about 192 um
-height needed by the rows  4 + 84 + 10 + 84 + 4      186 um
-=========================  ========================  ============
+=========================  ===============================  ==========
+Direction                  Sum                              Total
+=========================  ===============================  ==========
+width                      4 + 4 x 87.912 + 4 x 10 + 45     440.694 um
+height from the 2:1 ratio  440.694 / 2                      220.590 um
+height needed by the rows  4 + 99.630 + 10 + 99.630 + 4     217.260 um
+=========================  ===============================  ==========
 
-The rows need 186 um of the 192 um, and the remaining height is added to the
-north and south margins. Lanes 0 to 3 form the south row and lanes 4 to 7
-the north row, each numbered from west to east. The north-row lanes are the
-same macro placed mirrored (MX), so that their pins also face the central
-channel. The ring runs from the north pins through the top node, then lanes
-7, 6, 5, 4, 0, 1, 2, 3 and back to the top.
+The width sets the die, and the 3.33 um of height beyond the rows' need go
+first to the central channel, which grows to its limit of 12 um, and then to
+the north and south margins (4.665 um each). The strip measures 45.046 um.
+Lanes 0 to 3 form the south row and lanes 4 to 7 the north row, each
+numbered from west to east. The north-row lanes are the same macro placed
+mirrored (MX), so that their pins also face the central channel. The ring
+runs from the north pins through the top node, then lanes 7, 6, 5, 4, 0, 1,
+2, 3 and back to the top.
 
 14.3 SRAM column and top strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four SRAM macros (16.72 x 42.0 um, pins on the west edge on M4) are
-stacked in the strip with 4 um between them, 4 x 42 + 3 x 4 = 180 um of the
-192 um height. The stock halo of 10 um would need 198 um and does not fit.
-Their pins face west, toward the collector and the bias engine. The top's
-own cells take the rest of the strip. At the lane's density (0.15 um2 per
-instance) its 12,000 instances need about 1,800 um2, against about 5,800 um2
-of the strip beside the macros.
+stacked 4 um from the east edge with 4 um between them, 4 x 42 + 3 x 4 = 180
+um of the 220.590 um height, centred on it. From south to north they are the
+bias table, dump buffer A, dump buffer B and the bias accumulator, so the
+dump buffers sit beside the central channel, where the report links arrive.
+The stock halo of 10 um would need 198 um and would also fit. Their pins
+face west, toward the collector and the bias engine. The top's own cells
+take the rest of the strip. At the lane's density (4,835.6 um2 for 24,055
+cells, 0.20 um2 per cell) its 7,724 cells need about 1,550 um2, against
+about 7,100 um2 of the strip beside the macros.
 
 14.4 Top pins
 ~~~~~~~~~~~~~
 
-The top's ports by edge are given in the following table.
+The top's ports by edge are given in the following table. The west and east
+pins are on M4 and centred on the central channel, and the north and south
+pins are on M5.
 
 +--------+------------------------------------------------------------------+--------+
 | Edge   | Ports                                                            | Count  |
@@ -928,10 +1122,10 @@ The top's ports by edge are given in the following table.
 +--------+------------------------------------------------------------------+--------+
 | East   | dump_tdata, dump_tvalid, dump_tlast, dump_tready                 | 67     |
 +--------+------------------------------------------------------------------+--------+
-| North  | ring_in_data, ring_in_valid, ring_out_data, ring_out_valid,      | 20     |
-|        | clk_ring, rst_ring_n                                             |        |
+| North  | clk_ring, rst_ring_n, ring_in_data, ring_in_valid,               | 20     |
+|        | ring_out_data, ring_out_valid, over the west end of the strip    |        |
 +--------+------------------------------------------------------------------+--------+
-| South  | clk_core (at the southwest corner), rst_core_n, div_phase,       | 76     |
+| South  | clk_core and rst_core_n at the southwest corner, div_phase,      | 76     |
 |        | scan_en, scan_mode, scan_in, scan_out                            |        |
 +--------+------------------------------------------------------------------+--------+
 
@@ -940,7 +1134,7 @@ The top's ports by edge are given in the following table.
 
 The horizontal central channel carries the sample and epoch pipeline, the
 report and bias links, the ring and the clock trunk. The top routes signals
-on M1 to M7 and uses M7 only vertically over the lanes, so every horizontal
+on M2 to M7 and uses M7 only vertically over the lanes, so every horizontal
 top route runs in a channel. The lane links all pass the east end of the
 central channel. Their count is compared with the channel's tracks in the
 following table.
@@ -952,22 +1146,23 @@ report links, 17 per lane                       136
 bias links, 9 per lane                          72
 div_phase returns, 2 per lane                   16
 total of the lane links                         224
-M4 tracks in 10 um (48 nm pitch)                about 208
-M6 tracks in 10 um (64 nm pitch)                about 156
+M4 tracks in 12 um (48 nm pitch)                250
+M6 tracks in 12 um (64 nm pitch)                187
 ==============================================  =========
 
-The links alone need about 60% of the M4 and M6 tracks of a 10 um channel,
+The links need about half of the M4 and M6 tracks of the 12 um channel,
 which makes the east end of the central channel the densest routing of the
-top. The 2 um up to the 12 um limit are kept as the reserve for it.
+top.
 
 -------------
 15 Power grid
 -------------
 
-Lanes have their supply straps on M5 and M6. The top routes signals on M1 to
+Lanes have their supply straps on M5 and M6. The top routes signals on M2 to
 M7, and M8 and M9 carry power only. Supply enters from a bump array on M9 at
-50 um pitch for each rail (about 30 bumps per rail on this die), which the
-IR analysis takes as its sources.
+50 um pitch for each rail, with VDD and VSS offset by half a pitch, which
+the IR analysis takes as its sources. On this die the array holds 36 VDD and
+32 VSS bumps.
 
 Static IR drop is limited to 3% per rail. The levels' drops add, so the
 limit is shared as 1.0% inside a lane and 2.0% in the top. The top's
@@ -993,38 +1188,42 @@ following table.
 | 2                      | top ring flops                 | clk_ring       | (measured in the run       |
 |                        |                                |                | record)                    |
 +------------------------+--------------------------------+----------------+----------------------------+
-| 3 + 4k, 4 + 4k, 5 + 4k | lane k core, half and quarter  | clk_core       | about 1,400 on average per |
-|                        | flops                          |                | lane chain                 |
+| 3 + 4k, 4 + 4k, 5 + 4k | lane k core, half and quarter  | clk_core       | (measured in the run       |
+|                        | flops (lane chains 0 to 2)     |                | record)                    |
 +------------------------+--------------------------------+----------------+----------------------------+
-| 6 + 4k                 | lane k ring flops              | clk_ring       | shorter than the core      |
-|                        |                                |                | chains                     |
+| 6 + 4k                 | lane k ring flops (lane chain  | clk_ring       | (measured in the run       |
+|                        | 3)                             |                | record), shorter than the  |
+|                        |                                |                | core chains                |
 +------------------------+--------------------------------+----------------+----------------------------+
 
 Ring chains (2 and 6 + 4k) are timed on ``clk_ring`` and the others on
 ``clk_core``. The lane's scan ports pass through the lane unregistered and
-are timed in shift mode. A lane has about 5,600 scan flops. The ring chain
-holds only the ring-domain flops, so the three core chains are the longer
-ones.
+are timed in shift mode. A lane has about 6,800 flops after synthesis ("TAPS
+selection from the first synthesis"). The ring chain holds only the
+ring-domain flops, so the three core chains are the longer ones.
 
 Idle channels are clock-gated. Every gate sits behind the wrapper
 ``clock_gate`` and every synchronizer behind ``sync_2ff``. The gates are
 given in the following table.
 
-+------------------------+------------------+--------------------------------------+--------------+
-| Gate                   | Count            | Enable                               | Test enable  |
-+========================+==================+======================================+==============+
-| Accumulator bank       | 4 per lane       | channel running, core reset, epoch   | scan_en      |
-|                        |                  | transfer cycle, pending clear        |              |
-+------------------------+------------------+--------------------------------------+--------------+
-| Loop engine satellite  | 2 per lane       | satellite running, core reset,       | scan_en      |
-|                        |                  | engine working on the satellite      |              |
-+------------------------+------------------+--------------------------------------+--------------+
-| Divider, clk_half      | 1 per lane and 1 | count[0] or core reset               | scan_mode    |
-|                        | in the top       |                                      |              |
-+------------------------+------------------+--------------------------------------+--------------+
-| Divider, clk_qtr       | 1 per lane and 1 | count = 3 or core reset              | scan_mode    |
-|                        | in the top       |                                      |              |
-+------------------------+------------------+--------------------------------------+--------------+
++------------------------+------------------+----------------------------------------+--------------+
+| Gate                   | Count            | Enable                                 | Test enable  |
++========================+==================+========================================+==============+
+| Accumulator bank       | 4 per lane       | core reset, or the bank's read cycle   | scan_en      |
+|                        |                  | for a sample that its channel runs or  |              |
+|                        |                  | that carries the epoch, or a           |              |
+|                        |                  | registered write                       |              |
++------------------------+------------------+----------------------------------------+--------------+
+| Loop engine satellite  | 2 per lane       | L1 of the satellite running, core      | scan_en      |
+|                        |                  | reset, or the engine working on the    |              |
+|                        |                  | satellite                              |              |
++------------------------+------------------+----------------------------------------+--------------+
+| Divider, clk_half      | 1 per lane and 1 | count[0] or core reset                 | scan_mode    |
+|                        | in the top       |                                        |              |
++------------------------+------------------+----------------------------------------+--------------+
+| Divider, clk_qtr       | 1 per lane and 1 | count = 3 or core reset                | scan_mode    |
+|                        | in the top       |                                        |              |
++------------------------+------------------+----------------------------------------+--------------+
 
 --------------------
 17 Sizes and margins
@@ -1034,50 +1233,49 @@ The main sizes and margins, derived in the sections above, are collected in
 the following table. Figures that rest on the SRAM's typical-only model are
 estimates.
 
-+----------------------+----------------------------+--------------------------+----------------------+
-| Quantity             | Need                       | Provision                | Margin               |
-+======================+============================+==========================+======================+
-| Accumulator range    | 48 x 132,813 = 6,375,024   | 2^23 - 1 = 8,388,607     | x 1.32 (epochs up to |
-|                      |                            |                          | 1.316 ms)            |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Correlator schedule  | 4 x TAPS = 32 tap updates  | 8 core cycles x 4 taps   | none at TAPS = 8     |
-|                      | per sample                 |                          |                      |
-+----------------------+----------------------------+--------------------------+----------------------+
-| L2 handover error    | 0.22 LSB per slot step +   | L2 residual loop         | at most 2 LSB (0.06  |
-|                      | 4/9 LSB                    |                          | Hz)                  |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Loop engine time     | 16 clk_half cycles per     | 128 clk_half cycles to   | x 8                  |
-|                      | lane                       | APPLY_SAMPLE             |                      |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Epoch interval       | 1,248 clk_qtr cycles (4.70 | 1 ms nominal (265,625    | x 213                |
-|                      | us)                        | cycles)                  |                      |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Dump buffer          | PACKET_WORDS = 256 words   | 256 words                | none at TAPS = 8     |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Bias table entries   | 14 slots x 16 bins = 224   | 256                      | 32 entries           |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Accumulator count    | 2,000 updates per second   | 2^24 - 1 updates         | full after 2.3 h,    |
-|                      | on one slot                |                          | then frozen          |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Accumulator sum      | (2^24 - 1) x 2^15          | 2^39                     | never overflows      |
-|                      |                            |                          | before the count is  |
-|                      |                            |                          | full                 |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Insertion, clk_core  | 580 ps                     | 595 ps                   | 15 ps                |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Insertion, divided   | 580 ps                     | 714 ps                   | 134 ps               |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Lane pins            | 82 signal pins             | 74 um edge, about 1,540  | ample                |
-|                      |                            | M5 tracks                |                      |
-+----------------------+----------------------------+--------------------------+----------------------+
-| SRAM column          | 4 x 42 + 3 x 4 = 180 um    | 192 um of die height     | 12 um                |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Central channel      | 10 um planned              | 12 um limit              | 2 um                 |
-| width                |                            |                          |                      |
-+----------------------+----------------------------+--------------------------+----------------------+
-| Static IR drop       | lane 1.0% + top 2.0%       | 3% per rail              | (measured in the run |
-|                      |                            |                          | record)              |
-+----------------------+----------------------------+--------------------------+----------------------+
++------------------------+------------------------------+----------------------------+------------------------+
+| Quantity               | Need                         | Provision                  | Margin                 |
++========================+==============================+============================+========================+
+| Accumulator range      | 48 x 132,813 = 6,375,024     | 2^23 - 1 = 8,388,607       | x 1.32 (epochs up to   |
+|                        |                              |                            | 1.316 ms)              |
++------------------------+------------------------------+----------------------------+------------------------+
+| Correlator schedule    | 4 x TAPS = 24 tap updates    | 8 core cycles x 4 taps     | 8 tap updates          |
+|                        | per sample                   |                            |                        |
++------------------------+------------------------------+----------------------------+------------------------+
+| L2 handover error      | 0.22 LSB per slot step + 4/9 | L2 residual loop           | at most 2 LSB (0.06    |
+|                        | LSB                          |                            | Hz)                    |
++------------------------+------------------------------+----------------------------+------------------------+
+| Loop engine time       | at most 40 clk_half cycles   | 128 clk_half cycles to     | x 3.2                  |
+|                        | from the boundary            | APPLY_SAMPLE               |                        |
++------------------------+------------------------------+----------------------------+------------------------+
+| Epoch interval         | 992 clk_qtr cycles (3.73 us) | 1 ms nominal (265,625      | x 268                  |
+|                        |                              | cycles)                    |                        |
++------------------------+------------------------------+----------------------------+------------------------+
+| Dump buffer            | PACKET_WORDS = 192 words     | 256 words                  | 64 words               |
++------------------------+------------------------------+----------------------------+------------------------+
+| Bias table entries     | 14 slots x 16 bins = 224     | 256                        | 32 entries             |
++------------------------+------------------------------+----------------------------+------------------------+
+| Accumulator count      | 2,000 updates per second on  | 2^24 - 1 updates           | full after 2.3 h, then |
+|                        | one slot                     |                            | frozen                 |
++------------------------+------------------------------+----------------------------+------------------------+
+| Accumulator sum        | (2^24 - 1) x 2^15            | 2^39                       | never overflows before |
+|                        |                              |                            | the count is full      |
++------------------------+------------------------------+----------------------------+------------------------+
+| Insertion, clk_core    | 580 ps                       | 595 ps                     | 15 ps                  |
++------------------------+------------------------------+----------------------------+------------------------+
+| Insertion, divided     | 580 ps                       | 714 ps                     | 134 ps                 |
++------------------------+------------------------------+----------------------------+------------------------+
+| Lane pins              | 82 signal pins               | 85.752 um core width,      | ample                  |
+|                        |                              | about 1,790 M5 tracks      |                        |
++------------------------+------------------------------+----------------------------+------------------------+
+| SRAM column            | 4 x 42 + 3 x 4 = 180 um      | 220.590 um of die height   | 40.59 um               |
++------------------------+------------------------------+----------------------------+------------------------+
+| Central channel lane   | 224 signals                  | 437 M4 and M6 tracks in 12 | x 1.95                 |
+| links                  |                              | um                         |                        |
++------------------------+------------------------------+----------------------------+------------------------+
+| Static IR drop         | lane 1.0% + top 2.0%         | 3% per rail                | (measured in the run   |
+|                        |                              |                            | record)                |
++------------------------+------------------------------+----------------------------+------------------------+
 
 -------------
 18 References
@@ -1095,4 +1293,6 @@ The documents cited are listed in the following table, by title and section.
 | Detection/Estimation Problem in GPS      | 4.1.1 (acquisition as a search over code     |
 | Acquisition                              | phase and Doppler)                           |
 +------------------------------------------+----------------------------------------------+
-
+| TAPS selection from the first synthesis  | the synthesized cell counts at TAPS = 6 to 8 |
+|                                          | and the choice of 6                          |
++------------------------------------------+----------------------------------------------+
