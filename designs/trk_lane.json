@@ -5,6 +5,7 @@
     "rtl/common/clock_divider.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/command_handshake.sv",
+    "rtl/common/core_reset_crossing.sv",
     "rtl/common/ring_port.sv",
     "rtl/common/status_snapshot.sv",
     "rtl/common/sync_2ff.sv",
@@ -68,8 +69,10 @@
       "rtl/top/top_ring_node.sv",
       "model/trk_model_pkg.sv",
       "tb/trk_bench_pkg.sv",
+      "tb/trk_bench_if.sv",
       "tb/ring_host.sv",
       "tb/stream_monitor.sv",
+      "tb/trk_bench_tests.sv",
       "tb/cicely_trk_tb.sv"
     ],
     "inc": [],
@@ -84,7 +87,8 @@
       "+test=backpressure",
       "+test=bias",
       "+test=handover"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/trk_model_pkg.sv",

@@ -108,7 +108,7 @@ module command_handshake (
   // ====================================================================
 
   post_when_idle: assert property (
-    @(posedge clk_ring) disable iff (ring_reset)
+    @(posedge clk_ring) disable iff (ring_reset !== 1'b0)
     post |-> !pending && !core_reset_ring
   );
 

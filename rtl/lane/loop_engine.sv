@@ -482,13 +482,13 @@ module loop_engine
   // L1 loop output reaches the L2 word register in three half cycles, and the
   // 7/9 product is the nearest integer
   a_output_to_round: assert property (
-    @(posedge clk_half) disable iff (core_reset) ($past(output_updates) & ~round_updates) == 2'b00);
+    @(posedge clk_half) disable iff (core_reset !== 1'b0) ($past(output_updates) & ~round_updates) == 2'b00);
 
   a_round_to_word: assert property (
-    @(posedge clk_half) disable iff (core_reset) ($past(round_updates) & ~word_updates) == 2'b00);
+    @(posedge clk_half) disable iff (core_reset !== 1'b0) ($past(round_updates) & ~word_updates) == 2'b00);
 
   a_round_exact: assert property (
-    @(posedge clk_half) disable iff (core_reset)
+    @(posedge clk_half) disable iff (core_reset !== 1'b0)
       $past(busy & (sat_phase == PHASE_ROUND))
       |-> (64'($signed(aiding_rounded)) * 64'sd9 <= 64'($signed(aiding_output)) * 64'sd7 + 64'sd4)
         & (64'($signed(aiding_rounded)) * 64'sd9 + 64'sd4 >= 64'($signed(aiding_output)) * 64'sd7));

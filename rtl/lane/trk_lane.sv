@@ -427,13 +427,13 @@ module trk_lane
   // --------------------------------------------------------------------------
   // The loop engine finishes well before the staged words are applied
   property p_loop_done_before_apply;
-    @(posedge clk_core) disable iff (lane_core_reset) (|apply_l1 | |apply_l2) |-> !loop_busy;
+    @(posedge clk_core) disable iff (lane_core_reset !== 1'b0) (|apply_l1 | |apply_l2) |-> !loop_busy;
   endproperty
   a_loop_done_before_apply: assert property (p_loop_done_before_apply);
 
   // An L2 channel never runs without its L1 channel
   property p_l2_needs_l1;
-    @(posedge clk_core) disable iff (lane_core_reset) (run_state[1] <= run_state[0]) && (run_state[3] <= run_state[2]);
+    @(posedge clk_core) disable iff (lane_core_reset !== 1'b0) (run_state[1] <= run_state[0]) && (run_state[3] <= run_state[2]);
   endproperty
   a_l2_needs_l1: assert property (p_l2_needs_l1);
 

@@ -341,10 +341,10 @@ module bias_engine (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk_half) disable iff (core_reset) $onehot0({clear_write, issue_rmw, w_valid, host_accumulator}));
+  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0) $onehot0({clear_write, issue_rmw, w_valid, host_accumulator}));
 
-  assert property (@(posedge clk_half) disable iff (core_reset) !(issue && host_grant));
+  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0) !(issue && host_grant));
 
-  assert property (@(posedge clk_half) disable iff (core_reset) sat_arrival |-> !(queue_valid[1] && !issue));
+  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0) sat_arrival |-> !(queue_valid[1] && !issue));
 
 endmodule

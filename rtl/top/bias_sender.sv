@@ -116,6 +116,6 @@ module bias_sender (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk_half) disable iff (core_reset) push |-> !(frame_valid[1] && !frame_done));
+  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0) push |-> !(frame_valid[1] && !frame_done));
 
 endmodule

@@ -511,9 +511,9 @@ module cicely_trk
   // Assertions
   // ==========================================================================
   // Every lane registers a sample on the fourth core edge after the pin.
-  assert property (@(posedge clk_core) !core_reset && !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3) |-> column_strobe == {4{$past(sample_strobe, 3)}});
+  assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) !$past(core_reset, 1) && !$past(core_reset, 2) && !$past(core_reset, 3) |-> column_strobe == {4{$past(sample_strobe, 3)}});
 
   // An epoch tag travels only with a sample.
-  assert property (@(posedge clk_core) disable iff (core_reset) (column_epoch & ~column_strobe) == 4'b0000);
+  assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) (column_epoch & ~column_strobe) == 4'b0000);
 
 endmodule

@@ -52,7 +52,7 @@ module divider_check (
 
   // All nine dividers count in phase
   for (genvar k = 0; k < 8; k++) begin : g_phase
-    assert property (@(posedge clk_core) check_enable |-> lane_phase_in[k] == top_count_late);
+    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) check_enable |-> lane_phase_in[k] == top_count_late);
   end
 
 endmodule

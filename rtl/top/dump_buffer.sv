@@ -97,10 +97,10 @@ module dump_buffer (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk_qtr) disable iff (core_reset) !(write_valid && read_valid && write_buffer == read_buffer));
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) !(write_valid && read_valid && write_buffer == read_buffer));
 
-  assert property (@(posedge clk_qtr) disable iff (core_reset) read_valid |-> buffer_full[read_buffer]);
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) read_valid |-> buffer_full[read_buffer]);
 
-  assert property (@(posedge clk_qtr) disable iff (core_reset) mark_empty |-> buffer_full[empty_buffer]);
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) mark_empty |-> buffer_full[empty_buffer]);
 
 endmodule

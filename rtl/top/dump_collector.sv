@@ -229,8 +229,8 @@ module dump_collector
   // Assertions
   // --------------------------------------------------------------------------
   // Lanes report in disjoint time slots.
-  assert property (@(posedge clk_qtr) disable iff (core_reset) $onehot0(word_complete));
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) $onehot0(word_complete));
 
-  assert property (@(posedge clk_qtr) disable iff (core_reset) write_valid |-> !buffer_full[fill_buffer]);
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) write_valid |-> !buffer_full[fill_buffer]);
 
 endmodule

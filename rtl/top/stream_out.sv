@@ -130,8 +130,8 @@ module stream_out
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk_qtr) disable iff (core_reset) dump_tvalid && !dump_tready |=> dump_tvalid && $stable(dump_tdata) && $stable(dump_tlast));
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) dump_tvalid && !dump_tready |=> dump_tvalid && $stable(dump_tdata) && $stable(dump_tlast));
 
-  assert property (@(posedge clk_qtr) disable iff (core_reset) read_pending && skid_valid |-> output_free);
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) read_pending && skid_valid |-> output_free);
 
 endmodule

@@ -1,0 +1,1570 @@
+// ======================================================================
+// trk_bench_tests.sv
+// Test sequences of the top-level testbench
+// ======================================================================
+
+`timescale 1ns/1ps
+
+package trk_bench_tests_pkg;
+
+  import trk_pkg::*;
+  import trk_model_pkg::top_model;
+  import trk_model_pkg::trk_packet;
+  import trk_bench_pkg::*;
+  import ring_host_pkg::*;
+  import stream_monitor_pkg::*;
+
+  // ===================================================================
+  // Constants
+  // ===================================================================
+
+  localparam bit [1:0]  OP_WRITE          = 2'b01;
+  localparam bit [1:0]  OP_READ           = 2'b10;
+  localparam bit [7:0]  STATUS_DONE       = 8'h01;
+  localparam bit [7:0]  STATUS_ERROR      = 8'h02;
+  localparam bit [7:0]  STATUS_NONE       = 8'h03;
+
+  localparam bit [7:0]  LANE_CTRL         = 8'h00;
+  localparam bit [7:0]  LANE_SLOT         = 8'h01;
+  localparam bit [7:0]  LANE_PCODE_STATE  = 8'h02;
+  localparam bit [7:0]  LANE_CHIP_COUNT   = 8'h03;
+  localparam bit [7:0]  LANE_CODE_PHASE   = 8'h04;
+  localparam bit [7:0]  LANE_CODE_RATE    = 8'h05;
+  localparam bit [7:0]  LANE_L1_DOPPLER   = 8'h06;
+  localparam bit [7:0]  LANE_STATUS       = 8'h08;
+  localparam bit [7:0]  LANE_L1_WORD      = 8'h09;
+  localparam bit [7:0]  LANE_L2_WORD      = 8'h0A;
+  localparam bit [7:0]  LANE_CODE_WORD    = 8'h0B;
+  localparam bit [7:0]  LANE_ID           = 8'h20;
+  localparam bit [7:0]  LANE_LOOP_GAINS   = 8'h21;
+  localparam bit [7:0]  LANE_LOCK_MIN     = 8'h22;
+  localparam bit [7:0]  LANE_LOCK_EPOCHS  = 8'h23;
+  localparam bit [7:0]  LANE_EPOCH_SAMPLES = 8'h24;
+
+  localparam bit [7:0]  TOP_ID            = 8'h00;
+  localparam bit [7:0]  TOP_TEMP_BIN      = 8'h01;
+  localparam bit [7:0]  TOP_STATUS        = 8'h02;
+  localparam bit [7:0]  TOP_OVERRUN       = 8'h03;
+  localparam bit [7:0]  TOP_EPOCH_IGNORED = 8'h04;
+  localparam bit [7:0]  TOP_EPOCH_COUNT   = 8'h05;
+  localparam bit [7:0]  TOP_DIV_MISMATCH  = 8'h06;
+  localparam bit [7:0]  TBL_ADDR          = 8'h10;
+  localparam bit [7:0]  TBL_WDATA_LO      = 8'h11;
+  localparam bit [7:0]  TBL_WDATA_HI      = 8'h12;
+  localparam bit [7:0]  TBL_CMD           = 8'h13;
+  localparam bit [7:0]  TBL_RDATA_LO      = 8'h14;
+  localparam bit [7:0]  TBL_RDATA_HI      = 8'h15;
+  localparam bit [7:0]  TBL_STATUS        = 8'h16;
+
+  localparam bit [2:0]  CMD_START_L1      = 3'b001;
+  localparam bit [2:0]  CMD_START_L2      = 3'b010;
+  localparam bit [2:0]  CMD_STOP          = 3'b100;
+
+  localparam int        EPOCH_SAMPLES_MIN = MIN_EPOCH_QTR / 2;
+  localparam longint    NO_EPOCH          = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // The mixer truncates the phase to 1/16 cycle, so the signal lags the
+  // NCO by half a step to put the mean carrier error near zero
+  localparam bit [31:0] CARRIER_OFFSET    = 32'hF800_0000;
+  localparam real       RING_PERIOD_NS    = 10.0;
+  localparam real       COMMAND_GUARD_NS  = 2000.0;
+
+  class trk_bench;
+
+    // =================================================================
+    // Bench state
+    // =================================================================
+
+    virtual trk_bench_if vif;
+    ring_host            host;
+    stream_monitor       monitor;
+    top_model            model;
+    signal_source        source;
+    satellite_signal     satellites[16];
+    string               test_name;
+    int                  seed;
+    bit                  verbose;
+    real                 period_ns;
+    longint              core_cycle;
+
+    function int sat_id(int lane, int sat);
+      return 2 * lane + sat;
+    endfunction
+
+    // =================================================================
+    // Failure and watchdog
+    // =================================================================
+
+    function void fail(string message);
+      $display("BENCH FAIL: %s at %0.1f ns: %s", test_name, $realtime, message);
+      $fatal(1, message);
+    endfunction
+
+    task run_watchdog();
+      real watchdog_us;
+      if (!$value$plusargs("watchdog_us=%f", watchdog_us))
+        watchdog_us = 400.0;
+      #(watchdog_us * 1000.0);
+      fail($sformatf("watchdog expired after %0.1f us", watchdog_us));
+    endtask
+
+    task run_cycle_counter();
+      forever begin
+        @(posedge vif.clk_core);
+        core_cycle++;
+      end
+    endtask
+
+    // =================================================================
+    // Sample and epoch source
+    // =================================================================
+
+    // One sample every eight core cycles, its strobe one core cycle after a
+    // clk_qtr edge. An epoch strobe is held for the clk_qtr cycle that ends
+    // just before the strobe of the sample it tags, so that sample is the
+    // first one captured after the epoch register takes the strobe.
+    bit      source_on;
+    bit      epochs_on;
+    bit      early_strobe;
+    longint  samples_sent;
+    longint  next_epoch_sample;
+    int      epoch_interval;
+    longint  last_epoch_sample;
+    longint  last_epoch_cycle;
+    longint  epoch_lengths_samples[$];
+    longint  epoch_lengths_cycles[$];
+    int      epochs_forwarded;
+    int      strobes_ignored;
+    int      epoch_events;
+
+    function void reset_source_state();
+      source_on         = 1'b0;
+      epochs_on         = 1'b0;
+      early_strobe      = 1'b0;
+      samples_sent      = 0;
+      next_epoch_sample = NO_EPOCH;
+      epoch_interval    = EPOCH_SAMPLES_MIN;
+      last_epoch_sample = -1;
+      last_epoch_cycle  = -1;
+      epochs_forwarded  = 0;
+      strobes_ignored   = 0;
+      epoch_events      = 0;
+    endfunction
+
+    function void drive_idle_inputs();
+      vif.sample_strobe <= 1'b0;
+      vif.sample_l1     <= 8'($urandom());
+      vif.sample_l2     <= 8'($urandom());
+    endfunction
+
+    task run_source();
+      bit [7:0] level_l1;
+      bit [7:0] level_l2;
+      bit       tag_next;
+      forever begin
+        @(negedge vif.clk_core);
+        drive_idle_inputs();
+        if (!source_on || vif.div_phase !== PHASE_AFTER_QTR)
+          continue;
+
+        tag_next = 1'b0;
+        while (source_on) begin
+          source.next_sample(level_l1, level_l2);
+          vif.sample_l1     <= level_l1;
+          vif.sample_l2     <= level_l2;
+          vif.sample_strobe <= 1'b1;
+          vif.epoch_strobe  <= 1'b0;
+          model.sample(level_l1, level_l2, tag_next);
+
+          if (tag_next) begin
+            if (last_epoch_sample >= 0) begin
+              epoch_lengths_samples.push_back(samples_sent - last_epoch_sample);
+              epoch_lengths_cycles.push_back(core_cycle - last_epoch_cycle);
+            end
+            last_epoch_sample = samples_sent;
+            last_epoch_cycle  = core_cycle;
+            next_epoch_sample = samples_sent + epoch_interval;
+            epochs_forwarded++;
+            if (epochs_forwarded == 1)
+              monitor.valid_allowed = 1'b1;
+            epoch_events++;
+          end
+          samples_sent++;
+          tag_next = 1'b0;
+
+          for (int frame = 1; frame < 8; frame++) begin
+            @(negedge vif.clk_core);
+            drive_idle_inputs();
+            if (frame == 4) begin
+              if (vif.div_phase !== PHASE_AFTER_QTR && source_on)
+                fail($sformatf("div_phase %0d where the sample source expected a clk_qtr edge", vif.div_phase));
+              if (epochs_on && samples_sent >= next_epoch_sample) begin
+                vif.epoch_strobe <= 1'b1;
+                tag_next         = 1'b1;
+              end
+              else if (early_strobe) begin
+                vif.epoch_strobe <= 1'b1;
+                early_strobe     = 1'b0;
+                strobes_ignored++;
+              end
+            end
+          end
+          if (source_on)
+            @(negedge vif.clk_core);
+          else
+            vif.epoch_strobe <= 1'b0;
+        end
+      end
+    endtask
+
+    // Samples in the time given, rounded up
+    function longint samples_for_ns(real time_ns);
+      return longint'(time_ns / (8.0 * period_ns)) + 1;
+    endfunction
+
+    task wait_epoch();
+      int seen;
+      seen = epoch_events;
+      wait (epoch_events != seen);
+    endtask
+
+    task wait_epochs(input int count);
+      repeat (count)
+        wait_epoch();
+    endtask
+
+    task wait_samples(input longint count);
+      longint target;
+      target = samples_sent + count;
+      while (samples_sent < target)
+        @(negedge vif.clk_core);
+    endtask
+
+    task wait_core(input int cycles);
+      repeat (cycles)
+        @(negedge vif.clk_core);
+    endtask
+
+    // Holds the next epoch back while the host works
+    function void hold_epochs();
+      next_epoch_sample = NO_EPOCH;
+    endfunction
+
+    // The next epoch at least the guard time from now and the minimum interval from the last
+    function longint release_epochs(real guard_ns);
+      longint earliest;
+      earliest = samples_sent + samples_for_ns(guard_ns);
+      if (earliest < last_epoch_sample + epoch_interval)
+        earliest = last_epoch_sample + epoch_interval;
+      next_epoch_sample = earliest;
+      return earliest;
+    endfunction
+
+    // =================================================================
+    // Ring access
+    // =================================================================
+
+    function ring_packet_t make_packet(bit write, int node, bit [7:0] address, bit [31:0] data = 0);
+      ring_packet_t packet;
+      packet.op      = write ? OP_WRITE : OP_READ;
+      packet.node    = 4'(node);
+      packet.address = address;
+      packet.data    = write ? data : 32'd0;
+      packet.status  = 8'd0;
+      return packet;
+    endfunction
+
+    function string describe(ring_packet_t packet);
+      return $sformatf("%s node %0d address 0x%02h", (packet.op == OP_WRITE) ? "write" : "read",
+                       packet.node, packet.address);
+    endfunction
+
+    // One process owns the ring host, and every access goes through it as
+    // a job. This keeps the host's tasks expanded in one place only.
+    ring_job ring_jobs[$];
+
+    task run_ring_server();
+      ring_job job;
+      forever begin
+        @(negedge vif.clk_ring);
+        while (ring_jobs.size() != 0) begin
+          job = ring_jobs.pop_front();
+          host.batch(job.requests, job.responses, job.complete);
+          job.done = 1'b1;
+        end
+      end
+    endtask
+
+    // Sends packets back to back, checks that each comes back in order
+    task ring_batch(input ring_packet_t requests[$], output ring_packet_t responses[$]);
+      bit      complete;
+      ring_job job;
+      job          = new();
+      job.requests = requests;
+      ring_jobs.push_back(job);
+      while (!job.done)
+        @(negedge vif.clk_ring);
+      responses = job.responses;
+      complete  = job.complete;
+      if (!complete)
+        fail($sformatf("ring packet lost (%0d of %0d returned)", responses.size(), requests.size()));
+      foreach (requests[i]) begin
+        if (responses[i].op != requests[i].op || responses[i].node != requests[i].node
+            || responses[i].address != requests[i].address)
+          fail($sformatf("ring returned %s for %s", describe(responses[i]), describe(requests[i])));
+        if (requests[i].op == OP_WRITE && responses[i].data != requests[i].data)
+          fail($sformatf("ring %s came back with data 0x%08h", describe(requests[i]), responses[i].data));
+      end
+    endtask
+
+    // Writes in one batch and tells the model when done. A CTRL write that
+    // meets a command still in its handshake is sent again.
+    task write_batch(input ring_packet_t requests[$]);
+      ring_packet_t responses[$];
+      ring_packet_t retry[$];
+      bit [7:0]     expected;
+      ring_batch(requests, responses);
+      foreach (responses[i]) begin
+        expected = model.register_status(requests[i].node, requests[i].address, 1'b1);
+        if (responses[i].status == STATUS_ERROR && requests[i].node != 0 && requests[i].address[3:0] == 4'h0
+            && requests[i].address < 8'h20) begin
+          retry.push_back(requests[i]);
+          continue;
+        end
+        if (responses[i].status != expected)
+          fail($sformatf("%s data 0x%08h: status %02h, expected %02h", describe(requests[i]),
+                         requests[i].data, responses[i].status, expected));
+        if (expected == STATUS_DONE)
+          model.write_register(requests[i].node, requests[i].address, requests[i].data);
+      end
+      foreach (retry[i]) begin
+        ring_packet_t single[$];
+        ring_packet_t answer[$];
+        int           tries;
+        single.push_back(retry[i]);
+        tries = 0;
+        do begin
+          host.idle(4);
+          ring_batch(single, answer);
+          tries++;
+        end while (answer[0].status == STATUS_ERROR && tries < 4);
+        if (answer[0].status != STATUS_DONE)
+          fail($sformatf("%s: status %02h after %0d tries", describe(retry[i]), answer[0].status, tries));
+        model.write_register(retry[i].node, retry[i].address, retry[i].data);
+      end
+    endtask
+
+    task write_register(input int node, input bit [7:0] address, input bit [31:0] data);
+      ring_packet_t requests[$];
+      requests.push_back(make_packet(1'b1, node, address, data));
+      write_batch(requests);
+    endtask
+
+    // Single access with a stated status, for reset and error cases
+    task access_expect(input bit write, input int node, input bit [7:0] address,
+                                 input bit [31:0] data, input bit [7:0] status, output bit [31:0] read_data);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      requests.push_back(make_packet(write, node, address, data));
+      ring_batch(requests, responses);
+      if (responses[0].status != status)
+        fail($sformatf("%s: status %02h, expected %02h", describe(requests[0]), responses[0].status, status));
+      if (!write && status != STATUS_DONE && responses[0].data != 0)
+        fail($sformatf("%s: data 0x%08h with status %02h", describe(requests[0]), responses[0].data, status));
+      read_data = responses[0].data;
+    endtask
+
+    task read_register(input int node, input bit [7:0] address, output bit [31:0] data);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      bit [7:0]     expected;
+      requests.push_back(make_packet(1'b0, node, address));
+      ring_batch(requests, responses);
+      expected = model.register_status(node, address, 1'b0);
+      if (responses[0].status != expected)
+        fail($sformatf("%s: status %02h, expected %02h", describe(requests[0]), responses[0].status, expected));
+      data = responses[0].data;
+    endtask
+
+    // Reads and compares the bits in the mask with the model
+    task check_register(input int node, input bit [7:0] address, input bit [31:0] mask = 32'hFFFF_FFFF);
+      bit [31:0] data;
+      bit [31:0] expected;
+      read_register(node, address, data);
+      expected = model.read_register(node, address);
+      if ((data & mask) != (expected & mask))
+        fail($sformatf("read node %0d address 0x%02h: 0x%08h, model 0x%08h (mask 0x%08h)",
+                       node, address, data, expected, mask));
+    endtask
+
+    task check_value(input int node, input bit [7:0] address, input bit [31:0] expected);
+      bit [31:0] data;
+      read_register(node, address, data);
+      if (data != expected)
+        fail($sformatf("read node %0d address 0x%02h: 0x%08h, expected 0x%08h", node, address, data, expected));
+    endtask
+
+    // =================================================================
+    // Table access
+    // =================================================================
+
+    task wait_table_idle();
+      bit [31:0] status;
+      int        polls;
+      polls = 0;
+      do begin
+        read_register(0, TBL_STATUS, status);
+        polls++;
+        if (polls > 400)
+          fail("table access still pending after 400 polls");
+      end while (status[0] || status[1]);
+    endtask
+
+    task table_command(input bit [31:0] command);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      int           tries;
+      requests.push_back(make_packet(1'b1, 0, TBL_CMD, command));
+      tries = 0;
+      forever begin
+        ring_batch(requests, responses);
+        tries++;
+        if (responses[0].status == STATUS_DONE)
+          break;
+        if (responses[0].status != STATUS_ERROR || tries > 8)
+          fail($sformatf("TBL_CMD %0d: status %02h", command, responses[0].status));
+        wait_table_idle();
+      end
+    endtask
+
+    task table_write(input bit select, input bit [7:0] address, input bit [63:0] data);
+      ring_packet_t requests[$];
+      requests.push_back(make_packet(1'b1, 0, TBL_ADDR, {23'd0, select, address}));
+      requests.push_back(make_packet(1'b1, 0, TBL_WDATA_LO, data[31:0]));
+      requests.push_back(make_packet(1'b1, 0, TBL_WDATA_HI, data[63:32]));
+      write_batch(requests);
+      table_command(32'd2);
+      wait_table_idle();
+      model.table_write(select, address, data);
+    endtask
+
+    task table_read(input bit select, input bit [7:0] address, output bit [63:0] data);
+      ring_packet_t requests[$];
+      bit [31:0]    low;
+      bit [31:0]    high;
+      requests.push_back(make_packet(1'b1, 0, TBL_ADDR, {23'd0, select, address}));
+      write_batch(requests);
+      table_command(32'd1);
+      wait_table_idle();
+      read_register(0, TBL_RDATA_LO, low);
+      read_register(0, TBL_RDATA_HI, high);
+      data = {high, low};
+    endtask
+
+    task check_table(input bit select, input bit [7:0] address);
+      bit [63:0] data;
+      bit [63:0] expected;
+      table_read(select, address, data);
+      expected = model.table_read(select, address);
+      if (data != expected)
+        fail($sformatf("%s entry 0x%02h: 0x%016h, model 0x%016h", select ? "accumulator" : "bias table",
+                       address, data, expected));
+    endtask
+
+    // =================================================================
+    // Packet checking
+    // =================================================================
+
+    int packets_checked;
+    int nonzero_words;
+
+    function string word_place(int index);
+      int lane;
+      int band;
+      int tap;
+      lane = index / LANE_WORDS;
+      band = (index % LANE_WORDS) / TAPS;
+      tap  = index % TAPS;
+      return $sformatf("word %0d (lane %0d band-channel %0d tap %0d)", index, lane, band, tap);
+    endfunction
+
+    task check_completed();
+      stream_packet observed;
+      trk_packet    expected;
+      while (monitor.completed.size() != 0) begin
+          observed = monitor.completed.pop_front();
+          if (!model.next_packet(expected))
+            fail("packet on the stream where the model expects none");
+          model.packet_streamed();
+          if (observed.words.size() != PACKET_WORDS)
+            fail($sformatf("packet tag %0d has %0d words, expected %0d", expected.tag, observed.words.size(),
+                           PACKET_WORDS));
+          foreach (observed.words[i]) begin
+            if (observed.words[i] !== expected.words[i])
+              fail($sformatf("packet tag %0d %s: got tag %0d index %0d I %0d Q %0d, expected tag %0d index %0d I %0d Q %0d",
+                             expected.tag, word_place(i),
+                             observed.words[i][63:56], observed.words[i][55:48],
+                             $signed(observed.words[i][47:24]), $signed(observed.words[i][23:0]),
+                             expected.words[i][63:56], expected.words[i][55:48],
+                             $signed(expected.words[i][47:24]), $signed(expected.words[i][23:0])));
+            if (observed.words[i][47:0] != 0)
+              nonzero_words++;
+          end
+          packets_checked++;
+      end
+    endtask
+
+    task run_packet_checker();
+      forever begin
+        @(negedge vif.clk_core);
+        check_completed();
+      end
+    endtask
+
+    // Waits until the model has no packet left to stream
+    task drain_packets(input int timeout_cycles = 40000);
+      int waited;
+      waited = 0;
+      while (model.packets.size() != 0) begin
+        if (model.packets[0].dropped) begin
+          void'(model.packets.pop_front());
+          continue;
+        end
+        @(negedge vif.clk_core);
+        waited++;
+        if (waited > timeout_cycles)
+          fail($sformatf("packet tag %0d never streamed", model.packets[0].tag));
+      end
+    endtask
+
+    // =================================================================
+    // Resets
+    // =================================================================
+
+    // No word leaves while the stream's logic is in reset
+    bit stream_quiet;
+
+    task run_quiet_check();
+      forever begin
+        @(negedge vif.clk_core);
+        if (stream_quiet && vif.dump_tvalid !== 1'b0)
+          fail("dump_tvalid not low during core reset");
+      end
+    endtask
+
+    // Stops the source and the checks that a core reset upsets
+    task enter_core_reset();
+      check_completed();
+      source_on             = 1'b0;
+      epochs_on             = 1'b0;
+      monitor.checking      = 1'b0;
+      monitor.valid_allowed = 1'b0;
+      vif.rst_core_n        = 1'b0;
+      model.core_reset();
+      monitor.abandon();
+      fork
+        begin
+          wait_core(20);
+          stream_quiet = 1'b1;
+        end
+      join_none
+    endtask
+
+    task resume_after_core_reset();
+      stream_quiet      = 1'b0;
+      monitor.checking  = 1'b1;
+      next_epoch_sample = NO_EPOCH;
+      last_epoch_sample = -1;
+      epochs_forwarded  = 0;
+      source_on         = 1'b1;
+    endtask
+
+    // Restarts the source on the dividers' new phase
+    task leave_core_reset();
+      @(negedge vif.clk_core);
+      vif.rst_core_n = 1'b1;
+      wait_core(48);
+      resume_after_core_reset();
+      wait_core(16);
+    endtask
+
+    task power_up();
+      vif.rst_core_n = 1'b0;
+      vif.rst_ring_n = 1'b0;
+      model.core_reset();
+      model.ring_reset();
+      wait_core(64);
+      @(negedge vif.clk_ring);
+      vif.rst_ring_n = 1'b1;
+      leave_core_reset();
+      host.idle(8);
+      wait_table_idle();
+      monitor.ready_mode    = READY_RANDOM;
+      monitor.ready_percent = 80;
+    endtask
+
+    // Entries that the bias engine reads for these slot codes must be
+    // written, because the SRAM starts random in gate-level runs
+    task load_bias_table(input int slots[$], input bit [3:0] temp_bin);
+      foreach (slots[i])
+        table_write(1'b0, {4'(slots[i]), temp_bin}, 64'd0);
+    endtask
+
+    // =================================================================
+    // Satellites
+    // =================================================================
+
+    function satellite_signal add_satellite(int lane, int sat, int slot, int doppler_hz);
+      satellite_signal signal;
+      longint          word;
+      word                      = longint'(doppler_hz) * 4294967296 / 132812500;
+      signal                    = new(slot, 32'(word), 1.0);
+      signal.code.register_bits = 25'($urandom_range(25'h1FFFFFE, 1));
+      signal.code.chip_count    = 23'($urandom_range(PCODE_LENGTH - 200000, 0));
+      signal.code.code_phase    = $urandom();
+      signal.code.code_word     = CODE_RATE_NOMINAL + 32'($urandom_range(400)) - 32'd200;
+      signal.on_l1              = 1'b1;
+      signal.on_l2              = 1'b1;
+      satellites[sat_id(lane, sat)]        = signal;
+      source.satellites[sat_id(lane, sat)] = signal;
+      return signal;
+    endfunction
+
+    function int lane_of(int id);
+      return id / 2;
+    endfunction
+
+    function bit [7:0] sat_base(int id);
+      return (id % 2 == 0) ? 8'h00 : 8'h10;
+    endfunction
+
+    // Configuration writes that start a satellite on its signal at the given sample
+    function void start_config(int id, longint start_sample, ref ring_packet_t requests[$]);
+      satellite_signal signal;
+      pcode_state      state;
+      longint          ahead;
+      int              node;
+      signal = satellites[id];
+      node   = lane_of(id) + 1;
+      ahead  = start_sample - samples_sent;
+      state  = signal.receiver_state(ahead);
+      signal.align_l1(ahead, CARRIER_OFFSET);
+      signal.align_l2(ahead, CARRIER_OFFSET);
+      requests.push_back(make_packet(1'b1, node, sat_base(id) | LANE_SLOT, 32'(signal.slot)));
+      requests.push_back(make_packet(1'b1, node, sat_base(id) | LANE_PCODE_STATE, 32'(state.register_bits)));
+      requests.push_back(make_packet(1'b1, node, sat_base(id) | LANE_CHIP_COUNT, 32'(state.chip_count)));
+      requests.push_back(make_packet(1'b1, node, sat_base(id) | LANE_CODE_PHASE, state.code_phase));
+      requests.push_back(make_packet(1'b1, node, sat_base(id) | LANE_CODE_RATE, state.code_word));
+      requests.push_back(make_packet(1'b1, node, sat_base(id) | LANE_L1_DOPPLER, signal.doppler));
+    endfunction
+
+    // Issues commands in the middle of an epoch, at least the guard time
+    // away from both boundaries. With configure set, each satellite is first
+    // loaded with the code state and carrier phase of its signal at the
+    // boundary where the command acts.
+    task command_satellites(input int ids[$], input bit [2:0] bits, input bit configure = 1'b0);
+      ring_packet_t requests[$];
+      longint       boundary;
+      longint       packets;
+      real          needed_ns;
+      wait_epoch();
+      hold_epochs();
+      wait_samples(samples_for_ns(COMMAND_GUARD_NS));
+      packets   = ids.size() * (configure ? 7 : 1);
+      needed_ns = real'(packets) * 8.0 * RING_PERIOD_NS + 600.0;
+      boundary  = release_epochs(needed_ns + COMMAND_GUARD_NS);
+      if (configure)
+        foreach (ids[i])
+          start_config(ids[i], boundary, requests);
+      foreach (ids[i])
+        if (ids[i] % 2 == 0)
+          requests.push_back(make_packet(1'b1, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_CTRL, 32'(bits)));
+      foreach (ids[i])
+        if (ids[i] % 2 == 1)
+          requests.push_back(make_packet(1'b1, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_CTRL, 32'(bits)));
+      if (bits[1] && !configure)
+        foreach (ids[i])
+          satellites[ids[i]].align_l2(boundary - samples_sent, CARRIER_OFFSET);
+      write_batch(requests);
+      if (samples_sent + samples_for_ns(COMMAND_GUARD_NS) > boundary)
+        fail("commands finished inside the guard time before the boundary");
+    endtask
+
+    // Reads every satellite's STATUS and words in the middle of an epoch
+    task check_lane_status(input int ids[$]);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      bit [31:0]    expected;
+      wait_epoch();
+      hold_epochs();
+      wait_samples(APPLY_SAMPLE + 40);
+      foreach (ids[i]) begin
+        requests.push_back(make_packet(1'b0, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_STATUS));
+        requests.push_back(make_packet(1'b0, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_L1_WORD));
+        requests.push_back(make_packet(1'b0, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_L2_WORD));
+        requests.push_back(make_packet(1'b0, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_CODE_WORD));
+      end
+      ring_batch(requests, responses);
+      foreach (responses[i]) begin
+        expected = model.read_register(requests[i].node, requests[i].address);
+        if (responses[i].status != STATUS_DONE || responses[i].data != expected)
+          fail($sformatf("%s: status %02h data 0x%08h, model 0x%08h", describe(requests[i]),
+                         responses[i].status, responses[i].data, expected));
+      end
+      void'(release_epochs(200.0));
+    endtask
+
+    function bit all_locked(int ids[$], int band);
+      foreach (ids[i])
+        if (!model.lanes[lane_of(ids[i])].locked(2 * (ids[i] % 2) + band))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    task wait_lock(input int ids[$], input int band, input int max_epochs);
+      int epochs;
+      epochs = 0;
+      while (!all_locked(ids, band)) begin
+        wait_epoch();
+        epochs++;
+        if (verbose)
+          foreach (ids[i])
+            $display("epoch %0d satellite %0d L%0d prompt I %0d Q %0d early I %0d late I %0d packets %0d", epochs, ids[i],
+                     band + 1, model.lanes[lane_of(ids[i])].dump_i(2 * (ids[i] % 2) + band, PROMPT),
+                     model.lanes[lane_of(ids[i])].dump_q(2 * (ids[i] % 2) + band, PROMPT),
+                     model.lanes[lane_of(ids[i])].dump_i(2 * (ids[i] % 2) + band, PROMPT - 1),
+                     model.lanes[lane_of(ids[i])].dump_i(2 * (ids[i] % 2) + band, PROMPT + 1), packets_checked);
+        if (epochs > max_epochs)
+          fail($sformatf("satellites not locked on L%0d after %0d epochs", band + 1, max_epochs));
+      end
+    endtask
+
+    // An L2 start meets a boundary where L1 has just lost lock now and
+    // then, so refused satellites are started again
+    task start_l2(input int ids[$], input int rounds);
+      int waiting[$];
+      waiting = ids;
+      for (int round = 0; round < rounds && waiting.size() != 0; round++) begin
+        command_satellites(waiting, CMD_START_L2);
+        wait_epoch();
+        waiting.delete();
+        foreach (ids[i])
+          if (!model.lanes[lane_of(ids[i])].running(2 * (ids[i] % 2) + 1))
+            waiting.push_back(ids[i]);
+      end
+      if (waiting.size() != 0)
+        fail($sformatf("%0d satellites still refused L2 after %0d starts", waiting.size(), rounds));
+    endtask
+
+    // Prompt magnitude of a band-channel in the model's last dump
+    function int prompt_magnitude(int id, int band);
+      int b;
+      int value;
+      b     = 2 * (id % 2) + band;
+      value = model.lanes[lane_of(id)].dump_i(b, PROMPT);
+      return (value < 0) ? -value : value;
+    endfunction
+
+    // =================================================================
+    // Test: workload
+    // =================================================================
+
+    task test_workload();
+      int        ids[$];
+      int        slots[$];
+      bit [31:0] samples;
+      real       worst;
+      real       ratio;
+      int        lengths;
+
+      for (int lane = 0; lane < 8; lane++)
+        for (int sat = 0; sat < 2; sat++) begin
+          int slot;
+          slot = (2 * lane + sat) % 14;
+          void'(add_satellite(lane, sat, slot, $urandom_range(8000) - 4000));
+          ids.push_back(sat_id(lane, sat));
+        end
+      for (int slot = 0; slot < 14; slot++)
+        slots.push_back(slot);
+
+      power_up();
+      load_bias_table(slots, 4'd0);
+      // Sixteen signals in a short epoch leave a noisy prompt, so lock is
+      // taken from one epoch with a lower threshold
+      for (int lane = 0; lane < 8; lane++) begin
+        write_register(lane + 1, LANE_LOCK_MIN, 32'd400);
+        write_register(lane + 1, LANE_LOCK_EPOCHS, 32'd1);
+      end
+      epochs_on         = 1'b1;
+      next_epoch_sample = samples_sent + 16;
+
+      command_satellites(ids, CMD_START_L1, 1'b1);
+      wait_epochs(2);
+      check_lane_status(ids);
+      start_l2(ids, 8);
+      check_lane_status(ids);
+      wait_epochs(2);
+
+      // Throughput from every lane's own sample count
+      wait_samples(APPLY_SAMPLE + 40);
+      lengths = epoch_lengths_samples.size();
+      worst   = 0.0;
+      for (int lane = 0; lane < 8; lane++) begin
+        read_register(lane + 1, LANE_EPOCH_SAMPLES, samples);
+        if (samples != 32'(epoch_lengths_samples[lengths - 1]))
+          fail($sformatf("lane %0d EPOCH_SAMPLES %0d, the epoch had %0d samples", lane, samples,
+                         epoch_lengths_samples[lengths - 1]));
+        if (samples == 0)
+          fail($sformatf("lane %0d correlated no samples", lane));
+        ratio = real'(epoch_lengths_cycles[lengths - 1]) / real'(samples);
+        if (ratio > worst)
+          worst = ratio;
+      end
+
+      wait_epochs(1);
+      epochs_on = 1'b0;
+      drain_packets();
+      check_register(0, TOP_OVERRUN);
+      check_value(0, TOP_EPOCH_IGNORED, 32'd0);
+      check_value(0, TOP_DIV_MISMATCH, 32'd0);
+      if (nonzero_words < PACKET_WORDS)
+        fail($sformatf("only %0d dump words carried a correlation", nonzero_words));
+      $display("FIGURE core_cycles_per_sample %0.3f", worst);
+    endtask
+
+    // =================================================================
+    // Test: dividers
+    // =================================================================
+
+    int         phase_errors;
+    bit         phase_watch;
+    logic [1:0] last_div_phase;
+
+    // div_phase counts up by one every core cycle outside reset
+    task run_phase_watch();
+      forever begin
+        @(negedge vif.clk_core);
+        if (phase_watch && vif.rst_core_n) begin
+          if (vif.div_phase !== 2'(last_div_phase + 1))
+            phase_errors++;
+        end
+        last_div_phase = vif.div_phase;
+      end
+    endtask
+
+    task test_dividers();
+      int ids[$];
+      int latency[$];
+      int slots[$];
+
+      for (int lane = 0; lane < 8; lane++) begin
+        void'(add_satellite(lane, lane % 2, lane + 3, 1000 * lane - 3000));
+        ids.push_back(sat_id(lane, lane % 2));
+        slots.push_back(lane + 3);
+      end
+      slots.push_back(0);
+      power_up();
+      load_bias_table(slots, 4'd0);
+      epochs_on         = 1'b1;
+      next_epoch_sample = samples_sent + 16;
+      command_satellites(ids, CMD_START_L1, 1'b1);
+      wait_epochs(2);
+
+      for (int round = 0; round < 5; round++) begin
+        int held;
+        int count;
+        bit [31:0] value;
+
+        // Reset asserted at a random point of the divider count
+        wait_core($urandom_range(11, 3));
+        #($urandom_range(900) * 0.001);
+        phase_watch = 1'b0;
+        enter_core_reset();
+        held = $urandom_range(40, 6);
+        wait_core(16);
+        for (int i = 0; i < held; i++) begin
+          @(negedge vif.clk_core);
+          if (vif.div_phase !== 2'd0)
+            fail($sformatf("div_phase %0d during core reset", vif.div_phase));
+        end
+
+        @(negedge vif.clk_core);
+        vif.rst_core_n = 1'b1;
+        count          = 0;
+        while (vif.div_phase === 2'd0) begin
+          @(negedge vif.clk_core);
+          count++;
+          if (count > 64)
+            fail("div_phase stays 0 after core reset");
+        end
+        if (vif.div_phase !== 2'd1)
+          fail($sformatf("divider left clear at phase %0d", vif.div_phase));
+        latency.push_back(count);
+        if (count != latency[0])
+          fail($sformatf("dividers left clear %0d cycles after the reset pin, %0d the first time", count, latency[0]));
+        phase_watch = 1'b1;
+
+        wait_core(32);
+        resume_after_core_reset();
+        host.idle(40);
+        check_value(0, TOP_DIV_MISMATCH, 32'd0);
+        read_register(0, TOP_STATUS, value);
+        if (value[4])
+          fail("DIV_MISMATCH flag in STATUS after core reset");
+
+        // Channels restart from the kept configuration, and the dumps
+        // that follow pass through every lane's report link
+        epochs_on         = 1'b1;
+        next_epoch_sample = samples_sent + 16;
+        if (round == 4) begin
+          command_satellites(ids, CMD_START_L1);
+          wait_epochs(3);
+        end
+        else begin
+          wait_epochs(2);
+        end
+        if (phase_errors != 0)
+          fail($sformatf("div_phase skipped a count %0d times", phase_errors));
+      end
+
+      epochs_on = 1'b0;
+      drain_packets();
+      check_value(0, TOP_DIV_MISMATCH, 32'd0);
+      if (nonzero_words == 0)
+        fail("no dump carried a correlation after the resets");
+    endtask
+
+    // =================================================================
+    // Test: core reset
+    // =================================================================
+
+    task test_core_reset();
+      int        ids[$];
+      int        slots[$];
+      bit [31:0] value;
+      int        words;
+
+      ids   = '{sat_id(0, 0), sat_id(3, 1), sat_id(5, 0), sat_id(7, 1)};
+      slots = '{2, 6, 9, 12, 0};
+      foreach (ids[i])
+        void'(add_satellite(lane_of(ids[i]), ids[i] % 2, slots[i], 1500 * i - 2000));
+      power_up();
+      load_bias_table(slots, 4'd0);
+      write_register(0, TOP_TEMP_BIN, 32'd0);
+      epochs_on         = 1'b1;
+      next_epoch_sample = samples_sent + 16;
+      command_satellites(ids, CMD_START_L1, 1'b1);
+      wait_epochs(2);
+
+      // Reset in the middle of a packet
+      monitor.ready_mode    = READY_RANDOM;
+      monitor.ready_percent = 60;
+      wait_epoch();
+      words = 0;
+      while (monitor.words_in_packet() < 40) begin
+        @(negedge vif.clk_core);
+        words++;
+        if (words > 20000)
+          fail("no packet in progress to cut");
+      end
+      #(0.137);
+      enter_core_reset();
+
+      wait_core(20);
+      if (vif.dump_tvalid !== 1'b0)
+        fail("dump_tvalid high during core reset");
+
+      // Accesses during the reset
+      host.idle(4);
+      access_expect(1'b0, 1, LANE_STATUS, 0, STATUS_ERROR, value);
+      access_expect(1'b0, 8, sat_base(1) | LANE_L1_WORD, 0, STATUS_ERROR, value);
+      access_expect(1'b0, 4, LANE_EPOCH_SAMPLES, 0, STATUS_ERROR, value);
+      access_expect(1'b1, 6, LANE_CTRL, 32'(CMD_START_L1), STATUS_ERROR, value);
+      access_expect(1'b0, 0, TOP_STATUS, 0, STATUS_ERROR, value);
+      access_expect(1'b1, 0, TBL_CMD, 32'd1, STATUS_ERROR, value);
+      access_expect(1'b0, 1, LANE_SLOT, 0, STATUS_DONE, value);
+      if (value != 32'(slots[0]))
+        fail($sformatf("SLOT read 0x%08h during core reset, configured %0d", value, slots[0]));
+      access_expect(1'b0, 0, TOP_ID, 0, STATUS_DONE, value);
+      if (value != 32'h4354_0001)
+        fail($sformatf("ID read 0x%08h during core reset", value));
+      if (vif.dump_tvalid !== 1'b0)
+        fail("dump_tvalid high during core reset");
+
+      // A ring access and an epoch strobe in the first cycle after the reset
+      @(negedge vif.clk_ring);
+      #(1.3);
+      vif.rst_core_n = 1'b1;
+      fork
+        begin
+          ring_packet_t requests[$];
+          ring_packet_t responses[$];
+          requests.push_back(make_packet(1'b0, 8, LANE_STATUS));
+          requests.push_back(make_packet(1'b0, 1, LANE_SLOT));
+          ring_batch(requests, responses);
+          if (verbose)
+            $display("lane 7 STATUS right after core reset: status %02h", responses[0].status);
+          if (responses[0].status == STATUS_DONE) begin
+            if (responses[0].data != 0)
+              fail($sformatf("lane 7 STATUS 0x%08h right after core reset", responses[0].data));
+          end
+          else if (responses[0].status != STATUS_ERROR || responses[0].data != 0)
+            fail($sformatf("lane 7 STATUS right after core reset: status %02h data 0x%08h",
+                           responses[0].status, responses[0].data));
+          if (responses[1].status != STATUS_DONE || responses[1].data != 32'(slots[0]))
+            fail($sformatf("SLOT right after core reset: status %02h data 0x%08h", responses[1].status,
+                           responses[1].data));
+        end
+        begin
+          @(negedge vif.clk_core);
+          vif.epoch_strobe <= 1'b1;
+          wait_core(4);
+          vif.epoch_strobe <= 1'b0;
+        end
+      join
+
+      wait_core(48);
+      resume_after_core_reset();
+      wait_core(16);
+      wait_table_idle();
+
+      // Configuration kept, channels stopped, tag restarted
+      foreach (ids[i]) begin
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_SLOT);
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_PCODE_STATE);
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_CODE_RATE);
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_STATUS);
+      end
+      check_value(0, TOP_EPOCH_COUNT, 32'd0);
+      check_value(0, TOP_EPOCH_IGNORED, 32'd0);
+      if (monitor.completed.size() != 0)
+        fail("a packet cut by the core reset ended with dump_tlast");
+      if (monitor.abandoned_words < 40)
+        fail($sformatf("the core reset cut a packet of %0d words", monitor.abandoned_words));
+
+      monitor.ready_mode = READY_RANDOM;
+      epochs_on          = 1'b1;
+      next_epoch_sample  = samples_sent + 16;
+      wait_epoch();
+      wait_samples(APPLY_SAMPLE + 40);
+      check_value(0, TOP_EPOCH_COUNT, 32'd1);
+
+      // Restart from the kept configuration
+      command_satellites(ids, CMD_START_L1);
+      check_lane_status(ids);
+      wait_epochs(2);
+      epochs_on = 1'b0;
+      drain_packets();
+      if (packets_checked < 4)
+        fail($sformatf("only %0d packets checked", packets_checked));
+    endtask
+
+    // =================================================================
+    // Test: ring reset
+    // =================================================================
+
+    task test_ring_reset();
+      int           ids[$];
+      int           slots[$];
+      bit [31:0]    value;
+      ring_packet_t requests[$];
+      bit           arrived;
+      ring_packet_t answer;
+      int           fragments;
+
+      ids   = '{sat_id(1, 0), sat_id(2, 1), sat_id(6, 0)};
+      slots = '{4, 8, 13, 0};
+      foreach (ids[i])
+        void'(add_satellite(lane_of(ids[i]), ids[i] % 2, slots[i], 900 * i - 1200));
+      power_up();
+      load_bias_table(slots, 4'd0);
+      for (int lane = 0; lane < 8; lane++)
+        write_register(lane + 1, LANE_LOCK_EPOCHS, 32'd1);
+      write_register(0, TBL_ADDR, 32'h0000_0155);
+      epochs_on         = 1'b1;
+      next_epoch_sample = samples_sent + 16;
+      command_satellites(ids, CMD_START_L1, 1'b1);
+      wait_epochs(3);
+
+      // Ring reset in the middle of an epoch, with a read on its way
+      wait_epoch();
+      hold_epochs();
+      wait_samples(samples_for_ns(COMMAND_GUARD_NS));
+      fragments = host.fragments;
+      fork
+        host.send(make_packet(1'b0, 3, LANE_ID));
+        begin
+          host.idle(4);
+          #(2.1);
+          vif.rst_ring_n = 1'b0;
+        end
+      join
+      model.ring_reset();
+      host.idle(3);
+      if (vif.ring_out_valid !== 1'b0)
+        fail("ring_out_valid high during ring reset");
+      for (int i = 0; i < 30; i++) begin
+        @(negedge vif.clk_ring);
+        if (vif.ring_out_valid !== 1'b0)
+          fail("ring_out_valid high during ring reset");
+      end
+      host.flush(1);
+
+      // A read in the first ring cycle after the reset is either dropped whole or answered whole
+      @(negedge vif.clk_ring);
+      #(0.7);
+      vif.rst_ring_n = 1'b1;
+      host.send(make_packet(1'b0, 0, TOP_TEMP_BIN));
+      host.receive(answer, arrived);
+      if (verbose)
+        $display("read right after ring reset %s", arrived ? "answered" : "dropped");
+      if (arrived && (answer.status != STATUS_DONE || answer.data != 0 || answer.address != TOP_TEMP_BIN))
+        fail($sformatf("read right after ring reset came back as %s status %02h data 0x%08h",
+                       describe(answer), answer.status, answer.data));
+      if (host.fragments != fragments)
+        fail("a partial packet left the ring after the ring reset");
+      void'(release_epochs(COMMAND_GUARD_NS));
+
+      // Unknown registers, other nodes and other operations
+      read_register(2, 8'h0C, value);
+      read_register(0, 8'h07, value);
+      access_expect(1'b1, 5, sat_base(1) | LANE_STATUS, 32'd1, model.register_status(5, sat_base(1) | LANE_STATUS, 1'b1),
+                    value);
+      begin
+        ring_packet_t requests[$];
+        ring_packet_t responses[$];
+        ring_packet_t other;
+        other      = make_packet(1'b0, 0, TOP_ID);
+        other.op   = 2'b11;
+        other.data = 32'hA5C3_0F96;
+        requests.push_back(make_packet(1'b0, 9, LANE_SLOT));
+        requests.push_back(make_packet(1'b1, 12, LANE_SLOT, 32'h1234_5678));
+        requests.push_back(other);
+        ring_batch(requests, responses);
+        foreach (responses[i])
+          if (responses[i].status != 8'h00 || responses[i].data != requests[i].data)
+            fail($sformatf("%s to nobody came back with status %02h data 0x%08h", describe(requests[i]),
+                           responses[i].status, responses[i].data));
+      end
+
+      // Configuration back at reset values
+      foreach (ids[i]) begin
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_SLOT);
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_PCODE_STATE);
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_CHIP_COUNT);
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_CODE_RATE);
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_L1_DOPPLER);
+      end
+      check_register(2, LANE_LOOP_GAINS);
+      check_register(3, LANE_LOCK_MIN);
+      check_register(7, LANE_LOCK_EPOCHS);
+      check_register(0, TOP_TEMP_BIN);
+      check_register(0, TBL_ADDR);
+
+      // Channels stop at the next boundary
+      check_lane_status(ids);
+      wait_epochs(2);
+      check_lane_status(ids);
+      check_register(0, TOP_EPOCH_COUNT);
+      epochs_on = 1'b0;
+      drain_packets();
+      if (packets_checked < 6)
+        fail($sformatf("only %0d packets checked", packets_checked));
+    endtask
+
+    // =================================================================
+    // Test: backpressure
+    // =================================================================
+
+    task test_backpressure();
+      int ids[$];
+      int slots[$];
+      int overrun_before;
+
+      ids   = '{sat_id(2, 0), sat_id(4, 1)};
+      slots = '{5, 10, 0};
+      foreach (ids[i])
+        void'(add_satellite(lane_of(ids[i]), ids[i] % 2, slots[i], 700 - 1400 * i));
+      power_up();
+      load_bias_table(slots, 4'd0);
+
+      // First packet after reset, with the stream stalling at random
+      monitor.ready_mode    = READY_RANDOM;
+      monitor.ready_percent = 70;
+      epochs_on             = 1'b1;
+      next_epoch_sample     = samples_sent + 16;
+      command_satellites(ids, CMD_START_L1, 1'b1);
+      wait_epoch();
+      wait_samples(EPOCH_SAMPLES_MIN / 2);
+      if (packets_checked != 1)
+        fail($sformatf("%0d packets before the second epoch, expected the first one", packets_checked));
+
+      // An early strobe during the fill is ignored and counted
+      wait_epoch();
+      wait_samples(150);
+      early_strobe = 1'b1;
+      wait_samples(200);
+      check_value(0, TOP_EPOCH_IGNORED, 32'(strobes_ignored));
+      check_register(0, TOP_EPOCH_COUNT);
+
+      // dump_tready low across two epochs, with both buffers full
+      wait_epoch();
+      monitor.ready_mode = READY_LOW;
+      overrun_before     = model.overrun;
+      wait_epochs(3);
+      hold_epochs();
+      wait_samples(EPOCH_SAMPLES_MIN - 20);
+      if (model.overrun < overrun_before + 2)
+        fail("the bench did not hold the stream long enough to overrun twice");
+      check_register(0, TOP_OVERRUN);
+      check_register(0, TOP_STATUS, 32'h0000_0003);
+      check_register(0, TOP_EPOCH_COUNT);
+      monitor.ready_mode    = READY_RANDOM;
+      monitor.ready_percent = 90;
+      void'(release_epochs(4000.0));
+      wait_epochs(3);
+      check_register(0, TOP_OVERRUN);
+      check_value(0, TOP_EPOCH_IGNORED, 32'(strobes_ignored));
+      epochs_on = 1'b0;
+      drain_packets();
+      if (packets_checked < 5)
+        fail($sformatf("only %0d packets checked", packets_checked));
+    endtask
+
+    // =================================================================
+    // Test: bias
+    // =================================================================
+
+    // Accumulator update rule, written out here to judge the hammered entry
+    function bit [63:0] accumulate(bit [63:0] word, int estimate);
+      longint sum;
+      longint limit;
+      if (word[23:0] == 24'hFFFFFF)
+        return word;
+      limit = 64'sd1 <<< 39;
+      sum   = longint'($signed(word[63:24])) + longint'(estimate);
+      if (sum >= limit)
+        return {40'h7F_FFFF_FFFF, 24'hFFFFFF};
+      if (sum < -limit)
+        return {40'h80_0000_0000, 24'hFFFFFF};
+      return {sum[39:0], word[23:0] + 24'd1};
+    endfunction
+
+    function int estimate_of(int id, output bit valid);
+      bit [63:0] word;
+      word  = model.lanes[lane_of(id)].sat_words[id % 2];
+      valid = word[59];
+      return int'($signed(word[47:32]));
+    endfunction
+
+    task test_bias();
+      int        ids[$];
+      int        pair[$];
+      int        l1_only;
+      int        near_full;
+      int        near_max;
+      bit [3:0]  temp_bin;
+      bit [7:0]  address;
+      bit [63:0] value;
+      bit [63:0] preset;
+      bit [63:0] legal[3];
+      bit        valid_a;
+      bit        valid_b;
+      int        estimate_a;
+      int        estimate_b;
+      int        estimate;
+      bit        saturated;
+      bit [63:0] entries[int];
+      longint    hammer_end;
+
+      temp_bin  = 4'd3;
+      pair      = '{sat_id(2, 0), sat_id(2, 1)};
+      near_full = sat_id(5, 0);
+      near_max  = sat_id(6, 1);
+      l1_only   = sat_id(0, 1);
+      ids       = '{pair[0], pair[1], near_full, near_max, l1_only};
+      void'(add_satellite(2, 0, 5, 1200));
+      void'(add_satellite(2, 1, 5, -2100));
+      void'(add_satellite(5, 0, 9, 300));
+      void'(add_satellite(6, 1, 11, -700));
+      void'(add_satellite(0, 1, 2, 2500));
+      entries[5]  = {16'h0800, 16'hFFFE, 16'h1000, 16'h0001};
+      entries[9]  = {16'hF000, 16'h0002, 16'h2000, 16'hFFFF};
+      entries[11] = {16'h0400, 16'h0003, 16'hE000, 16'h0000};
+      entries[2]  = {16'h0000, 16'h0000, 16'h4000, 16'h0002};
+      entries[0]  = {16'h1111, 16'h0001, 16'h2222, 16'h0001};
+      foreach (satellites[id])
+        if (satellites[id] != null) begin
+          satellites[id].l1_code_bias    = entries[satellites[id].slot][15:0];
+          satellites[id].l1_carrier_bias = entries[satellites[id].slot][31:16];
+          satellites[id].l2_carrier_bias = entries[satellites[id].slot][63:48];
+        end
+
+      power_up();
+      write_register(0, TOP_TEMP_BIN, 32'(temp_bin));
+      foreach (entries[slot])
+        table_write(1'b0, {4'(slot), temp_bin}, entries[slot]);
+      for (int lane = 0; lane < 8; lane++) begin
+        write_register(lane + 1, LANE_LOCK_EPOCHS, 32'd1);
+        write_register(lane + 1, LANE_LOCK_MIN, 32'd500);
+      end
+      table_write(1'b1, {4'd9, temp_bin}, {40'd1000, 24'hFFFFFD});
+
+      epochs_on         = 1'b1;
+      next_epoch_sample = samples_sent + 16;
+      command_satellites(ids, CMD_START_L1, 1'b1);
+      wait_epoch();
+      wait_lock(ids, 0, 10);
+      ids.delete();
+      ids = '{pair[0], pair[1], near_full, near_max};
+      start_l2(ids, 6);
+      wait_lock(ids, 1, 10);
+
+      // Estimates accumulate, the pair back to back on one word
+      valid_a = 1'b0;
+      valid_b = 1'b0;
+      for (int epoch = 0; epoch < 10 && !(valid_a && valid_b); epoch++) begin
+        wait_epoch();
+        void'(estimate_of(pair[0], valid_a));
+        void'(estimate_of(pair[1], valid_b));
+      end
+      if (!valid_a || !valid_b)
+        fail("the satellite pair gave no valid estimates in one epoch");
+
+      // Sum preloaded next to the limit just before the engine adds this
+      // epoch's estimate. The model has already added it at the boundary,
+      // so it is given the value that the engine will leave.
+      address   = {4'd11, temp_bin};
+      saturated = 1'b0;
+      for (int attempt = 0; attempt < 8 && !saturated; attempt++) begin
+        wait_epoch();
+        estimate = estimate_of(near_max, valid_a);
+        if (!valid_a || estimate == 0)
+          continue;
+        preset = (estimate > 0) ? {40'h7F_FFFF_FFFF - 40'(estimate - 1), 24'd7}
+                                : {40'h80_0000_0000 + 40'(-estimate - 1), 24'd7};
+        table_write(1'b1, address, preset);
+        if (samples_sent > last_epoch_sample + 6 * SLOT_QTR / 2)
+          fail("preload finished after lane 6 reported");
+        model.table_write(1'b1, address, accumulate(preset, estimate));
+        saturated = 1'b1;
+      end
+      if (!saturated)
+        fail("no nonzero estimate to saturate the sum with");
+      wait_epochs(2);
+      table_read(1'b1, address, value);
+      if (value[23:0] != 24'hFFFFFF || (value[63:24] != 40'h7F_FFFF_FFFF && value[63:24] != 40'h80_0000_0000))
+        fail($sformatf("accumulator entry 0x%02h not saturated: 0x%016h", address, value));
+
+      // Reads in the quiet part of an epoch
+      wait_epoch();
+      hold_epochs();
+      wait_samples(EPOCH_SAMPLES_MIN - 30);
+      check_table(1'b1, {4'd5, temp_bin});
+      check_table(1'b1, {4'd9, temp_bin});
+      check_table(1'b1, {4'd11, temp_bin});
+      check_table(1'b1, {4'd2, temp_bin});
+      check_table(1'b1, {4'd0, temp_bin});
+      table_read(1'b1, {4'd9, temp_bin}, value);
+      if (value[23:0] != 24'hFFFFFF)
+        fail($sformatf("accumulator entry near full has count 0x%06h after three updates", value[23:0]));
+      table_read(1'b1, {4'd2, temp_bin}, value);
+      if (value != 0)
+        fail("an L1-only satellite changed its accumulator entry");
+      check_table(1'b0, {4'd5, temp_bin});
+      void'(release_epochs(200.0));
+
+      // Host writes hammered over the pair's read-modify-writes
+      address = {4'd5, temp_bin};
+      preset  = {40'd5000, 24'd100};
+      wait_epoch();
+      estimate_a = estimate_of(pair[0], valid_a);
+      estimate_b = estimate_of(pair[1], valid_b);
+
+      // The last write lands before or after the pair's updates, by seed
+      hammer_end = last_epoch_sample + $urandom_range(2 * SLOT_QTR + 20, SLOT_QTR);
+      begin
+        ring_packet_t requests[$];
+        requests.push_back(make_packet(1'b1, 0, TBL_ADDR, {23'd0, 1'b1, address}));
+        requests.push_back(make_packet(1'b1, 0, TBL_WDATA_LO, preset[31:0]));
+        requests.push_back(make_packet(1'b1, 0, TBL_WDATA_HI, preset[63:32]));
+        write_batch(requests);
+      end
+      while (samples_sent < hammer_end) begin
+        ring_packet_t requests[$];
+        ring_packet_t responses[$];
+        requests.push_back(make_packet(1'b1, 0, TBL_CMD, 32'd2));
+        ring_batch(requests, responses);
+        if (responses[0].status != STATUS_DONE && responses[0].status != STATUS_ERROR)
+          fail($sformatf("hammered TBL_CMD: status %02h", responses[0].status));
+      end
+      wait_table_idle();
+      wait_samples(EPOCH_SAMPLES_MIN / 2);
+      table_read(1'b1, address, value);
+      legal[0] = preset;
+      legal[1] = valid_b ? accumulate(preset, estimate_b) : preset;
+      legal[2] = valid_a ? accumulate(preset, estimate_a) : preset;
+      legal[2] = valid_b ? accumulate(legal[2], estimate_b) : legal[2];
+      if (value != legal[0] && value != legal[1] && value != legal[2])
+        fail($sformatf("hammered accumulator entry 0x%016h, legal 0x%016h, 0x%016h or 0x%016h",
+                       value, legal[0], legal[1], legal[2]));
+      if (verbose)
+        $display("hammered entry ends as %s", (value == legal[0]) ? "host last" : "host first");
+      model.table_write(1'b1, address, value);
+      wait_epochs(2);
+
+      // Accumulator cleared by a core reset whatever the SRAM held
+      epochs_on = 1'b0;
+      drain_packets();
+      enter_core_reset();
+      wait_core(40);
+      leave_core_reset();
+      wait_table_idle();
+      for (int slot = 0; slot < 14; slot++) begin
+        table_read(1'b1, {4'(slot), temp_bin}, value);
+        if (value != 0)
+          fail($sformatf("accumulator entry 0x%02h reads 0x%016h after core reset", {4'(slot), temp_bin}, value));
+      end
+      table_read(1'b1, 8'hFF, value);
+      if (value != 0)
+        fail($sformatf("accumulator entry 0xFF reads 0x%016h after core reset", value));
+      check_table(1'b0, {4'd5, temp_bin});
+    endtask
+
+    // =================================================================
+    // Test: handover
+    // =================================================================
+
+    task test_handover();
+      int        ids[$];
+      int        slots[$];
+      int        main_sat;
+      int        restart_sat;
+      int        stop_sat;
+      int        sequence_end;
+      bit [31:0] value;
+
+      main_sat    = sat_id(0, 0);
+      restart_sat = sat_id(5, 1);
+      stop_sat    = sat_id(3, 0);
+      ids         = '{main_sat, restart_sat, stop_sat};
+      slots       = '{7, 1, 12, 0};
+      void'(add_satellite(0, 0, 7, 1800));
+      void'(add_satellite(5, 1, 1, -2600));
+      void'(add_satellite(3, 0, 12, 400));
+
+      // This signal's code reaches the end of the sequence two epochs after the start
+      satellites[restart_sat].restart_chips = 50;
+      power_up();
+      load_bias_table(slots, 4'd0);
+      epochs_on         = 1'b1;
+      next_epoch_sample = samples_sent + 16;
+
+      // L2 before L1 lock is refused
+      command_satellites(ids, CMD_START_L1, 1'b1);
+      command_satellites('{main_sat}, CMD_START_L2);
+      check_lane_status(ids);
+      read_register(1, LANE_STATUS, value);
+      if (!value[7] || value[1])
+        fail($sformatf("L2 start before L1 lock not refused, STATUS 0x%02h", value[7:0]));
+
+      // Accepted after lock
+      wait_lock('{main_sat, restart_sat}, 0, 8);
+      start_l2('{main_sat, restart_sat}, 4);
+      check_lane_status(ids);
+      read_register(1, LANE_STATUS, value);
+      if (value[7] || !value[1])
+        fail($sformatf("L2 start after L1 lock not taken, STATUS 0x%02h", value[7:0]));
+
+      // Stop and restart in a later epoch
+      command_satellites('{stop_sat}, CMD_STOP);
+      check_lane_status(ids);
+      wait_epoch();
+      command_satellites('{stop_sat}, CMD_START_L1, 1'b1);
+      check_lane_status(ids);
+
+      // Sequence restart keeps the correlation
+      sequence_end = 0;
+      for (int epoch = 0; epoch < 3; epoch++) begin
+        wait_epoch();
+        if (model.lanes[5].pcode_count[1] < 5000)
+          sequence_end++;
+        if (sequence_end != 0 && prompt_magnitude(restart_sat, 0) < 800)
+          fail($sformatf("prompt |I| %0d after the P-code restart", prompt_magnitude(restart_sat, 0)));
+      end
+      if (sequence_end == 0)
+        fail("the P-code restart was not reached");
+
+      // L2 stops with L1
+      command_satellites('{main_sat}, CMD_STOP);
+      check_lane_status(ids);
+      read_register(1, LANE_STATUS, value);
+      if (value[1:0] != 0)
+        fail($sformatf("L2 still runs after STOP, STATUS 0x%02h", value[7:0]));
+      epochs_on = 1'b0;
+      drain_packets();
+    endtask
+
+    // =================================================================
+    // Run
+    // =================================================================
+
+    function new(virtual trk_bench_if bench_if, real clock_period_ns);
+      vif       = bench_if;
+      period_ns = clock_period_ns;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      verbose = $test$plusargs("verbose");
+      void'($urandom(seed));
+      host            = new(bench_if);
+      monitor         = new(bench_if);
+      model           = new();
+      source          = new(seed);
+      core_cycle      = 0;
+      stream_quiet    = 1'b0;
+      phase_watch     = 1'b0;
+      phase_errors    = 0;
+      packets_checked = 0;
+      nonzero_words   = 0;
+      reset_source_state();
+      vif.rst_core_n    = 1'b0;
+      vif.rst_ring_n    = 1'b0;
+      vif.sample_l1     = 8'd0;
+      vif.sample_l2     = 8'd0;
+      vif.sample_strobe = 1'b0;
+      vif.epoch_strobe  = 1'b0;
+    endfunction
+
+    task run();
+      fork
+        run_watchdog();
+        run_cycle_counter();
+        run_source();
+        run_packet_checker();
+        run_ring_server();
+        run_quiet_check();
+        run_phase_watch();
+        host.run_receiver();
+        monitor.run();
+      join_none
+
+      case (test_name)
+        "workload":     test_workload();
+        "dividers":     test_dividers();
+        "core_reset":   test_core_reset();
+        "ring_reset":   test_ring_reset();
+        "backpressure": test_backpressure();
+        "bias":         test_bias();
+        "handover":     test_handover();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      $display("%s: %0d packets checked, %0d samples, %0d core cycles", test_name, packets_checked,
+               samples_sent, core_cycle);
+    endtask
+
+  endclass
+
+endpackage
