@@ -1,0 +1,227 @@
+# ======================================================================
+# checks.mk
+# Project checks beside the sign-off command
+# ======================================================================
+
+SIMULATOR          := poppy
+
+CHECKS_DIR         := $(CURDIR)/build/checks
+VIEWS_DIR          := $(CHECKS_DIR)/views
+MODELS_DIR         := $(CHECKS_DIR)/models
+KIT_MODELS         := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+LANE_SIGNOFF_DIRS  ?= build/signoff_lane build/signoff/trk_lane
+TOP_SIGNOFF_DIRS   ?= build/signoff_top build/signoff/cicely_trk
+
+# Where a check's input is replaced by one of tests/cases, the check
+# must fail.
+SCAN_NETLIST_EDIT  ?=
+FOUR_STATE_PATCH   ?=
+FLAT_FUNC_SDC      ?= constraints/cicely_trk.func.sdc
+FLAT_SHIFT_SDC     ?= constraints/cicely_trk.shift.sdc
+CLOCK_ARRIVALS     ?=
+TARGET_TOP_DEF     ?=
+
+CLOCK_TABLE        := doc/clock_table.rst
+
+.PHONY: checks views sim-models scan-shift four-state flat-timing clock-table targets
+
+# A session that ends without its verdict line fails as unable to run.
+# $(call verdict,name,log)
+verdict = if grep -q "^$(1): all passed" $(2); then true; \
+          elif grep -q "^$(1): [0-9]* failed" $(2); then false; \
+          else echo "FAIL  $(1): no verdict, $$(grep -m 1 -E '^Error|ERROR' $(2) || tail -1 $(2))"; false; fi
+
+# Every check runs, also after one has failed.
+checks:
+	@status=0; \
+	for check in scan-shift four-state flat-timing clock-table targets; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ======================================================================
+# Netlists and parasitics
+# ======================================================================
+# Each level's views come from its sign-off run where that is newest,
+# else from the flow's final results, else from its latest layout,
+# extracted where it is routed and estimated from placement before.
+
+# $(call export_views,level,results,signoff_dirs,libraries)
+define export_views
+	@mkdir -p $(VIEWS_DIR)/$(1)
+	@VIEW_LEVEL=$(1) VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_RESULTS=$(2) VIEW_SIGNOFF_DIRS='$(3)' \
+	VIEW_LIBS='$(4)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(CURDIR)/scripts/export_views.tcl \
+	  > $(VIEWS_DIR)/$(1)/export.log 2>&1 || { tail -5 $(VIEWS_DIR)/$(1)/export.log; exit 1; }
+	@grep '^views of' $(VIEWS_DIR)/$(1)/export.log
+endef
+
+views:
+	$(call export_views,trk_lane,$(LANE_RESULTS),$(LANE_SIGNOFF_DIRS),$(call asap7_libs,SS))
+	$(call export_views,cicely_trk,$(TOP_RESULTS),$(TOP_SIGNOFF_DIRS),\
+	  $(call asap7_libs,SS) $(SRAM_LIB) $(LANE_BUILD)/abstract/trk_lane_slow.lib)
+
+sim-models:
+	@scripts/sim_models.sh $(KIT_MODELS) $(MODELS_DIR)
+
+# ======================================================================
+# Scan shift
+# ======================================================================
+# Both levels' netlists, the top with all eight lanes. The scan flops are
+# counted from the netlists, and the chains must hold every one.
+
+SCAN_DIR           := $(CHECKS_DIR)/scan_shift
+
+# $(call scan_flops,netlist)
+scan_flops = $$(grep -c '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]* ' $(1))
+
+# $(call scan_shift,name,netlists,defines,flops)
+define scan_shift
+	mkdir -p $(SCAN_DIR)/$(1); \
+	for netlist in $(2); do \
+	  sed -f $(if $(SCAN_NETLIST_EDIT),$(CURDIR)/$(SCAN_NETLIST_EDIT),/dev/null) $$netlist \
+	    > $(SCAN_DIR)/$(1)/$$(basename $$(dirname $$netlist)).v; \
+	done; \
+	{ cat $(MODELS_DIR)/models.f; echo $(CURDIR)/tb/models/fakeram_256x64.sv; \
+	  for netlist in $(2); do echo $(SCAN_DIR)/$(1)/$$(basename $$(dirname $$netlist)).v; done; \
+	  echo $(CURDIR)/tb/scan_shift_tb.sv; } > $(SCAN_DIR)/$(1)/files.f; \
+	cd $(SCAN_DIR)/$(1) && $(SIMULATOR) sim -f files.f --top scan_shift_tb $(3) -nospecify \
+	  --threads $(NUM_CORES) --seed 1 +scan_flops=$(4) > sim.log 2>&1; \
+	grep -E '^(PASS|FAIL)|SCAN SHIFT' $(SCAN_DIR)/$(1)/sim.log | sed 's/^/$(1): /'; \
+	grep -q 'SCAN SHIFT PASS' $(SCAN_DIR)/$(1)/sim.log || { grep -q 'SCAN SHIFT FAIL' $(SCAN_DIR)/$(1)/sim.log \
+	  || echo "FAIL  $(1): no verdict, $$(tail -1 $(SCAN_DIR)/$(1)/sim.log)"; false; }
+endef
+
+scan-shift: views sim-models
+	@status=0; \
+	lane_flops=$(call scan_flops,$(VIEWS_DIR)/trk_lane/netlist.v); \
+	top_flops=$(call scan_flops,$(VIEWS_DIR)/cicely_trk/netlist.v); \
+	( $(call scan_shift,trk_lane,$(VIEWS_DIR)/trk_lane/netlist.v,,$$lane_flops) ) || status=1; \
+	( $(call scan_shift,cicely_trk,$(VIEWS_DIR)/trk_lane/netlist.v $(VIEWS_DIR)/cicely_trk/netlist.v,\
+	    -D SCAN_TOP,$$((top_flops + 8 * lane_flops))) ) || status=1; \
+	exit $$status
+
+# ======================================================================
+# Four-state
+# ======================================================================
+# The RTL and the netlists start from unknown values. Assertions are
+# left out, since their disable iff sees the unknown core reset before
+# the synchronizers fill and fails in four states only.
+
+FOUR_STATE_DIR     := $(CHECKS_DIR)/four_state
+FOUR_STATE_RTL     = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# $(call four_state,name,files)
+define four_state
+	mkdir -p $(FOUR_STATE_DIR)/$(1); \
+	{ cat $(MODELS_DIR)/models.f; for file in $(2); do echo $$file; done; \
+	  echo $(CURDIR)/tb/four_state_tb.sv; } > $(FOUR_STATE_DIR)/$(1)/files.f; \
+	cd $(FOUR_STATE_DIR)/$(1) && $(SIMULATOR) sim -f files.f --top four_state_tb -nospecify \
+	  --threads $(NUM_CORES) --seed 1 > sim.log 2>&1; \
+	grep -m 10 '^unknown' $(FOUR_STATE_DIR)/$(1)/sim.log; \
+	if grep -q 'FOUR-STATE PASS' $(FOUR_STATE_DIR)/$(1)/sim.log; then \
+	  echo "PASS  $(1): $$(grep -o 'FOUR-STATE PASS.*' $(FOUR_STATE_DIR)/$(1)/sim.log)"; \
+	else \
+	  echo "FAIL  $(1): $$(grep -o 'FOUR-STATE FAIL.*' $(FOUR_STATE_DIR)/$(1)/sim.log || tail -1 $(FOUR_STATE_DIR)/$(1)/sim.log)"; \
+	  false; \
+	fi
+endef
+
+four-state: views sim-models
+	rm -rf $(FOUR_STATE_DIR)/source && mkdir -p $(FOUR_STATE_DIR)/source
+	cp -r rtl $(FOUR_STATE_DIR)/source/
+	$(if $(FOUR_STATE_PATCH),patch -d $(FOUR_STATE_DIR)/source -p1 < $(FOUR_STATE_PATCH))
+	@status=0; \
+	( $(call four_state,rtl,$(addprefix $(FOUR_STATE_DIR)/source/,$(FOUR_STATE_RTL)) \
+	    $(CURDIR)/tb/models/fakeram_256x64.sv) ) || status=1; \
+	( $(call four_state,netlist,$(CURDIR)/tb/models/fakeram_256x64.sv \
+	    $(VIEWS_DIR)/trk_lane/netlist.v $(VIEWS_DIR)/cicely_trk/netlist.v) ) || status=1; \
+	exit $$status
+
+# ======================================================================
+# Flat timing
+# ======================================================================
+# One session per mode and corner. Each writes its slack, its worst
+# paths and the clock arrivals at every register and SRAM.
+
+FLAT_DIR           := $(CHECKS_DIR)/flat_timing
+FLAT_LIBS_slow      = $(call asap7_libs,SS) $(SRAM_LIB)
+FLAT_LIBS_fast      = $(call asap7_libs,FF) $(SRAM_LIB)
+FLAT_SDC_func       = $(FLAT_FUNC_SDC)
+FLAT_SDC_shift      = $(FLAT_SHIFT_SDC)
+
+# $(call flat_session,mode,corner)
+define flat_session
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(CURDIR)/$(FLAT_SDC_$(1)) \
+	FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_TOP_VIEWS=$(VIEWS_DIR)/cicely_trk \
+	FLAT_LANE_VIEWS=$(VIEWS_DIR)/trk_lane FLAT_OUT_DIR=$(FLAT_DIR) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(CURDIR)/scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
+	grep -E '^(PASS|FAIL|note)' $(FLAT_DIR)/$(1)_$(2).log; \
+	$(call verdict,flat $(1) $(2),$(FLAT_DIR)/$(1)_$(2).log)
+endef
+
+flat-timing: views
+	mkdir -p $(FLAT_DIR)
+	@status=0; \
+	( $(call flat_session,func,slow) ) || status=1; \
+	( $(call flat_session,func,fast) ) || status=1; \
+	( $(call flat_session,shift,slow) ) || status=1; \
+	( $(call flat_session,shift,fast) ) || status=1; \
+	exit $$status
+
+# ======================================================================
+# Clock table
+# ======================================================================
+# Made from the functional sessions of the flat timing, which are run
+# again where their arrivals are missing or older than the views.
+
+# $(call arrivals_stale,corner)
+arrivals_stale = [ ! $(FLAT_DIR)/func_$(1).arrivals -nt $(VIEWS_DIR)/cicely_trk/views.txt ] || \
+                 [ ! $(FLAT_DIR)/func_$(1).arrivals -nt $(VIEWS_DIR)/trk_lane/views.txt ]
+
+clock-table: $(if $(CLOCK_ARRIVALS),,views)
+ifeq ($(CLOCK_ARRIVALS),)
+	mkdir -p $(FLAT_DIR)
+	@if $(call arrivals_stale,slow); then ( $(call flat_session,func,slow) ) > /dev/null || true; fi
+	@if $(call arrivals_stale,fast); then ( $(call flat_session,func,fast) ) > /dev/null || true; fi
+	python3 scripts/clock_table.py --slow $(FLAT_DIR)/func_slow.arrivals \
+	  --fast $(FLAT_DIR)/func_fast.arrivals --table $(CLOCK_TABLE)
+else
+	mkdir -p $(CHECKS_DIR)/clock_table
+	python3 scripts/clock_table.py --slow $(CLOCK_ARRIVALS) --fast $(CLOCK_ARRIVALS) \
+	  --table $(CHECKS_DIR)/clock_table/clock_table.rst
+endif
+
+# ======================================================================
+# Targets
+# ======================================================================
+# The lane's utilization is read from its floorplan, the rest from the
+# layout of each level that the other checks' views came from.
+
+TARGETS_DIR        := $(CHECKS_DIR)/targets
+
+# $(call views_layout,level)
+views_layout = $$(awk '$$1 == "layout" { print $$2 }' $(VIEWS_DIR)/$(1)/views.txt)
+
+# $(call check_targets,level,stage,def,macro_lefs)
+define check_targets
+	mkdir -p $(TARGETS_DIR); \
+	def=$(3); test -n "$$def" || { echo "FAIL  no layout of $(1)"; exit 1; }; \
+	TARGET_LEVEL=$(1) TARGET_STAGE=$(2) TARGET_DEF=$$def TARGET_MACRO_LEFS='$(4)' \
+	TARGET_LANE_COUNTS=$(TARGETS_DIR)/lane_counts.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(CURDIR)/scripts/check_targets.tcl \
+	  > $(TARGETS_DIR)/$(1)_$(2).log 2>&1; \
+	grep -E '^(PASS|FAIL|note|layout)' $(TARGETS_DIR)/$(1)_$(2).log; \
+	$(call verdict,targets $(1) $(2),$(TARGETS_DIR)/$(1)_$(2).log)
+endef
+
+targets: views
+	rm -f $(TARGETS_DIR)/lane_counts.txt
+	@status=0; \
+	( $(call check_targets,trk_lane,floorplan,$(LANE_RESULTS)/2_floorplan.def,) ) || status=1; \
+	( $(call check_targets,trk_lane,layout,$(call views_layout,trk_lane),) ) || status=1; \
+	( $(call check_targets,cicely_trk,layout,$(if $(TARGET_TOP_DEF),$(CURDIR)/$(TARGET_TOP_DEF),$(call views_layout,cicely_trk)),\
+	    $(SRAM_LEF) $(LANE_ABSTRACT_LEF)) ) || status=1; \
+	exit $$status
