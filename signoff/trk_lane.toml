@@ -80,6 +80,16 @@ driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0
 
 # ======================================================================
+# Macros
+# ======================================================================
+# The lane holds no SRAM, but its bench runs inside the top, whose dump
+# buffers and bias tables need the macro's model
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ======================================================================
 # Scan
 # ======================================================================
 
@@ -90,25 +100,30 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement, after synthesis"
 
 # ======================================================================
+# Mutants
+# ======================================================================
+
+[[mutants.keep]]
+module = "loop_engine"
+reason = "the simulator reads the Verilog that Yosys writes for the bias receiver's byte write (a part-select with a negative base) as zero, so the bias run fails with no mutant on; the RTL and Yosys' own netlist both place the byte correctly"
+
+# ======================================================================
 # Crossings
 # ======================================================================
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane_ring_node.*.request*", "u_lane_ring_node.*.acknowledge*", "u_lane_ports.core_reset*", "u_lane_ports.ring_reset*"]
-to     = ["*u_sync_*"]
-reason = "handshake toggles and reset levels between clk_ring and clk_core pass a sync_2ff"
+from   = ["u_lane_ring_node.*.request", "u_lane_ring_node.*.acknowledge", "u_lane_ring_node.u_core_reset_crossing.reset_flag", "u_lane_ring_node.u_core_reset_crossing.u_sync_core_reset.stable", "u_lane_ports.ring_reset"]
+reason = "handshake levels and reset flags between clk_ring and clk_core each pass a sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_lane_ring_node.*"]
-to     = ["u_channel_control.armed_*", "u_lane_ring_node.command_*"]
-reason = "configuration words stay stable from before the CTRL write until the core takes the command"
+from   = ["u_lane_ring_node.sat_config", "u_lane_ring_node.lane_config", "u_lane_ring_node.command_bits_ring", "u_lane_ring_node.command_sat_ring"]
+reason = "configuration and command words stay stable from before the CTRL write until the core takes the command on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_lane_ring_node.u_status_snapshot.*"]
-to     = ["u_lane_ring_node.u_status_snapshot.status_copy*"]
+from   = ["u_lane_ring_node.u_status_snapshot.snapshot"]
 reason = "status words are held while the snapshot handshake copies them into the ring domain"
 
 [[crossing]]
