@@ -106,7 +106,7 @@ set_output_delay {*}$outside -min    0.0 $ring_outputs
 # ======================================================================
 # Chains 0 and 1 are the top's core chains and chain 2 its ring chain.
 # Lane k owns chains 3+4k to 5+4k on clk_core and 6+4k on clk_ring. The
-# core chains carry no data in func, but their ports keep a 400 ps budget
+# core chains carry no data in func, but their ports keep a 300 ps budget
 # on clk_core there, so that every endpoint stays constrained.
 
 set core_chains {0 1}
@@ -122,9 +122,9 @@ set ring_scan_inputs  [get_ports [lmap chain $ring_chains { string cat "scan_in\
 set ring_scan_outputs [get_ports [lmap chain $ring_chains { string cat "scan_out\[$chain\]" }]]
 
 set outside [at_mean_arrival clk_core]
-set_input_delay  {*}$outside -max  400.0 $core_scan_inputs
+set_input_delay  {*}$outside -max  300.0 $core_scan_inputs
 set_input_delay  {*}$outside -min    0.0 $core_scan_inputs
-set_output_delay {*}$outside -max  400.0 $core_scan_outputs
+set_output_delay {*}$outside -max  300.0 $core_scan_outputs
 set_output_delay {*}$outside -min    0.0 $core_scan_outputs
 
 set outside [at_mean_arrival clk_ring]

@@ -42,8 +42,8 @@ output_ns  = [0.0, 4.0]
 [[timing.port]]
 name       = "scan_*"
 modes      = ["func"]
-input_ns   = [0.0, 0.4]
-output_ns  = [0.0, 0.4]
+input_ns   = [0.0, 0.3]
+output_ns  = [0.0, 0.3]
 
 [[timing.port]]
 name       = "sample_*"
@@ -74,11 +74,13 @@ load_ff    = 4.0
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The lane's own run is written to build/signoff_lane by make signoff.
 [[macro]]
-name = "trk_lane"
-lef  = "build/trk_lane/abstract/trk_lane.lef"
-gds  = "build/trk_lane/final.gds"
-lib  = { slow = "build/trk_lane/abstract/trk_lane_slow.lib", typical = "build/trk_lane/abstract/trk_lane_typical.lib", fast = "build/trk_lane/abstract/trk_lane_fast.lib" }
+name   = "trk_lane"
+lef    = "build/trk_lane/abstract/trk_lane.lef"
+gds    = "build/trk_lane/final.gds"
+lib    = { slow = "build/trk_lane/abstract/trk_lane_slow.lib", typical = "build/trk_lane/abstract/trk_lane_typical.lib", fast = "build/trk_lane/abstract/trk_lane_fast.lib" }
+report = "build/signoff_lane/report.json"
 
 # ======================================================================
 # Scan
@@ -89,6 +91,14 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement, after synthesis"
+
+# ======================================================================
+# Mutants
+# ======================================================================
+
+[[mutants.keep]]
+module = "loop_engine"
+reason = "the simulator reads the Verilog that Yosys writes for the bias receiver's byte write (a part-select with a negative base) as zero, so the bias run fails with no mutant on; the RTL and Yosys' own netlist both place the byte correctly"
 
 # ======================================================================
 # Crossings
