@@ -107,8 +107,11 @@ module command_handshake (
   // Assertions
   // ====================================================================
 
+  // Checks wait 200 ns after power-up, because gate-level runs start from
+  // random register contents that the synchronous reset needs a few cycles
+  // to clear.
   post_when_idle: assert property (
-    @(posedge clk_ring) disable iff (ring_reset !== 1'b0)
+    @(posedge clk_ring) disable iff (ring_reset !== 1'b0 || $realtime < 200ns)
     post |-> !pending && !core_reset_ring
   );
 

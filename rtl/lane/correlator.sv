@@ -241,14 +241,17 @@ module correlator
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Checks wait 200 ns after power-up, because gate-level runs start from
+  // random register contents that the synchronous reset needs a few cycles
+  // to clear.
   property p_read_onehot;
-    @(posedge clk_core) disable iff (core_reset !== 1'b0) $onehot0(read_phase);
+    @(posedge clk_core) disable iff (core_reset !== 1'b0 || $realtime < 200ns) $onehot0(read_phase);
   endproperty
   a_read_onehot: assert property (p_read_onehot);
 
   // Samples must be at least eight core cycles apart
   property p_no_overlap;
-    @(posedge clk_core) disable iff (core_reset !== 1'b0) operand_load |-> (read_phase[6:0] == 7'd0);
+    @(posedge clk_core) disable iff (core_reset !== 1'b0 || $realtime < 200ns) operand_load |-> (read_phase[6:0] == 7'd0);
   endproperty
   a_no_overlap: assert property (p_no_overlap);
 

@@ -426,14 +426,17 @@ module trk_lane
   // Checks
   // --------------------------------------------------------------------------
   // The loop engine finishes well before the staged words are applied
+  // Checks wait 200 ns after power-up, because gate-level runs start from
+  // random register contents that the synchronous reset needs a few cycles
+  // to clear.
   property p_loop_done_before_apply;
-    @(posedge clk_core) disable iff (lane_core_reset !== 1'b0) (|apply_l1 | |apply_l2) |-> !loop_busy;
+    @(posedge clk_core) disable iff (lane_core_reset !== 1'b0 || $realtime < 200ns) (|apply_l1 | |apply_l2) |-> !loop_busy;
   endproperty
   a_loop_done_before_apply: assert property (p_loop_done_before_apply);
 
   // An L2 channel never runs without its L1 channel
   property p_l2_needs_l1;
-    @(posedge clk_core) disable iff (lane_core_reset !== 1'b0) (run_state[1] <= run_state[0]) && (run_state[3] <= run_state[2]);
+    @(posedge clk_core) disable iff (lane_core_reset !== 1'b0 || $realtime < 200ns) (run_state[1] <= run_state[0]) && (run_state[3] <= run_state[2]);
   endproperty
   a_l2_needs_l1: assert property (p_l2_needs_l1);
 

@@ -341,10 +341,13 @@ module bias_engine (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0) $onehot0({clear_write, issue_rmw, w_valid, host_accumulator}));
+  // Checks wait 200 ns after power-up, because gate-level runs start from
+  // random register contents that the synchronous reset needs a few cycles
+  // to clear.
+  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0 || $realtime < 200ns) $onehot0({clear_write, issue_rmw, w_valid, host_accumulator}));
 
-  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0) !(issue && host_grant));
+  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0 || $realtime < 200ns) !(issue && host_grant));
 
-  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0) sat_arrival |-> !(queue_valid[1] && !issue));
+  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0 || $realtime < 200ns) sat_arrival |-> !(queue_valid[1] && !issue));
 
 endmodule

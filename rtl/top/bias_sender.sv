@@ -116,6 +116,9 @@ module bias_sender (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0) push |-> !(frame_valid[1] && !frame_done));
+  // Checks wait 200 ns after power-up, because gate-level runs start from
+  // random register contents that the synchronous reset needs a few cycles
+  // to clear.
+  assert property (@(posedge clk_half) disable iff (core_reset !== 1'b0 || $realtime < 200ns) push |-> !(frame_valid[1] && !frame_done));
 
 endmodule

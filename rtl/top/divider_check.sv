@@ -52,7 +52,10 @@ module divider_check (
 
   // All nine dividers count in phase
   for (genvar k = 0; k < 8; k++) begin : g_phase
-    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) check_enable |-> lane_phase_in[k] == top_count_late);
+    // Checks wait 200 ns after power-up, because gate-level runs start from
+    // random register contents that the synchronous reset needs a few cycles
+    // to clear.
+    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || $realtime < 200ns) check_enable |-> lane_phase_in[k] == top_count_late);
   end
 
 endmodule

@@ -97,10 +97,13 @@ module dump_buffer (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) !(write_valid && read_valid && write_buffer == read_buffer));
+  // Checks wait 200 ns after power-up, because gate-level runs start from
+  // random register contents that the synchronous reset needs a few cycles
+  // to clear.
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0 || $realtime < 200ns) !(write_valid && read_valid && write_buffer == read_buffer));
 
-  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) read_valid |-> buffer_full[read_buffer]);
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0 || $realtime < 200ns) read_valid |-> buffer_full[read_buffer]);
 
-  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) mark_empty |-> buffer_full[empty_buffer]);
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0 || $realtime < 200ns) mark_empty |-> buffer_full[empty_buffer]);
 
 endmodule

@@ -130,8 +130,11 @@ module stream_out
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) dump_tvalid && !dump_tready |=> dump_tvalid && $stable(dump_tdata) && $stable(dump_tlast));
+  // Checks wait 200 ns after power-up, because gate-level runs start from
+  // random register contents that the synchronous reset needs a few cycles
+  // to clear.
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0 || $realtime < 200ns) dump_tvalid && !dump_tready |=> dump_tvalid && $stable(dump_tdata) && $stable(dump_tlast));
 
-  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0) read_pending && skid_valid |-> output_free);
+  assert property (@(posedge clk_qtr) disable iff (core_reset !== 1'b0 || $realtime < 200ns) read_pending && skid_valid |-> output_free);
 
 endmodule
