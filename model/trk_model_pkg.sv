@@ -138,6 +138,7 @@ package trk_model_pkg;
     // commands and run state
     bit arm_start_l1 [2];
     bit arm_start_l2 [2];
+    bit l2_restarted [2];
     bit arm_stop     [2];
     bit run_l1       [2];
     bit run_l2       [2];
@@ -238,6 +239,7 @@ package trk_model_pkg;
         held_lock_epochs[s] = '0;
         arm_start_l1[s]     = 1'b0;
         arm_start_l2[s]     = 1'b0;
+        l2_restarted[s]     = 1'b0;
         arm_stop[s]         = 1'b0;
         run_l1[s]           = 1'b0;
         run_l2[s]           = 1'b0;
@@ -556,6 +558,7 @@ package trk_model_pkg;
         end
         if (arm_start_l2[s]) begin
           if (run_l1[s] && locked(2 * s)) begin
+            l2_restarted[s]             = run_l2[s];
             run_l2[s]                   = 1'b1;
             carrier_phase[2 * s + 1]    = '0;
             residual[s]                 = 0;
@@ -669,6 +672,18 @@ package trk_model_pkg;
       sat_words[s][59]    = estimate_valid[s];
       sat_words[s][51:48] = loop_slot[s];
       sat_words[s][47:32] = 16'(estimate[s]);
+
+      // an L2 restarted on a running L2 starts afresh: the ended epoch's L2
+      // error is dropped, and it has no lock and no valid estimate
+      if (l2_restarted[s]) begin
+        lock_count[2 * s + 1] = 0;
+        residual[s]           = 0;
+        if (staged_valid[s])
+          staged_l2_word[s] = l2_word(s);
+        estimate_valid[s]   = 1'b0;
+        sat_words[s][59]    = 1'b0;
+        l2_restarted[s]     = 1'b0;
+      end
     endfunction
 
     // ==================================================================

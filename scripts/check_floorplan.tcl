@@ -237,7 +237,8 @@ if { $level eq "cicely_trk" } {
 # ----------------------------------------------------------------------
 
 # Each chain is followed from its scan_in port through SI and QN to its
-# scan_out port. Every scan flop must lie on exactly one chain.
+# scan_out port, across the buffers that the flow puts beside the ports.
+# Every scan flop must lie on exactly one chain.
 proc chain_reader { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" } {
@@ -245,6 +246,23 @@ proc chain_reader { net } {
     }
   }
   return "NULL"
+}
+
+proc past_buffers { net } {
+  for { set step 0 } { $step < 8 } { incr step } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [string match BUF* [$master getName]] } {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if { $next eq "NULL" } {
+      return $net
+    }
+    set net $next
+  }
+  return $net
 }
 
 set flops   [scan_flops]
@@ -259,6 +277,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   while { $net ne "NULL" } {
     set flop [chain_reader $net]
     if { $flop eq "NULL" } {
+      set net  [past_buffers $net]
       set ends [expr { [lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0 }]
       break
     }

@@ -101,6 +101,20 @@ module = "loop_engine"
 reason = "the simulator reads the Verilog that Yosys writes for the bias receiver's byte write (a part-select with a negative base) as zero, so the bias run fails with no mutant on; the RTL and Yosys' own netlist both place the byte correctly"
 
 # ======================================================================
+# Coverage
+# ======================================================================
+
+[[coverage.exclude]]
+module = "divider_check"
+text   = ["lane_phase_in[k] != top_count_late"]
+reason = "a lane divider leaves the top's phase only through a fault in a divider or the clock tree, which no port of the block can cause"
+
+[[coverage.exclude]]
+module = "bias_engine"
+text   = ["m_valid && m_address == r_report.address", "w_valid && w_address == r_report.address"]
+reason = "satellite words reach the engine at least eight clk_half cycles apart and leave the read-modify-write in three, so an address is still in the pipeline only when reports have queued, which happens only during the clear sweep after a core reset, when no estimate is valid"
+
+# ======================================================================
 # Crossings
 # ======================================================================
 
@@ -136,7 +150,9 @@ reason = "status words are held while the snapshot handshake copies them into th
 # ======================================================================
 # Power
 # ======================================================================
-# Bumps on M9 at 50 um per rail, VDD and VSS offset by half a pitch
+# Bumps on M9 at 50 um per rail, VDD and VSS offset by half a pitch. The
+# arrays cover the die as laid out (424 x 212 um), which the lanes' scan
+# netlist made larger than the first estimate of 385 x 192 um.
 
 [power]
 workload    = "test=workload"
@@ -151,10 +167,12 @@ sources.VDD = [
     ["M9", 375.0,  25.0], ["M9", 375.0,  75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0],
 ]
 sources.VSS = [
-    ["M9",  50.0,  50.0], ["M9",  50.0, 100.0], ["M9",  50.0, 150.0], ["M9", 100.0,  50.0],
-    ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 150.0,  50.0], ["M9", 150.0, 100.0],
-    ["M9", 150.0, 150.0], ["M9", 200.0,  50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0],
-    ["M9", 250.0,  50.0], ["M9", 250.0, 100.0], ["M9", 250.0, 150.0], ["M9", 300.0,  50.0],
-    ["M9", 300.0, 100.0], ["M9", 300.0, 150.0], ["M9", 350.0,  50.0], ["M9", 350.0, 100.0],
-    ["M9", 350.0, 150.0],
+    ["M9",  50.0,  50.0], ["M9",  50.0, 100.0], ["M9",  50.0, 150.0], ["M9",  50.0, 200.0],
+    ["M9", 100.0,  50.0], ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 100.0, 200.0],
+    ["M9", 150.0,  50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0],
+    ["M9", 200.0,  50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0], ["M9", 200.0, 200.0],
+    ["M9", 250.0,  50.0], ["M9", 250.0, 100.0], ["M9", 250.0, 150.0], ["M9", 250.0, 200.0],
+    ["M9", 300.0,  50.0], ["M9", 300.0, 100.0], ["M9", 300.0, 150.0], ["M9", 300.0, 200.0],
+    ["M9", 350.0,  50.0], ["M9", 350.0, 100.0], ["M9", 350.0, 150.0], ["M9", 350.0, 200.0],
+    ["M9", 400.0,  50.0], ["M9", 400.0, 100.0], ["M9", 400.0, 150.0], ["M9", 400.0, 200.0],
 ]

@@ -12,11 +12,16 @@ package ring_host_pkg;
   localparam int PACKET_BYTES   = 7;
   localparam int RETURN_TIMEOUT = 200;
 
+  class ring_burst;
+    bit [7:0] bytes[$];
+  endclass
+
   class ring_host;
 
     virtual trk_bench_if vif;
 
     ring_packet_t returned[$];
+    ring_burst    odd_bursts[$];
     bit [7:0]     incoming[$];
     int           fragments;
     bit           flushing;
@@ -52,7 +57,13 @@ package ring_host_pkg;
             returned.push_back(packet);
           end
           else begin
+            ring_burst burst;
             fragments++;
+            if (!flushing) begin
+              burst       = new();
+              burst.bytes = incoming;
+              odd_bursts.push_back(burst);
+            end
           end
           incoming.delete();
         end
@@ -73,6 +84,18 @@ package ring_host_pkg;
       bytes[5] = packet.data[31:24];
       bytes[6] = 8'h00;
       for (int i = 0; i < PACKET_BYTES; i++) begin
+        @(negedge vif.clk_ring);
+        vif.ring_in_data  <= bytes[i];
+        vif.ring_in_valid <= 1'b1;
+      end
+      @(negedge vif.clk_ring);
+      vif.ring_in_data  <= 8'h00;
+      vif.ring_in_valid <= 1'b0;
+    endtask
+
+    // A burst of any length, for packets cut short or run on
+    task send_bytes(input bit [7:0] bytes[$]);
+      foreach (bytes[i]) begin
         @(negedge vif.clk_ring);
         vif.ring_in_data  <= bytes[i];
         vif.ring_in_valid <= 1'b1;

@@ -114,6 +114,7 @@ package trk_bench_pkg;
     bit          on_l1;
     bit          on_l2;
     int          restart_chips;
+    bit          code_edge;
     bit [15:0]   l1_code_bias;
     bit [15:0]   l1_carrier_bias;
     bit [15:0]   l2_carrier_bias;
@@ -126,6 +127,7 @@ package trk_bench_pkg;
       doppler         = doppler_word;
       amplitude       = signal_amplitude;
       restart_chips   = 0;
+      code_edge       = 1'b0;
       l1_code_bias    = '0;
       l1_carrier_bias = '0;
       l2_carrier_bias = '0;
@@ -165,15 +167,26 @@ package trk_bench_pkg;
     // so the lane starts from the state this signal has that many samples
     // after the start sample. A signal with restart_chips set is first moved
     // to that many chips before the end of the sequence at the start.
+    //
+    // With code_edge set, the signal's code phase is moved so that the lane
+    // starts at 2^32 less its code word. The first step then carries with
+    // nothing to spare, so a code word smaller by even one LSB moves the
+    // first chip edge. With a word of floor((2^32 - 1) / N), the next N steps
+    // stop short of a carry by less than N, so a larger word moves the edge
+    // after them.
     function pcode_state receiver_state(longint samples_ahead);
       pcode_state future;
       longint     chips_ahead;
+      longint     lag;
       if (restart_chips > 0) begin
         chips_ahead     = (samples_ahead * longint'(code.code_word)) >>> 32;
         code.chip_count = PCODE_LENGTH - 23'(restart_chips) - 23'(chips_ahead);
       end
+      lag = samples_ahead + WINDOW_BASE + PROMPT + longint'($signed(l1_code_bias));
+      if (code_edge)
+        code.code_phase = 32'd0 - code.code_word - code.code_word * lag[31:0];
       future = code.copy();
-      repeat (samples_ahead + WINDOW_BASE + PROMPT + longint'($signed(l1_code_bias)))
+      repeat (lag)
         future.step();
       return future;
     endfunction

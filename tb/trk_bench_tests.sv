@@ -69,6 +69,20 @@ package trk_bench_tests_pkg;
   localparam real       RING_PERIOD_NS    = 10.0;
   localparam real       COMMAND_GUARD_NS  = 2000.0;
 
+  // Loop gains with shifts below 8, so that every gain bit changes the
+  // words in effect. The epochs are short enough that the loops stay
+  // locked at these gains. The two sets differ in each of the low three
+  // bits of every field.
+  localparam bit [15:0] GAINS_SHORT_A     = 16'h5634;
+  localparam bit [15:0] GAINS_SHORT_B     = 16'h2143;
+
+  // Shifts of 8, so that a lost bit 3 of any gain shows as well
+  localparam bit [15:0] GAINS_EIGHT       = 16'h8888;
+
+  // A word read sent this many samples after a boundary gets a status copy
+  // from before APPLY_SAMPLE. Sent 28 or more samples after, it would not.
+  localparam int        WORD_READ_SAMPLE  = 16;
+
   class trk_bench;
 
     // =================================================================
@@ -610,6 +624,41 @@ package trk_bench_tests_pkg;
         table_write(1'b0, {4'(slots[i]), temp_bin}, 64'd0);
     endtask
 
+    // Small biases that are never zero, so every lane's bias path shows in
+    // the dumps. Code biases of one sample and carrier biases below 17
+    // degrees keep the first epoch, which still uses the previous slot's
+    // entry, close enough to stay locked.
+    function bit [15:0] small_code_bias();
+      return $urandom_range(1) ? 16'h0001 : 16'hFFFF;
+    endfunction
+
+    function bit [15:0] small_carrier_bias();
+      bit [15:0] size;
+      size = 16'($urandom_range(16'h0C00, 16'h0400));
+      return $urandom_range(1) ? size : 16'd0 - size;
+    endfunction
+
+    task load_small_biases(input int slots[$], input bit [3:0] temp_bin);
+      bit [63:0] entries[int];
+      foreach (slots[i]) begin
+        entries[slots[i]] = {small_carrier_bias(), small_code_bias(), small_carrier_bias(), small_code_bias()};
+        table_write(1'b0, {4'(slots[i]), temp_bin}, entries[slots[i]]);
+      end
+      foreach (satellites[id])
+        if (satellites[id] != null && entries.exists(satellites[id].slot)) begin
+          satellites[id].l1_code_bias    = entries[satellites[id].slot][15:0];
+          satellites[id].l1_carrier_bias = entries[satellites[id].slot][31:16];
+          satellites[id].l2_carrier_bias = entries[satellites[id].slot][63:48];
+        end
+    endtask
+
+    task set_loop_gains(input bit [15:0] even_lanes, input bit [15:0] odd_lanes);
+      ring_packet_t requests[$];
+      for (int lane = 0; lane < 8; lane++)
+        requests.push_back(make_packet(1'b1, lane + 1, LANE_LOOP_GAINS, 32'((lane % 2 == 0) ? even_lanes : odd_lanes)));
+      write_batch(requests);
+    endtask
+
     // =================================================================
     // Satellites
     // =================================================================
@@ -756,6 +805,29 @@ package trk_bench_tests_pkg;
         fail($sformatf("%0d satellites still refused L2 after %0d starts", waiting.size(), rounds));
     endtask
 
+
+    // The loop engine stages the new L1 word within 40 clk_half cycles of
+    // the boundary, and the lane applies it at APPLY_SAMPLE. A read whose
+    // status copy falls between the two must still return the old word.
+    task check_word_before_apply(input int id);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      bit [31:0]    expected;
+      wait_epoch();
+      hold_epochs();
+      wait_samples(WORD_READ_SAMPLE);
+      requests.push_back(make_packet(1'b0, lane_of(id) + 1, sat_base(id) | LANE_L1_WORD));
+      expected = model.read_register(requests[0].node, requests[0].address);
+      ring_batch(requests, responses);
+      if (responses[0].status != STATUS_DONE || responses[0].data != expected)
+        fail($sformatf("%s before APPLY_SAMPLE: status %02h data 0x%08h, model 0x%08h", describe(requests[0]),
+                       responses[0].status, responses[0].data, expected));
+      if (verbose)
+        $display("L1 word of satellite %0d before APPLY_SAMPLE 0x%08h, after 0x%08h", id, expected,
+                 model.read_register(requests[0].node, requests[0].address));
+      void'(release_epochs(200.0));
+    endtask
+
     // Prompt magnitude of a band-channel in the model's last dump
     function int prompt_magnitude(int id, int band);
       int b;
@@ -777,24 +849,30 @@ package trk_bench_tests_pkg;
       real       ratio;
       int        lengths;
 
+      // Code words of floor((2^32 - 1) / N) with edge starts, so that a
+      // code NCO that adds a wrong word moves a chip edge within N samples
       for (int lane = 0; lane < 8; lane++)
         for (int sat = 0; sat < 2; sat++) begin
-          int slot;
-          slot = (2 * lane + sat) % 14;
-          void'(add_satellite(lane, sat, slot, $urandom_range(8000) - 4000));
+          int              slot;
+          satellite_signal signal;
+          slot                  = (2 * lane + sat) % 14;
+          signal                = add_satellite(lane, sat, slot, $urandom_range(8000) - 4000);
+          signal.code.code_word = 32'(64'hFFFF_FFFF / (25 + (2 * lane + sat) % 3));
+          signal.code_edge      = 1'b1;
           ids.push_back(sat_id(lane, sat));
         end
       for (int slot = 0; slot < 14; slot++)
         slots.push_back(slot);
 
       power_up();
-      load_bias_table(slots, 4'd0);
+      load_small_biases(slots, 4'd0);
       // Sixteen signals in a short epoch leave a noisy prompt, so lock is
       // taken from one epoch with a lower threshold
       for (int lane = 0; lane < 8; lane++) begin
         write_register(lane + 1, LANE_LOCK_MIN, 32'd400);
         write_register(lane + 1, LANE_LOCK_EPOCHS, 32'd1);
       end
+      set_loop_gains(GAINS_SHORT_A, GAINS_SHORT_B);
       epochs_on         = 1'b1;
       next_epoch_sample = samples_sent + 16;
 
@@ -803,6 +881,8 @@ package trk_bench_tests_pkg;
       check_lane_status(ids);
       start_l2(ids, 8);
       check_lane_status(ids);
+      check_word_before_apply(sat_id(0, 0));
+      check_word_before_apply(sat_id(0, 1));
       wait_epochs(2);
 
       // Throughput from every lane's own sample count
@@ -906,6 +986,14 @@ package trk_bench_tests_pkg;
 
         wait_core(32);
         resume_after_core_reset();
+
+        // In round 1 the first epoch follows the reset at once, so lane 0
+        // reports before the accumulator clear sweep ends and its two
+        // satellite words wait in the report queue
+        if (round == 1) begin
+          epochs_on         = 1'b1;
+          next_epoch_sample = samples_sent + 1;
+        end
         host.idle(40);
         check_value(0, TOP_DIV_MISMATCH, 32'd0);
         read_register(0, TOP_STATUS, value);
@@ -914,8 +1002,9 @@ package trk_bench_tests_pkg;
 
         // Channels restart from the kept configuration, and the dumps
         // that follow pass through every lane's report link
-        epochs_on         = 1'b1;
-        next_epoch_sample = samples_sent + 16;
+        epochs_on = 1'b1;
+        if (round != 1)
+          next_epoch_sample = samples_sent + 16;
         if (round == 4) begin
           command_satellites(ids, CMD_START_L1);
           wait_epochs(3);
@@ -988,6 +1077,25 @@ package trk_bench_tests_pkg;
       access_expect(1'b0, 0, TOP_ID, 0, STATUS_DONE, value);
       if (value != 32'h4354_0001)
         fail($sformatf("ID read 0x%08h during core reset", value));
+
+      // Every status register of every lane is busy during the reset
+      begin
+        ring_packet_t requests[$];
+        ring_packet_t responses[$];
+        bit [7:0]     status_offsets[4];
+        status_offsets = '{LANE_STATUS, LANE_L1_WORD, LANE_L2_WORD, LANE_CODE_WORD};
+        for (int lane = 0; lane < 8; lane++) begin
+          foreach (status_offsets[i])
+            requests.push_back(make_packet(1'b0, lane + 1, sat_base(lane % 2) | status_offsets[i]));
+          requests.push_back(make_packet(1'b0, lane + 1, sat_base(lane % 2 + 1) | LANE_STATUS));
+          requests.push_back(make_packet(1'b0, lane + 1, LANE_EPOCH_SAMPLES));
+        end
+        ring_batch(requests, responses);
+        foreach (responses[i])
+          if (responses[i].status != STATUS_ERROR || responses[i].data != 0)
+            fail($sformatf("%s during core reset: status %02h data 0x%08h", describe(requests[i]),
+                           responses[i].status, responses[i].data));
+      end
       if (vif.dump_tvalid !== 1'b0)
         fail("dump_tvalid high during core reset");
 
@@ -1147,6 +1255,39 @@ package trk_bench_tests_pkg;
                            responses[i].status, responses[i].data));
       end
 
+      // Lane numbers, and lane-wide addresses past the last register
+      for (int lane = 0; lane < 8; lane++)
+        check_value(lane + 1, LANE_ID, 32'(lane));
+      read_register(3, 8'h25, value);
+      read_register(6, 8'hE0, value);
+
+      // A write cut short by an idle cycle changes nothing, and bytes after
+      // the seventh pass unchanged
+      begin
+        bit [7:0] short_write[$];
+        bit [7:0] long_read[$];
+        bit [7:0] expected[2][$];
+        int       waited;
+        short_write = '{8'h40, TOP_TEMP_BIN, 8'h05, 8'h00, 8'h00, 8'h00};
+        long_read   = '{8'h80, TOP_ID, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h3C, 8'hC3};
+        expected[0] = short_write;
+        expected[1] = '{8'h80, TOP_ID, 8'h01, 8'h00, 8'h54, 8'h43, STATUS_DONE, 8'h3C, 8'hC3};
+        host.odd_bursts.delete();
+        host.send_bytes(short_write);
+        host.send_bytes(long_read);
+        waited = 0;
+        while (host.odd_bursts.size() < 2 && waited < RETURN_TIMEOUT) begin
+          host.idle(1);
+          waited++;
+        end
+        if (host.odd_bursts.size() != 2)
+          fail($sformatf("%0d of 2 odd-length bursts came back", host.odd_bursts.size()));
+        foreach (expected[k])
+          if (host.odd_bursts[k].bytes != expected[k])
+            fail($sformatf("odd-length burst %0d came back as %p, expected %p", k, host.odd_bursts[k].bytes,
+                           expected[k]));
+      end
+
       // Configuration back at reset values
       foreach (ids[i]) begin
         check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_SLOT);
@@ -1291,8 +1432,10 @@ package trk_bench_tests_pkg;
       entries[5]  = {16'h0800, 16'hFFFE, 16'h1000, 16'h0001};
       entries[9]  = {16'hF000, 16'h0002, 16'h2000, 16'hFFFF};
       entries[11] = {16'h0400, 16'h0003, 16'hE000, 16'h0000};
-      entries[2]  = {16'h0000, 16'h0000, 16'h4000, 16'h0002};
-      entries[0]  = {16'h1111, 16'h0001, 16'h2222, 16'h0001};
+      // The L2 code biases of slots 2 and 0 reach past both ends of the
+      // history. Only idle channels and the L1-only satellite use them.
+      entries[2]  = {16'h0000, 16'h8000, 16'h4000, 16'h0002};
+      entries[0]  = {16'h1111, 16'h7FFF, 16'h2222, 16'h0001};
       foreach (satellites[id])
         if (satellites[id] != null) begin
           satellites[id].l1_code_bias    = entries[satellites[id].slot][15:0];
@@ -1308,6 +1451,7 @@ package trk_bench_tests_pkg;
         write_register(lane + 1, LANE_LOCK_EPOCHS, 32'd1);
         write_register(lane + 1, LANE_LOCK_MIN, 32'd500);
       end
+      set_loop_gains(GAINS_EIGHT, GAINS_EIGHT);
       table_write(1'b1, {4'd9, temp_bin}, {40'd1000, 24'hFFFFFD});
 
       epochs_on         = 1'b1;
@@ -1447,16 +1591,29 @@ package trk_bench_tests_pkg;
       main_sat    = sat_id(0, 0);
       restart_sat = sat_id(5, 1);
       stop_sat    = sat_id(3, 0);
-      ids         = '{main_sat, restart_sat, stop_sat};
-      slots       = '{7, 1, 12, 0};
+      ids         = '{main_sat, restart_sat, stop_sat, sat_id(7, 0), sat_id(6, 1)};
+      slots       = '{7, 1, 12, 3, 4, 0};
       void'(add_satellite(0, 0, 7, 1800));
       void'(add_satellite(5, 1, 1, -2600));
       void'(add_satellite(3, 0, 12, 400));
+
+      // Two L1 channels that start at the ends of the Doppler range, so that
+      // the loop filter saturates whichever way the first errors go
+      begin
+        satellite_signal signal;
+        signal         = add_satellite(7, 0, 3, 0);
+        signal.doppler = 32'h7FFF_FFFF;
+        signal.on_l2   = 1'b0;
+        signal         = add_satellite(6, 1, 4, 0);
+        signal.doppler = 32'h8000_0000;
+        signal.on_l2   = 1'b0;
+      end
 
       // This signal's code reaches the end of the sequence two epochs after the start
       satellites[restart_sat].restart_chips = 50;
       power_up();
       load_bias_table(slots, 4'd0);
+      set_loop_gains(GAINS_SHORT_B, GAINS_SHORT_A);
       epochs_on         = 1'b1;
       next_epoch_sample = samples_sent + 16;
 
@@ -1475,6 +1632,27 @@ package trk_bench_tests_pkg;
       read_register(1, LANE_STATUS, value);
       if (value[7] || !value[1])
         fail($sformatf("L2 start after L1 lock not taken, STATUS 0x%02h", value[7:0]));
+
+      // START_L1 on a running L1 is dropped, with another SLOT captured
+      wait_lock('{main_sat}, 1, 6);
+      write_register(1, sat_base(main_sat) | LANE_SLOT, 32'(slots[3]));
+      command_satellites('{main_sat}, CMD_START_L1);
+      check_lane_status(ids);
+
+      // START_L2 on a running L2 restarts it from a residual and lock count
+      // of 0. A boundary where L1 has just lost lock refuses it, so it is
+      // sent again.
+      for (int round = 0; round < 4; round++) begin
+        wait_lock('{main_sat}, 0, 6);
+        command_satellites('{main_sat}, CMD_START_L2);
+        wait_epoch();
+        check_lane_status(ids);
+        read_register(1, LANE_STATUS, value);
+        if (!value[7])
+          break;
+      end
+      if (value[7] || !value[1] || value[3])
+        fail($sformatf("L2 restart on a running L2 not taken, STATUS 0x%02h", value[7:0]));
 
       // Stop and restart in a later epoch
       command_satellites('{stop_sat}, CMD_STOP);
