@@ -66,9 +66,30 @@ FLOORPLAN_STEPS    := do-yosys do-1_synth do-floorplan
 GLOBAL_PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 REPAIR_PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
                       do-3_6_place_repair_timing
+CTS_STEPS          := do-4_1_cts do-4_cts
+GLOBAL_ROUTE_STEPS := do-5_1_grt
+DETAIL_ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINISH_STEPS       := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-LANE_FLOW_FILES    := $(wildcard flow/common/*.tcl flow/trk_lane/*)
-TOP_FLOW_FILES     := $(wildcard flow/common/*.tcl flow/cicely_trk/*)
+# Scripts by the stage that first reads them, so that a change reruns
+# the flow from that stage on
+COMMON_PLACE_FILES := $(addprefix flow/common/,scan.tcl pins.tcl checks.tcl power_check.tcl \
+                        timing.tcl place_timing.tcl write_def.tcl)
+COMMON_CTS_FILES   := $(addprefix flow/common/,post_cts.tcl clock_report.tcl)
+COMMON_ROUTE_FILES := flow/common/global_route.tcl flow/common/final_report.tcl
+
+LANE_PLACE_FILES   := $(COMMON_PLACE_FILES) flow/trk_lane/config.mk \
+                      $(filter-out flow/trk_lane/cts.tcl,$(wildcard flow/trk_lane/*.tcl))
+LANE_CTS_FILES     := $(COMMON_CTS_FILES) flow/trk_lane/cts.tcl
+LANE_ROUTE_FILES   := $(COMMON_ROUTE_FILES)
+
+# The routing layers and capacities are set with the floorplan, so
+# route_layers.tcl counts among the placement scripts.
+TOP_CTS_SCRIPTS    := flow/cicely_trk/clock_tree.tcl flow/cicely_trk/post_cts.tcl
+TOP_PLACE_FILES    := $(COMMON_PLACE_FILES) flow/cicely_trk/config.mk \
+                      $(filter-out $(TOP_CTS_SCRIPTS),$(wildcard flow/cicely_trk/*.tcl))
+TOP_CTS_FILES      := $(COMMON_CTS_FILES) $(TOP_CTS_SCRIPTS)
+TOP_ROUTE_FILES    := $(COMMON_ROUTE_FILES)
 
 # $(call stage_defs,results,names)
 stage_defs = for stage in $(2); do \
@@ -76,11 +97,13 @@ stage_defs = for stage in $(2); do \
                $(call run_layout,$(CURDIR)/flow/common/write_def.tcl,$(1)/$$stage.def.log); \
              done
 
-.PHONY: all synth-lane floorplan-lane global-place-lane place-lane \
-        synth-top floorplan-top place-top equivalence-lane \
+.PHONY: ci all synth-lane floorplan-lane global-place-lane place-lane cts-lane \
+        global-route-lane route-lane gds-lane views-lane \
+        synth-top floorplan-top place-top cts-top global-route-top route-top gds-top \
+        views-top images handoff signoff equivalence-lane \
         check-floorplan-lane check-floorplan-top ci-checks-lane ci-flow clean
 
-all: place-lane place-top
+all: handoff images
 
 # ======================================================================
 # Lane
@@ -93,7 +116,7 @@ $(LANE_BUILD)/synth.v: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk
 
 floorplan-lane: $(LANE_BUILD)/floorplan.done
 
-$(LANE_BUILD)/floorplan.done: $(LANE_BUILD)/synth.v $(LANE_SDC) $(LANE_FLOW_FILES)
+$(LANE_BUILD)/floorplan.done: $(LANE_BUILD)/synth.v $(LANE_SDC) $(LANE_PLACE_FILES)
 	mkdir -p $(LANE_BUILD)/reports
 	$(lane_flow) $(FLOORPLAN_STEPS)
 	$(call stage_defs,$(LANE_RESULTS),2_floorplan)
@@ -113,13 +136,47 @@ $(LANE_BUILD)/place.done: $(LANE_BUILD)/global_place.done
 	$(call stage_defs,$(LANE_RESULTS),3_4_place_resized 3_5_place_dp 3_6_place_repair_timing)
 	touch $@
 
+# The tree starts from the repaired placement, which the stock flow
+# would otherwise leave aside.
+cts-lane: $(LANE_BUILD)/cts.done
+
+$(LANE_BUILD)/cts.done: $(LANE_BUILD)/place.done $(LANE_CTS_FILES)
+	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
+	$(lane_flow) $(CTS_STEPS)
+	$(call stage_defs,$(LANE_RESULTS),4_cts)
+	touch $@
+
+global-route-lane: $(LANE_BUILD)/global_route.done
+
+$(LANE_BUILD)/global_route.done: $(LANE_BUILD)/cts.done $(LANE_ROUTE_FILES)
+	$(lane_flow) $(GLOBAL_ROUTE_STEPS)
+	$(call stage_defs,$(LANE_RESULTS),5_1_grt)
+	touch $@
+
+route-lane: $(LANE_BUILD)/route.done
+
+$(LANE_BUILD)/route.done: $(LANE_BUILD)/global_route.done
+	$(lane_flow) $(DETAIL_ROUTE_STEPS)
+	$(call stage_defs,$(LANE_RESULTS),5_2_route 5_route)
+	touch $@
+
+gds-lane: $(LANE_BUILD)/final.gds
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/route.done
+	$(lane_flow) $(FINISH_STEPS)
+	cp $(LANE_RESULTS)/6_final.def $(LANE_BUILD)/final.def
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final.odb
+	cp $(LANE_RESULTS)/6_final.gds $@
+
 # ======================================================================
 # Top
 # ======================================================================
 
-# The lane stays a black box in synthesis. Until the routed lane gives
-# its views, the abstract of the placed lane stands in for it.
-LANE_ABSTRACT_LEF  := $(LANE_BUILD)/abstract/trk_lane.lef
+# The lane stays a black box in synthesis, and the top is laid out on
+# the views of the routed lane.
+LANE_VIEW_DIR      := $(LANE_BUILD)/abstract
+LANE_ABSTRACT_LEF  := $(LANE_VIEW_DIR)/trk_lane.lef
+LANE_GDS           := $(LANE_BUILD)/final.gds
 
 synth-top: $(TOP_BUILD)/synth.v
 
@@ -128,29 +185,147 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
 
 # $(call lane_view,corner,libraries)
 lane_view = ABSTRACT_CORNER=$(1) ABSTRACT_LIBS='$(2)' ABSTRACT_NAME=trk_lane \
-            ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb ABSTRACT_SDC=$(LANE_RESULTS)/3_place.sdc \
-            ABSTRACT_DIR=$(LANE_BUILD)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
-            $(call run_layout,$(CURDIR)/flow/common/abstract.tcl,$(LANE_BUILD)/abstract/$(1).log)
+            ABSTRACT_ODB=$(LANE_BUILD)/final.odb ABSTRACT_SDC=$(CURDIR)/$(LANE_SDC) \
+            ABSTRACT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+            ABSTRACT_DIR=$(LANE_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+            $(call run_layout,$(CURDIR)/flow/common/abstract.tcl,$(LANE_VIEW_DIR)/$(1).log)
 
-$(LANE_ABSTRACT_LEF): $(LANE_BUILD)/place.done flow/common/abstract.tcl
-	mkdir -p $(LANE_BUILD)/abstract
+views-lane: $(LANE_ABSTRACT_LEF)
+
+$(LANE_ABSTRACT_LEF): $(LANE_GDS) flow/common/abstract.tcl
+	mkdir -p $(LANE_VIEW_DIR)
 	$(call lane_view,slow,$(call asap7_libs,SS))
+	$(call lane_view,typical,$(call asap7_libs,TT))
 	$(call lane_view,fast,$(call asap7_libs,FF))
+
+top_level_flow     = $(top_flow) LANE_ABSTRACT_DIR=$(LANE_VIEW_DIR) LANE_GDS=$(LANE_GDS)
 
 floorplan-top: $(TOP_BUILD)/floorplan.done
 
-$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.v $(TOP_SDC) $(LANE_ABSTRACT_LEF) $(TOP_FLOW_FILES)
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.v $(TOP_SDC) $(LANE_ABSTRACT_LEF) $(TOP_PLACE_FILES)
 	mkdir -p $(TOP_BUILD)/reports
-	$(top_flow) LANE_ABSTRACT_DIR=$(LANE_BUILD)/abstract $(FLOORPLAN_STEPS)
+	$(top_level_flow) $(FLOORPLAN_STEPS)
 	$(call stage_defs,$(TOP_RESULTS),2_floorplan)
 	touch $@
 
 place-top: $(TOP_BUILD)/place.done
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done
-	$(top_flow) LANE_ABSTRACT_DIR=$(LANE_BUILD)/abstract $(GLOBAL_PLACE_STEPS) $(REPAIR_PLACE_STEPS)
+	$(top_level_flow) $(GLOBAL_PLACE_STEPS) $(REPAIR_PLACE_STEPS)
 	$(call stage_defs,$(TOP_RESULTS),3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing)
 	touch $@
+
+cts-top: $(TOP_BUILD)/cts.done
+
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TOP_CTS_FILES)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(top_level_flow) $(CTS_STEPS)
+	$(call stage_defs,$(TOP_RESULTS),4_cts)
+	touch $@
+
+global-route-top: $(TOP_BUILD)/global_route.done
+
+$(TOP_BUILD)/global_route.done: $(TOP_BUILD)/cts.done $(TOP_ROUTE_FILES)
+	$(top_level_flow) $(GLOBAL_ROUTE_STEPS)
+	$(call stage_defs,$(TOP_RESULTS),5_1_grt)
+	touch $@
+
+route-top: $(TOP_BUILD)/route.done
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/global_route.done
+	$(top_level_flow) $(DETAIL_ROUTE_STEPS)
+	$(call stage_defs,$(TOP_RESULTS),5_2_route 5_route)
+	touch $@
+
+gds-top: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.done $(LANE_GDS)
+	$(top_level_flow) $(FINISH_STEPS)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# $(call top_view,corner,libraries)
+top_view = ABSTRACT_CORNER=$(1) ABSTRACT_LIBS='$(2)' ABSTRACT_NAME=cicely_trk \
+           ABSTRACT_ODB=$(TOP_BUILD)/final.odb ABSTRACT_SDC=$(CURDIR)/$(TOP_SDC) \
+           ABSTRACT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+           ABSTRACT_DIR=$(TOP_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+           $(call run_layout,$(CURDIR)/flow/common/abstract.tcl,$(TOP_VIEW_DIR)/$(1).log)
+
+TOP_VIEW_DIR       := $(TOP_BUILD)/abstract
+TOP_ABSTRACT_LEF   := $(TOP_VIEW_DIR)/cicely_trk.lef
+
+views-top: $(TOP_ABSTRACT_LEF)
+
+$(TOP_ABSTRACT_LEF): $(TOP_BUILD)/final.gds flow/common/abstract.tcl
+	mkdir -p $(TOP_VIEW_DIR)
+	$(call top_view,slow,$(call asap7_libs,SS) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_slow.lib)
+	$(call top_view,typical,$(call asap7_libs,TT) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_typical.lib)
+	$(call top_view,fast,$(call asap7_libs,FF) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_fast.lib)
+
+# ======================================================================
+# Pictures and hand-off
+# ======================================================================
+
+# The router draws no pictures, so OpenROAD's GUI renders the final DEF,
+# and the picture is cut to 32 colours to stay small.
+# $(call picture,def,lefs,png)
+picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) \
+          PICTURE_LEFS='$(2)' PICTURE_PNG=$(3).full.png PICTURE_PIXELS=640 \
+          openroad -exit -no_init -no_splash $(CURDIR)/flow/common/picture.tcl > $(3).log 2>&1 && \
+          magick $(3).full.png -colors 32 $(3)
+
+# $(call pin_order,def,lefs,out)
+pin_order = PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$(1) PIN_LEFS='$(2)' PIN_ORDER=$(3) \
+            $(call run_layout,$(CURDIR)/flow/common/pin_order.tcl,$(3).log)
+
+images: doc/images/trk_lane.png doc/images/cicely_trk.png
+
+doc/images/trk_lane.png: $(LANE_GDS) flow/common/picture.tcl
+	mkdir -p $(LANE_BUILD)/images doc/images
+	$(call picture,$(LANE_BUILD)/final.def,,$(LANE_BUILD)/images/trk_lane.png)
+	cp $(LANE_BUILD)/images/trk_lane.png $@
+
+doc/images/cicely_trk.png: $(TOP_BUILD)/final.gds flow/common/picture.tcl
+	mkdir -p $(TOP_BUILD)/images doc/images
+	$(call picture,$(TOP_BUILD)/final.def,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(TOP_BUILD)/images/cicely_trk.png)
+	cp $(TOP_BUILD)/images/cicely_trk.png $@
+
+HANDOFF            := build/handoff
+
+handoff: $(HANDOFF)/handoff.done
+
+$(HANDOFF)/handoff.done: $(LANE_ABSTRACT_LEF) $(TOP_ABSTRACT_LEF)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/trk_lane $(HANDOFF)/cicely_trk
+	cp $(LANE_GDS) $(HANDOFF)/trk_lane/trk_lane.gds
+	cp $(LANE_VIEW_DIR)/trk_lane.lef $(LANE_VIEW_DIR)/trk_lane_*.lib $(HANDOFF)/trk_lane/
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/trk_lane/trk_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/trk_lane/trk_lane.spef
+	cp constraints/trk_lane.*.sdc $(HANDOFF)/trk_lane/
+	$(call pin_order,$(LANE_BUILD)/final.def,,$(CURDIR)/$(HANDOFF)/trk_lane/trk_lane.pins)
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/cicely_trk/cicely_trk.gds
+	cp $(TOP_VIEW_DIR)/cicely_trk.lef $(TOP_VIEW_DIR)/cicely_trk_*.lib $(HANDOFF)/cicely_trk/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/cicely_trk/cicely_trk.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/cicely_trk/cicely_trk.spef
+	cp constraints/cicely_trk.*.sdc $(HANDOFF)/cicely_trk/
+	$(call pin_order,$(TOP_BUILD)/final.def,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(CURDIR)/$(HANDOFF)/cicely_trk/cicely_trk.pins)
+	rm -f $(HANDOFF)/*/*.log
+	touch $@
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# Every level is rebuilt from the committed files, and the lane is judged
+# before the top, whose level check reads the lane's report.
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory gds-lane views-lane gds-top
+	status=0; \
+	signoff run signoff/trk_lane.toml --out build/signoff_lane -j $(NUM_CORES) || status=1; \
+	signoff run signoff/cicely_trk.toml --out build/signoff_top -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # ======================================================================
 # Checks
@@ -185,5 +360,27 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-checks-lane check-floorplan-lane
 	$(MAKE) --no-print-directory equivalence-lane
 
+# Continuous integration: the lock, the design files, the bench with its
+# mutants at both levels, the lane's flow through global placement with
+# its checks and equivalence, and the early sign-off of both levels.
+CI_OUT             := build/ci
+CI_CORES           := $(shell nproc)
+
+ci:
+	status=0; \
+	signoff run signoff/cicely_trk.toml --only lock,design,bench,mutants --out $(CI_OUT)/top -j $(CI_CORES) || status=1; \
+	signoff run signoff/trk_lane.toml --only lock,design,mutants --out $(CI_OUT)/lane -j $(CI_CORES) || status=1; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	$(MAKE) --no-print-directory synth-top || status=1; \
+	signoff run signoff/trk_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/lane_early -j $(CI_CORES) || status=1; \
+	signoff run signoff/cicely_trk.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early -j $(CI_CORES) || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(LANE_BUILD) $(TOP_BUILD)
+	rm -rf $(LANE_BUILD) $(TOP_BUILD) $(HANDOFF)
+
+# ======================================================================
+# Project checks
+# ======================================================================
+
+-include tools/checks.mk

@@ -14,13 +14,15 @@ export PLATFORM             = asap7
 # Netlist, constraints, macros and corners
 # ----------------------------------------------------------------------
 
-# LEVEL_BUILD, LEVEL_SDC and LANE_ABSTRACT_DIR come from the Makefile.
+# LEVEL_BUILD, LEVEL_SDC, LANE_ABSTRACT_DIR and LANE_GDS come from the
+# Makefile.
 export SYNTH_NETLIST_FILES  = $(LEVEL_BUILD)/synth.v
 export SDC_FILE             = $(LEVEL_SDC)
 
 export SRAM_LEF             = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export SRAM_LIB             = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS      = $(SRAM_LEF) $(LANE_ABSTRACT_DIR)/trk_lane.lef
+export ADDITIONAL_GDS       = $(LANE_GDS)
 
 export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNER               = WC
@@ -59,14 +61,18 @@ export SKIP_VT_SWAP         = 1
 export SKIP_CRIT_VT_SWAP    = 1
 
 export MIN_ROUTING_LAYER    = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER    = M7
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 
-export PLACE_DENSITY        = 0.60
+# At 0.60 the dump collector packed the crossing of the central channel
+# with the lane 2/3 channel and global routing overflowed there. The
+# top's own cells fill under a tenth of the free core, so room is not
+# short.
+export PLACE_DENSITY        = 0.45
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -82,7 +88,29 @@ export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The trunk and H-tree are placed by the hook.
+export PRE_CTS_TCL          = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CTS_BUFFERS          = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUFFERS)} \
+                              -max_skew 40 -max_slew 60 -apply_ndr full
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/global_route.tcl
+export DETAILED_ROUTE_END_ITERATION = 40
+
+# ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_report.tcl

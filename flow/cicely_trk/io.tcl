@@ -44,8 +44,26 @@ pins_along_edge north M5 $names $strip_x [expr { $strip_x + [llength $names] * 0
 set names [pins_ordered {clk_core rst_core_n}]
 pins_along_edge south M5 $names 1.08 [expr { 1.08 + [llength $names] * 0.864 }]
 
-set names [pins_ordered {div_phase scan_en scan_mode scan_in scan_out}]
-set from  [expr { $west_margin + $lane_width / 2 }]
+# The top's own chains, scan control and divider phase sit near the
+# corner. Each lane's chains come out under its column, so that a north
+# lane's pass-through chain crosses only the south lane below it.
+set names [pins_ordered {div_phase scan_en scan_mode}]
+foreach chain {0 1 2} {
+  lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set from  [expr { $west_margin + 4.0 }]
 pins_along_edge south M5 $names $from [expr { $from + [llength $names] * 0.864 }]
+
+for { set column 0 } { $column < 4 } { incr column } {
+  set names {}
+  foreach lane [list $column [expr { $column + 4 }]] {
+    for { set chain [expr { 3 + 4 * $lane }] } { $chain < 7 + 4 * $lane } { incr chain } {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  set center [expr { $west_margin + $column * ($lane_width + $channel) + $lane_width / 2 }]
+  set span   [expr { [llength $names] * 0.864 }]
+  pins_along_edge south M5 $names [expr { $center - $span / 2 }] [expr { $center + $span / 2 }]
+}
 
 pins_check_all_placed

@@ -19,4 +19,10 @@ scan_write_report $::env(LEVEL_BUILD)/reports/scan_chains.rpt $chains
 # ----------------------------------------------------------------------
 
 scan_buffer_tree BUFx4_ASAP7_75t_R $::env(SCAN_ENABLE_FANOUT) 4.0
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+scan_buffer_ports BUFx2_ASAP7_75t_R
 global_connect

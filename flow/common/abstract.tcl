@@ -1,6 +1,6 @@
 # ======================================================================
 # abstract.tcl
-# Placed block's LEF and one corner's timing view
+# Block LEF and one corner's timing view
 # ======================================================================
 
 # One session per corner, since a session with both corners loaded
@@ -17,17 +17,28 @@ read_db $::env(ABSTRACT_ODB)
 set constraints [open $::env(ABSTRACT_SDC) r]
 set text        [read $constraints]
 close $constraints
-set filtered    [open $::env(ABSTRACT_DIR)/view.sdc w]
+set filtered    [open $::env(ABSTRACT_DIR)/view_$corner.sdc w]
 foreach line [split $text "\n"] {
   if { ![string match {set_driving_cell*} [string trim $line]] } {
     puts $filtered $line
   }
 }
 close $filtered
-read_sdc $::env(ABSTRACT_DIR)/view.sdc
+
+# A routed block is timed on its built tree and extracted wires, so
+# that the view carries its clock latency.
+set routed [expr { [info exists ::env(ABSTRACT_RCX)] && $::env(ABSTRACT_RCX) ne "" }]
+if { $routed } {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(ABSTRACT_DIR)/view_$corner.sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  extract_parasitics -ext_model_file $::env(ABSTRACT_RCX)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(ABSTRACT_NAME)_$corner -cell_name $::env(ABSTRACT_NAME) \
   $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME)_$corner.lib

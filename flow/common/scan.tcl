@@ -423,3 +423,47 @@ proc scan_write_report { file_name chains } {
   }
   close $stream
 }
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# The flow buffers ports before the chains exist and leaves out inputs
+# that are constant in a mode, so scan_mode and the stitched scan outputs
+# would meet logic straight from the pin. Each gets a buffer beside its
+# pin, kept from later repair by dont_touch, so that the long wire inside
+# is the repair's to drive.
+proc scan_buffer_ports { buffer_master } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { ![string match scan_out* $name] && $name ne "scan_mode" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if { ![scan_is_repeater [$iterm getInst]] } {
+        set direct 1
+      }
+    }
+    if { !$direct } {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x   [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) }]
+    set y   [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) }]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_master \
+                  -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+                  -buffer_name scan_port_buffer -net_name scan_port_net]
+    set_dont_touch $buffer
+    incr count
+  }
+  utl::info FLW 9109 "Scan port buffers: $count."
+}

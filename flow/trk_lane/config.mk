@@ -72,3 +72,33 @@ export SCAN_ENABLE_FANOUT   = 24
 export TNS_END_PERCENT      = 100
 export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# A BUF tree with its skew bounded, so that the builder does not trade
+# skew for slack. The divider gates stand beside clk_core, and the
+# builder balances the gated branches against the core sinks.
+export PRE_CTS_TCL          = $(LANE_FLOW_DIR)/cts.tcl
+export CTS_BUFFERS          = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUFFERS)} \
+                              -max_skew 30 -max_slew 60 -apply_ndr full
+
+# The flow's own repair after the tree would run on the pre-tree port
+# budgets, so the hook reads the constraints again and repairs there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(COMMON_FLOW_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/global_route.tcl
+export DETAILED_ROUTE_END_ITERATION = 40
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_report.tcl

@@ -1,0 +1,96 @@
+.. ======================================================================
+.. runs.rst
+.. Layout runs of the lane and the top
+.. ======================================================================
+
+Layout runs
+===========
+
+1. Runs
+-------
+
+Every run below starts from synthesis at ``TAPS`` = 6. Setup is the worst
+clk_core slack at the slow corner and hold the worst hold slack at the
+fast corner, both from the flow's own reports on the parasitics of the
+stage reached (``reports/final_*.rpt`` on extracted wires). Overflow is
+that of global routing in tracks, and DRC counts the router's violations
+at the end of detailed routing. Cell area is standard cells only, fill
+and macros left out. The top's figures rest on the SRAMs' typical-only
+view and are estimates.
+
+======  ==========  ==============  ========  ======  ======  ========  =====  ==========  ================================
+Run     Level       Stage reached   WNS (ps)  TNS     Hold    Overflow  DRC    Area (um2)  Record
+======  ==========  ==============  ========  ======  ======  ========  =====  ==========  ================================
+L1      trk_lane    sign-off        +100.5    0.0     +10.0   0         0      4,495       ``lane_port_buffers.rst``
+L2      trk_lane    sign-off        +86.4     0.0     +6.6    0         0      4,513       ``lane_port_buffers.rst``
+L3      trk_lane    sign-off        +124.7    0.0     +7.4    0         0      4,501       ``lane_port_buffers.rst``
+T1      cicely_trk  global route    +6.6      0.0     n/r     21        --     n/r         ``top_clock_roots.rst``
+T2      cicely_trk  global route    +6.6      0.0     +10.3   10        --     n/r         ``top_channel_density.rst``
+T3      cicely_trk  GDS             +13.3     0.0     +10.7   0         0      n/r         ``top_channel_density.rst``
+T4      cicely_trk  GDS             -43.6     -43.6   +10.5   1         0      2,172       ``top_scan_pins.rst``
+T5      cicely_trk  GDS             +113.3    0.0     +9.8    0         0      2,102       ``top_scan_pins.rst``
+T6      cicely_trk  sign-off        +142.4    0.0     +9.9    0         0      2,121       ``top_net_names.rst``
+T7      cicely_trk  sign-off, part  +132.8    0.0     +10.5   0         0      2,140       ``top_signoff_grid.rst``
+T8      cicely_trk  sign-off, part  +107.3    0.0     n/r     0         0      n/r         ``top_signoff_grid.rst``
+T9      cicely_trk  sign-off, part  +139.6    0.0     +12.5   0         0      n/r         ``top_signoff_grid.rst``
+T10     cicely_trk  sign-off        +74.0     0.0     +10.3   0         0      2,077       ``top_signoff_grid.rst``
+======  ==========  ==============  ========  ======  ======  ========  =====  ==========  ================================
+
+L1's figures are from global route, since its flow had no final timing
+report yet. T1 to T3 ran on the views of L1, T4 to T6 on those of L2,
+and T7 to T10 on those of L3. L3 and T10 are the layouts handed over.
+Figures marked n/r were not recorded by the flow of that run.
+
+2. Stages of the last runs
+--------------------------
+
+The following table gives L3 and T10 stage by stage, on the estimate of
+each stage (placement wires up to the tree, global routes, then
+extraction).
+
+==========  ================  ========  ========  ========  ========  ========  ============
+Level       Stage             core      half      qtr       Hold      Area      Utilization
+==========  ================  ========  ========  ========  ========  ========  ============
+trk_lane    placement         +86.2     +120.7    +321.5    --        --        58%
+trk_lane    clock tree        +123.5    +111.5    +302.5    +10.0     4,464     59%
+trk_lane    global route      +123.1    +107.7    +313.3    +10.0     4,501     60%
+trk_lane    extracted         +124.7    +110.4    +347.4    +7.4      4,501     60%
+cicely_trk  placement         +238.8    +173.4    +223.0    --        --        --
+cicely_trk  clock tree        +145.7    +139.4    +178.8    +10.2     1,764     --
+cicely_trk  global route      +98.7     +117.5    +147.1    +10.6     2,077     --
+cicely_trk  extracted         +74.0     +151.2    +189.9    +10.3     2,077     --
+==========  ================  ========  ========  ========  ========  ========  ============
+
+Setup slack is given per clock in ps at the slow corner, and TNS was zero
+at every stage. The top's utilization is not given, since its core is
+mostly lanes and SRAMs (77% of the core with them).
+
+3. Clock insertion
+------------------
+
+The following table gives the clock arrival at the registers of L3 and
+T10, midway between early and late, with clock gates and macros left
+out (``reports/final_clocks.rpt``). The lane's figures count from its
+clk_core pin, and the top's from the southwest pin. Skew is the spread
+of arrivals within the level.
+
+==========  ========  ======================  ======================
+Level       Clock     Slow: min/max (skew)    Fast: min/max (skew)
+==========  ========  ======================  ======================
+trk_lane    clk_core  223/236 (13)            122/136 (15)
+trk_lane    clk_half  221/234 (13)            113/126 (13)
+trk_lane    clk_qtr   225/229 (4)             121/125 (4)
+trk_lane    clk_ring  112/116 (4)             62/65 (3)
+cicely_trk  clk_core  402/427 (24)            247/281 (34)
+cicely_trk  clk_half  406/421 (15)            252/262 (11)
+cicely_trk  clk_qtr   405/420 (15)            250/263 (13)
+cicely_trk  clk_ring  250/258 (8)             160/165 (5)
+==========  ========  ======================  ======================
+
+The eight lane clock pins of T10 are reached within 7.5 ps of each other
+at the slow corner (249 to 257 ps midway) and within 7 ps at the fast
+corner (155 to 162 ps). Adding the lane's own insertion puts a lane's
+registers at about 470 to 490 ps from the pin at the slow corner, 60 to
+85 ps after the top's own registers. That offset is an estimate from the
+two levels' reports, since no flat timing of the whole block was run in
+this flow.

@@ -1,0 +1,15 @@
+name,figure,value
+trk_lane,bench_core_cycles_per_sample,8
+trk_lane,cell_area_um2,4466.15
+trk_lane,core_area_um2,7561.42
+trk_lane,die_area_um2,7942.48
+trk_lane,excepted_endpoints,2540
+trk_lane,exceptions,15
+trk_lane,hold_slack_ns,0.007715
+trk_lane,max_delays_ns,0.94117
+trk_lane,period_ns,0.94117
+trk_lane,power_mw,7.69425
+trk_lane,setup_slack_ns,0.113618
+trk_lane,synth_cells,24055
+trk_lane,timed_endpoints,27318
+trk_lane,wire_length_um,160061
