@@ -82,7 +82,7 @@ item { $unannotated == 0 } "flat $mode $corner: $unannotated loaded nets without
 # delays, which are measured from the mean arrival at each clock's
 # registers.
 
-# The constraints' helper measures the port delays on the built tree
+# The constraints' arrival procedure measures the port delays on the built tree
 # only where clock_tree_built is set.
 set tree_built [expr { [view_record $top_dir tree] && [view_record $lane_dir tree] }]
 set ::clock_tree_built $tree_built

@@ -15,7 +15,7 @@ proc clock_worst_slack { corner delay } {
 
 # Insertion of each clock at its registers, midway between early and
 # late arrival, with macros and clock gates left out, and at the clock
-# pins of hardened blocks. The constraints' arrival helper measures it,
+# pins of hardened blocks. The constraints' arrival procedure measures it,
 # the same one that places their port budgets.
 proc clock_write_insertion { stream } {
   if { [info commands ::clock_arrival::sinks] eq "" } {
