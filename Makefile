@@ -317,15 +317,20 @@ $(HANDOFF)/handoff.done: $(LANE_ABSTRACT_LEF) $(TOP_ABSTRACT_LEF)
 # ======================================================================
 
 # Every level is rebuilt from the committed files, and the lane is judged
-# before the top, whose level check reads the lane's report.
+# before the top, whose level check reads the lane's report. Each step
+# runs after a failed one, and a marker file carries the verdict. The
+# sign-off runs stand on lines of their own, since make runs every line
+# that names $(MAKE) even under -n.
+SIGNOFF_FAILED     := build/signoff.failed
+
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds-lane views-lane gds-top
-	status=0; \
-	signoff run signoff/trk_lane.toml --out build/signoff_lane -j $(NUM_CORES) || status=1; \
-	signoff run signoff/cicely_trk.toml --out build/signoff_top -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/trk_lane.toml --out build/signoff_lane -j $(NUM_CORES) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cicely_trk.toml --out build/signoff_top -j $(NUM_CORES) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
 
 # ======================================================================
 # Checks
@@ -361,15 +366,16 @@ ci-flow:
 	$(MAKE) --no-print-directory equivalence-lane
 
 # Continuous integration: the lock, the design files, the bench with its
-# mutants at both levels, the lane's flow through global placement with
-# its checks and equivalence, and the early sign-off of both levels.
+# coverage and mutants at both levels, the lane's flow through global
+# placement with its checks and equivalence, and the early sign-off of
+# both levels.
 CI_OUT             := build/ci
 CI_CORES           := $(shell nproc)
 
 ci:
 	status=0; \
-	signoff run signoff/cicely_trk.toml --only lock,design,bench,mutants --out $(CI_OUT)/top -j $(CI_CORES) || status=1; \
-	signoff run signoff/trk_lane.toml --only lock,design,mutants --out $(CI_OUT)/lane -j $(CI_CORES) || status=1; \
+	signoff run signoff/cicely_trk.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top -j $(CI_CORES) || status=1; \
+	signoff run signoff/trk_lane.toml --only lock,design,coverage,mutants --out $(CI_OUT)/lane -j $(CI_CORES) || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	$(MAKE) --no-print-directory synth-top || status=1; \
 	signoff run signoff/trk_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/lane_early -j $(CI_CORES) || status=1; \
