@@ -61,7 +61,7 @@ Setup slack, func, SS (ps)           +110.9        +111.3        +113.6
 Hold slack, func, FF (ps)            +8.6          +6.1          +7.7
 Setup slack, shift, SS (ps)          +504.4        +418.3        +495.5
 clk_core mean arrival, SS (ps)       245.1         255.9         228.8
-clk_half / clk_qtr arrival, SS (ps)  241.7 / 238.9 252.6 / 254.6 226.1 / 224.6
+clk_half / clk_qtr arrival, SS (ps)  241.7/238.9   252.6/254.6   226.1/224.6
 Clock skew (ps)                      12.5          15.0          14.7
 Clock slew at registers (ps)         39.9          40.5          38.7
 Cell area (um2)                      4,460         4,478         4,466

@@ -94,3 +94,49 @@ registers at about 470 to 490 ps from the pin at the slow corner, 60 to
 85 ps after the top's own registers. That offset is an estimate from the
 two levels' reports, since no flat timing of the whole block was run in
 this flow.
+
+4. Sign-off
+-----------
+
+L3 and T10 were judged by whole sign-off runs (``signoff run
+signoff/trk_lane.toml --out build/signoff_lane -j 4``, then the same for
+the top with ``--out build/signoff_top``). The verdict lines were:
+
+::
+
+    SIGNOFF FAIL trk_lane (not signed off): 25 passed; failed: gatesim, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL cicely_trk (not signed off): 26 passed; failed: gatesim, crossings, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every layout check passed at both levels: placement, grid, routing,
+parasitics, corners, slack, clocks, electrical, power, IR drop, LVS and
+DRC (36 of 90 windows of the lane, 190 of 946 of the top, no marker
+outside the stock rules). The following table gives the main figures.
+
+====================================  ============  ============
+Figure                                trk_lane      cicely_trk
+====================================  ============  ============
+Setup slack, func, SS (ps)            +113.6        +83.8
+Hold slack, FF (ps)                   +7.7          +9.7
+Setup slack, shift, SS (ps)           +495.5        +699.2
+clk_core mean arrival, SS (ps)        228.8         422.2
+clk_half / clk_qtr arrival, SS (ps)   226.1/224.6   424.3/421.8
+Clock skew (ps)                       14.7          42.6
+Port register skew (ps)               7.9           30.4
+Clock slew at registers (ps)          38.7          41.4
+Cell area (um2)                       4,466         1,798
+Power (mW)                            7.69          81.3
+IR drop                               0.11%         1.82%
+====================================  ============  ============
+
+The top's power counts each lane with its own run's 7.69 mW and each
+SRAM with 3 mW, so its power and drop are estimates. The items that
+failed lie outside the layout. The gate-level runs stop on assertions
+(``trk_lane.sv:438`` and ``cicely_trk.sv:514``) on the synthesized
+netlist as well as the final one. Two crossings inside
+``u_top_ring_node.u_core_reset_crossing`` have no entry in the top's
+configuration. The top's level check found the lane's run failed and
+the RTL changed since it. ``runs/signoff.csv`` holds the lane's row,
+written by a later ``--record`` run of the checks that give its
+figures, and has no row for the top yet. The RTL changed after these
+builds, so the next ``make`` rebuilds both levels, and these figures
+must be taken again on that layout.

@@ -76,7 +76,7 @@ T6       11 of 13    26 of 28    not run      not run      +142.4
 T7       13 of 13    28 of 28    4.07%        5.91%        +132.8
 T8       not run     not run     2.24%        2.17%        +107.3
 T9       not run     not run     2.36%        under 2%     +139.6
-T10      13 of 13    28 of 28    under 2%     under 2%     +74.0
+T10      13 of 13    28 of 28    1.82%        under 2%     +74.0
 =======  ==========  ==========  ===========  ===========  ============
 
 The drop figures rest on the SRAMs' stated 3 mW each and on the lanes'
