@@ -125,9 +125,10 @@ reason = "asynchronous reset pins, each taken by a sync_2ff in reset_control"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_top_ring_node.*.request*", "u_top_ring_node.*.acknowledge*", "u_reset_control.ring_reset*", "u_top_ring_node.u_core_reset_crossing.reset_flag", "u_top_ring_node.u_core_reset_crossing.u_sync_core_reset.stable"]
-to     = ["*u_sync_*"]
-reason = "handshake levels, the ring reset and the core-reset flags between clk_ring and clk_core each pass a sync_2ff"
+from     = ["u_top_ring_node.*.request*", "u_top_ring_node.*.acknowledge*", "u_reset_control.ring_reset*", "u_top_ring_node.u_core_reset_crossing.reset_flag", "u_top_ring_node.u_core_reset_crossing.u_sync_core_reset.stable"]
+to       = ["*u_sync_*"]
+gated_by = ["u_reset_control.core_reset"]
+reason   = "handshake levels, the ring reset and the core-reset flags between clk_ring and clk_core each pass a sync_2ff, whose core-side stages clear with the core reset"
 
 [[crossing]]
 scheme   = "synchroniser"
