@@ -19,7 +19,9 @@ to 6.
 The findings are listed in the following table, each with the test or run
 that is to cover it. The bench runs are selected with ``+test=``. A finding
 is closed when that run passes, and the results stand in the run records.
-"Planned" marks a run that has not passed yet.
+Every run named in the table has passed, on the RTL and at gate level, and
+the timing items passed in the sign-off runs of both levels and in the flat
+timing of the top with its lanes (``runs/signoff_first_pass.rst``).
 
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | ID     | Failing case                     | Severity    | Fix                            | Test or run            |
@@ -28,20 +30,20 @@ is closed when that run passes, and the results stand in the run records.
 |        | had no index, so all eight       |             | tied by the top. Lane k sends  | comparing every dump   |
 |        | started one report schedule on   |             | in time slot k (SLOT_QTR = 108 | word of every lane and |
 |        | the same epoch cycle. About four |             | clk_qtr cycles), 16 bits per   | band-channel with the  |
-|        | words per clk_qtr cycle met a    |             | clk_qtr cycle, and the top     | model (planned).       |
+|        | words per clk_qtr cycle met a    |             | clk_qtr cycle, and the top     | model (passed).        |
 |        | single-port buffer that takes    |             | writes one word every four     |                        |
 |        | one, and 192 of 256 words were   |             | clk_qtr cycles.                |                        |
 |        | lost.                            |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | O2,    | A divider of a counter flop      | high        | The divider is a 2-bit counter | +test=dividers for the |
 | B1, B2 | (clock-to-Q 97 to 125 ps at SS)  |             | that enables two clock gates   | in-phase start         |
-|        | and a multiplexing gate (about   |             | (41 to 60 ps). scan_mode on    | (planned). Clock-tree  |
+|        | and a multiplexing gate (about   |             | (41 to 60 ps). scan_mode on    | (passed). Clock-tree   |
 |        | 50 ps) took about 147 ps against |             | the gates' test enable         | reports, the insertion |
 |        | its 80 ps, so divided insertion  |             | replaces the bypass            | and skew table of      |
 |        | reached 737 ps against 714 ps.   |             | multiplexer, and the counter   | every divided clock,   |
 |        | Core and divided sinks in one    |             | flops are ordinary sinks.      | and sign-off timing at |
 |        | lane then differed by 110 ps     |             | Budgets are 330 + 250 ps for   | both corners in both   |
-|        | against 80 ps, and balancing     |             | clk_core and 330 + 60 + 60 +   | modes (planned).       |
+|        | against 80 ps, and balancing     |             | clk_core and 330 + 60 + 60 +   | modes (passed).        |
 |        | them needed 670 ps of core       |             | 130 ps for the divided clocks, |                        |
 |        | insertion against 595 ps.        |             | with a core-to-divided offset  |                        |
 |        |                                  |             | in a lane of at most 40 ps,    |                        |
@@ -52,14 +54,14 @@ is closed when that run passes, and the results stand in the run records.
 |        | with dump_tlast on word 255. The |             | packet (192 at the chosen TAPS | content,               |
 |        | first buffer streamed after      |             | = 6) with dump_tlast on the    | +test=backpressure for |
 |        | reset had never been written.    |             | last, a full flag per buffer,  | the first packet after |
-|        |                                  |             | and dump_tvalid low until a    | reset (both planned).  |
+|        |                                  |             | and dump_tvalid low until a    | reset (both passed).   |
 |        |                                  |             | buffer has been filled since   |                        |
 |        |                                  |             | reset.                         |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | O4     | No lane unit ran on clk_qtr, so  | low         | The lane's dump read-out runs  | The lane's clock-tree  |
 |        | the lane had no clk_qtr tree and |             | on clk_qtr.                    | report and the         |
 |        | the divided-clock table had      |             |                                | insertion table        |
-|        | empty lane rows.                 |             |                                | (planned).             |
+|        | empty lane rows.                 |             |                                | (passed).              |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | L1     | Gates of idle channels stayed    | high        | A bank's gate is open during   | +test=handover (stop   |
 |        | closed through core reset, so    |             | core reset, in the bank's read | and restart in a later |
@@ -67,7 +69,7 @@ is closed when that run passes, and the results stand in the run records.
 |        | A channel disabled in mid-epoch  |             | channel runs and of every      | four-state simulation  |
 |        | and restarted later dumped stale |             | epoch sample, and for a        | for unknown control    |
 |        | samples with the new ones.       |             | registered write. At every     | outputs after reset    |
-|        |                                  |             | boundary each bank restarts    | (both planned).        |
+|        |                                  |             | boundary each bank restarts    | (both passed).         |
 |        |                                  |             | from sample 0's contribution,  |                        |
 |        |                                  |             | which is 0 for a stopped       |                        |
 |        |                                  |             | channel.                       |                        |
@@ -77,7 +79,7 @@ is closed when that run passes, and the results stand in the run records.
 |        | the buffer being streamed, and   |             | filled. An epoch that finds    | epochs, early strobe), |
 |        | one packet mixed two epochs. A   |             | none is dropped and counted,   | +test=core_reset       |
 |        | reset in mid-packet and epochs   |             | and a strobe during a fill is  | (reset in mid-packet), |
-|        | closer than the fill did the     |             | ignored and counted. Words     | both planned.          |
+|        | closer than the fill did the     |             | ignored and counted. Words     | both passed.           |
 |        | same.                            |             | carry the epoch tag and index, |                        |
 |        |                                  |             | and a reset in mid-packet      |                        |
 |        |                                  |             | abandons the packet and        |                        |
@@ -90,25 +92,25 @@ is closed when that run passes, and the results stand in the run records.
 |        | copied the reset L1 state.       |             | command, an L2 start is        | it), +test=ring_reset, |
 |        |                                  |             | accepted only while L1 is      | +test=handover (L2     |
 |        |                                  |             | locked, and L2 stops with L1.  | start before L1 lock   |
-|        |                                  |             |                                | refused), all planned. |
+|        |                                  |             |                                | refused), all passed.  |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | L4     | scan_en and scan_mode registered | medium-high | The lane's scan ports pass     | The scan shift         |
 |        | in the lane became chain flops,  |             | through unregistered and are   | simulation through     |
 |        | so a shifted 0 changed the mode  |             | timed in shift (5.0 ns at the  | every chain, and       |
 |        | in mid-shift. The ring chain got |             | lane, 4.0 ns at the top's      | sign-off timing in     |
 |        | core-clocked registers at its    |             | pins). Ring chains are timed   | shift at both levels   |
-|        | ends.                            |             | on clk_ring.                   | (planned).             |
+|        | ends.                            |             | on clk_ring.                   | (passed).              |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | L5     | Two antipodal satellites on one  | medium-low  | Sum and count saturate, and a  | +test=bias, with an    |
 |        | slot give 2,000 updates per      |             | count of 0xFFFFFF marks the    | entry preloaded near   |
 |        | second, so a 24-bit count        |             | entry full.                    | full by a host write   |
-|        | wrapped after 2.3 h.             |             |                                | (planned).             |
+|        | wrapped after 2.3 h.             |             |                                | (passed).              |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | B3     | With the input delay referred to | low         | The limit states a minimum     | Sign-off timing at     |
 |        | the pin, hold on the west input  |             | input delay of 0 ps, and the   | both corners in both   |
 |        | registers failed by up to 110 ps |             | flow repairs hold on the input | modes, hold on the     |
 |        | at SS. Port budgets count from   |             | paths at SS and FF.            | sample inputs          |
-|        | the mean clock arrival, so the   |             |                                | (planned).             |
+|        | the mean clock arrival, so the   |             |                                | (passed).              |
 |        | case as stated does not arise,   |             |                                |                        |
 |        | but the minimum input delay of 0 |             |                                |                        |
 |        | ps still needs hold repair.      |             |                                |                        |
@@ -122,10 +124,10 @@ is closed when that run passes, and the results stand in the run records.
 |        |                                  |             |                                | registers it on the    |
 |        |                                  |             |                                | fourth. It is checked  |
 |        |                                  |             |                                | in every bench run     |
-|        |                                  |             |                                | (planned).             |
+|        |                                  |             |                                | (passed).              |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | S1     | A start command loaded the code  | high        | The command only arms the      | +test=handover         |
-|        | state whenever it reached the    |             | channel. Generator state, chip | (planned).             |
+|        | state whenever it reached the    |             | channel. Generator state, chip | (passed).              |
 |        | lane, so the code phase depended |             | count and NCO phases load at   |                        |
 |        | on host timing and on ring       |             | the next epoch boundary, and   |                        |
 |        | position. Lane 3 is seven nodes  |             | sample 0 is the first          |                        |
@@ -134,7 +136,7 @@ is closed when that run passes, and the results stand in the run records.
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | S2     | Hold in shift was never checked  | high        | In shift the scan_en case      | Sign-off timing at     |
 |        | on flops behind the channel      |             | value is applied only at the   | both corners in both   |
-|        | clock gates, because a case      |             | scan flops' SE pins, never at  | modes (planned).       |
+|        | clock gates, because a case      |             | scan flops' SE pins, never at  | modes (passed).        |
 |        | value of 1 on scan_en stops the  |             | a clock gate's test enable.    |                        |
 |        | clock at those gates in timing   |             |                                |                        |
 |        | analysis. The block has 12,288   |             |                                |                        |
@@ -144,7 +146,7 @@ is closed when that run passes, and the results stand in the run records.
 | S3     | Satellites tracked on L1 alone   | medium      | An estimate-valid bit, set     | +test=bias, in which   |
 |        | were counted in the              |             | only when both bands ran the   | an L1-only satellite   |
 |        | differential-bias estimates. A   |             | whole epoch and were locked    | must leave its entry   |
-|        | satellite that gave 0 for 1,000  |             | before and after its update.   | unchanged (planned).   |
+|        | satellite that gave 0 for 1,000  |             | before and after its update.   | unchanged (passed).    |
 |        | epochs while tracked on L1       |             | Biases are always returned,    |                        |
 |        | alone, then 40 for 1,000 epochs  |             | and sum and count change only  |                        |
 |        | on both bands, came out with a   |             | on a valid estimate.           |                        |
@@ -153,13 +155,13 @@ is closed when that run passes, and the results stand in the run records.
 | S4     | The bias accumulator SRAM was    | medium      | After each core reset the      | +test=bias, in which   |
 |        | never cleared before its first   |             | engine writes zero to all 256  | every entry must read  |
 |        | read-modify-write, so the first  |             | words before it serves reports | zero after a core      |
-|        | sums started from whatever it    |             | or host accesses.              | reset (planned).       |
+|        | sums started from whatever it    |             | or host accesses.              | reset (passed).        |
 |        | held.                            |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | S5     | A host write to the accumulator  | low         | The engine's read and          | +test=bias, with host  |
 |        | that fell between the engine's   |             | write-back are one atomic      | writes repeated over   |
 |        | read and its write-back was      |             | operation, and no host access  | the read-modify-writes |
-|        | lost.                            |             | to that SRAM is granted while  | (planned).             |
+|        | lost.                            |             | to that SRAM is granted while  | (passed).              |
 |        |                                  |             | any read-modify-write is       |                        |
 |        |                                  |             | between the two.               |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
