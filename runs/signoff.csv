@@ -1,4 +1,18 @@
 name,figure,value
+cicely_trk,bench_core_cycles_per_sample,8
+cicely_trk,cell_area_um2,1798.41
+cicely_trk,core_area_um2,88670.1
+cicely_trk,die_area_um2,90040.3
+cicely_trk,excepted_endpoints,832
+cicely_trk,exceptions,15
+cicely_trk,hold_slack_ns,0.009743
+cicely_trk,max_delays_ns,0.94117
+cicely_trk,period_ns,0.94117
+cicely_trk,power_mw,81.3021
+cicely_trk,setup_slack_ns,0.083763
+cicely_trk,synth_cells,7712
+cicely_trk,timed_endpoints,10364
+cicely_trk,wire_length_um,143472
 trk_lane,bench_core_cycles_per_sample,8
 trk_lane,cell_area_um2,4466.15
 trk_lane,core_area_um2,7561.42

@@ -82,8 +82,22 @@ power-up wait and with ``--record``, ended as follows.
     figures: bench_core_cycles_per_sample=8 synth_cells=24055 die_area_um2=7942.5 core_area_um2=7561.4
              cell_area_um2=4466.1 power_mw=7.6943 period_ns=0.94117 setup_slack_ns=0.11362 hold_slack_ns=0.007715
 
-The lane is signed off. The top's next whole run reads this report through
-its ``levels`` check.
+The lane is signed off.
+
+The top was then run with every check but DRC, on the same layout (T10),
+with this lane report in place and with ``--record``:
+
+::
+
+    SIGNOFF FAIL cicely_trk (not signed off): 27 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+            fail pending/*: nothing fails under the pending row cicely_trk:levels: remove the row
+            fail pending/*: nothing fails under the pending row cicely_trk:record: remove the row
+    figures: synth_cells=7712 die_area_um2=90040 power_mw=81.302 setup_slack_ns=0.083763 hold_slack_ns=0.009743
+
+Every check passed; the two failures are the pending rows for levels and
+record, which nothing under them failed any more, and which have been
+removed. DRC passed in the whole run of section 1 on the same GDS. One whole
+run of the top is still due for a sign-off of its own.
 
 4. Project checks on the same layouts
 -------------------------------------
