@@ -108,10 +108,13 @@ SLOT_QTR       4 x (4 x TAPS + 2) + 4  108 clk_qtr cycles
 MIN_EPOCH_QTR  8 x SLOT_QTR + 128      992 clk_qtr cycles (3.73 us)
 =============  ======================  ============================
 
-The top's own logic synthesized to 7,724 cells, well under the estimate of
-12,000, because its dump buffers and bias tables are SRAM macros and the
-collector holds one word per link. The placed counts of each build are
-(measured in the run record).
+The top's own logic synthesized to 7,724 cells, well under the first
+estimate of 12,000, because its dump buffers and bias tables are SRAM
+macros and the collector holds one word per link. The planned size is
+therefore about 24,000 synthesized cells a lane at ``TAPS`` = 6, about 7,700
+for the top's own logic, and about 231,000 placed instances in all, taps,
+fill, clock tree and repair buffers included. These counts are estimates,
+not limits, and no logic is added to reach them.
 
 -------
 2 Units
@@ -814,6 +817,9 @@ The clocks are listed in the following table.
 | clk_ring  | pin, north edge      | 10 ns        | ring nodes and configuration registers,  |
 |           |                      |              | asynchronous to the others               |
 +-----------+----------------------+--------------+------------------------------------------+
+
+The constraints give ``clk_core`` a period of 941.17 ps, the specified
+period rounded down to the next 0.01 ps, which is the tighter bound.
 
 11.1 Dividers
 ~~~~~~~~~~~~~

@@ -5,6 +5,8 @@
 
 kind = "block"
 kit = "asap7"
+# Twice the estimated 12,000 instances of the top's own logic,
+# since synthesis settings alone move the count by half
 cells = 24000
 
 [limits]
@@ -83,3 +85,10 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_core_cycles_per_sample"
 max = 8.0
+
+# Die outline from the lanes at 58% utilization, 2:1 (RTL freeze)
+
+[[goal]]
+figure = "die_area_um2"
+min = 88240.0
+max = 91840.0

@@ -5,6 +5,8 @@
 
 kind = "block"
 kit = "asap7"
+# Twice the estimated 24,000 instances a lane, since synthesis
+# settings alone move the count by half
 cells = 48000
 
 [limits]
@@ -50,3 +52,10 @@ uncertainty_ns = [0.008, 0.3]
 name = "*"
 modes = ["shift"]
 uncertainty_ns = [0.008, 0.3]
+
+# Lane outline at 58% utilization (RTL freeze)
+
+[[goal]]
+figure = "die_area_um2"
+min = 7780.0
+max = 8100.0
