@@ -93,14 +93,6 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement, after synthesis"
 
 # ======================================================================
-# Mutants
-# ======================================================================
-
-[[mutants.keep]]
-module = "loop_engine"
-reason = "the simulator reads the Verilog that Yosys writes for the bias receiver's byte write (a part-select with a negative base) as zero, so the bias run fails with no mutant on; the RTL and Yosys' own netlist both place the byte correctly"
-
-# ======================================================================
 # Coverage
 # ======================================================================
 

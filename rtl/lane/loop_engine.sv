@@ -512,9 +512,18 @@ module loop_engine
     end else begin
       if (byte_index == 4'd0) begin
         frame_sat <= bias_data[0];
-      end else if (byte_index != 4'd8) begin
-        frame_data[8*(byte_index-4'd1) +: 8] <= bias_data;
       end
+      // Bytes 1 to 7 at constant offsets
+      case (byte_index)
+        4'd1:    frame_data[ 7: 0] <= bias_data;
+        4'd2:    frame_data[15: 8] <= bias_data;
+        4'd3:    frame_data[23:16] <= bias_data;
+        4'd4:    frame_data[31:24] <= bias_data;
+        4'd5:    frame_data[39:32] <= bias_data;
+        4'd6:    frame_data[47:40] <= bias_data;
+        4'd7:    frame_data[55:48] <= bias_data;
+        default: ;
+      endcase
       if (byte_index == 4'd8) begin
         pending_bias[frame_sat] <= {bias_data, frame_data};
         byte_index              <= '0;
