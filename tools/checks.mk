@@ -21,10 +21,11 @@ FLAT_FUNC_SDC      ?= constraints/cicely_trk.func.sdc
 FLAT_SHIFT_SDC     ?= constraints/cicely_trk.shift.sdc
 CLOCK_ARRIVALS     ?=
 TARGET_TOP_DEF     ?=
+DIVIDER_TOP_EDIT   ?=
 
 CLOCK_TABLE        := doc/clock_table.rst
 
-.PHONY: checks views sim-models scan-shift four-state flat-timing clock-table targets
+.PHONY: checks views sim-models scan-shift four-state divider-phase flat-timing clock-table targets
 
 # A session that ends without its verdict line fails as unable to run.
 # $(call verdict,name,log)
@@ -35,7 +36,7 @@ verdict = if grep -q "^$(1): all passed" $(2); then true; \
 # Every check runs, also after one has failed.
 checks:
 	@status=0; \
-	for check in scan-shift four-state flat-timing clock-table targets; do \
+	for check in scan-shift four-state divider-phase flat-timing clock-table targets; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -140,6 +141,97 @@ four-state: views sim-models
 	exit $$status
 
 # ======================================================================
+# Divider phase
+# ======================================================================
+# The top with all eight lanes, from unknown values, through four core
+# resets. The bench logs every divider's clear, count, gate enables and
+# gate edges in the first core cycles after each clear, and the table
+# script judges the log.
+
+DIVIDER_DIR        := $(CHECKS_DIR)/divider_phase
+DIVIDER_SEED       ?= 1
+DIVIDER_LANES      := $(foreach lane,0 1 2 3 4 5 6 7,dut.u_lane$(lane))
+DIVIDER_TABLE      := $(if $(DIVIDER_TOP_EDIT),$(DIVIDER_DIR)/divider_table.rst,doc/divider_table.rst)
+
+# Probe assignments for the bench from the divider cells, found by name.
+# A register is read from Q, or from QN inverted where that pin is the
+# one connected.
+define DIVIDER_PROBES_AWK
+BEGIN {
+  wanted["u_clock_divider.count[0]"]          = "divider_count[@][0]"
+  wanted["u_clock_divider.count[1]"]          = "divider_count[@][1]"
+  wanted[clear]                               = "divider_clear[@]"
+  wanted["u_clock_divider.u_half_gate.u_icg"] = "half"
+  wanted["u_clock_divider.u_qtr_gate.u_icg"]  = "qtr"
+  scope_count = split(scopes, scope, " ")
+}
+
+$$1 !~ /^\./ && $$3 ~ /^\(/ {
+  name = $$2
+  bare = name
+  sub(/^\\/, "", bare)
+  sub(/\$$.*/, "", bare)
+}
+
+(bare in wanted) && !(bare in found) {
+  probe = wanted[bare]
+  if (probe == "half" || probe == "qtr") {
+    found[bare] = 1
+    for (s = 1; s <= scope_count; s++) {
+      printf "  assign %s_enable[%d] = %s.%s .ENA;\n", probe, first + s - 1, scope[s], name
+      printf "  assign %s_clock[%d] = %s.%s .GCLK;\n", probe, first + s - 1, scope[s], name
+    }
+  } else if (/\.QN?\(/) {
+    found[bare] = 1
+    state = /\.QN\(/ ? "~%s.%s .QN" : "%s.%s .Q"
+    for (s = 1; s <= scope_count; s++) {
+      target = probe
+      sub(/@/, first + s - 1, target)
+      printf "  assign %s = " state ";\n", target, scope[s], name
+    }
+  }
+}
+
+END {
+  for (bare in wanted) {
+    if (!(bare in found)) {
+      print "FAIL  divider phase: no cell " bare " in " FILENAME > "/dev/stderr"
+      missing = 1
+    }
+  }
+  exit missing
+}
+endef
+
+# $(call view_netlist,level) names the netlist behind a level's views
+view_netlist = $$(if [ -L $(VIEWS_DIR)/$(1)/netlist.v ]; \
+                  then readlink $(VIEWS_DIR)/$(1)/netlist.v | sed "s|^$(realpath build)/|build/|"; \
+                  else echo "$$(awk '$$1 == "source" { print $$2 }' $(VIEWS_DIR)/$(1)/views.txt)"; fi)
+
+divider-phase: export DIVIDER_PROBES_AWK := $(DIVIDER_PROBES_AWK)
+divider-phase: views sim-models
+	rm -rf $(DIVIDER_DIR) && mkdir -p $(DIVIDER_DIR)
+	sed -f $(if $(DIVIDER_TOP_EDIT),$(CURDIR)/$(DIVIDER_TOP_EDIT),/dev/null) \
+	  $(VIEWS_DIR)/cicely_trk/netlist.v > $(DIVIDER_DIR)/cicely_trk.v
+	cp $(VIEWS_DIR)/trk_lane/netlist.v $(DIVIDER_DIR)/trk_lane.v
+	@{ awk -v clear=u_reset_control.div_clear -v scopes=dut -v first=0 \
+	    "$$DIVIDER_PROBES_AWK" $(DIVIDER_DIR)/cicely_trk.v && \
+	  awk -v clear=u_lane_ports.div_clear -v scopes='$(DIVIDER_LANES)' -v first=1 \
+	    "$$DIVIDER_PROBES_AWK" $(DIVIDER_DIR)/trk_lane.v; } > $(DIVIDER_DIR)/divider_probes.svh
+	@{ cat $(MODELS_DIR)/models.f; echo $(CURDIR)/tb/models/fakeram_256x64.sv; \
+	  echo $(DIVIDER_DIR)/trk_lane.v; echo $(DIVIDER_DIR)/cicely_trk.v; \
+	  echo $(CURDIR)/tb/divider_phase_tb.sv; } > $(DIVIDER_DIR)/files.f
+	@status=0; \
+	( cd $(DIVIDER_DIR) && $(SIMULATOR) sim -f files.f -I $(DIVIDER_DIR) --top divider_phase_tb -nospecify \
+	    --threads $(NUM_CORES) --seed $(DIVIDER_SEED) +seed=$(DIVIDER_SEED) \
+	    +top_netlist=$(call view_netlist,cicely_trk) +lane_netlist=$(call view_netlist,trk_lane) \
+	    +netlist_edit=$(or $(DIVIDER_TOP_EDIT),none) > sim.log 2>&1 ) || status=1; \
+	grep -q '^DIVIDER PHASE LOGGED' $(DIVIDER_DIR)/sim.log || { status=1; \
+	  echo "FAIL  divider phase: no log, $$(grep -m 1 -E 'FAIL|[Ee]rror' $(DIVIDER_DIR)/sim.log || tail -1 $(DIVIDER_DIR)/sim.log)"; }; \
+	python3 scripts/divider_table.py --log $(DIVIDER_DIR)/divider_phase.log --table $(DIVIDER_TABLE) || status=1; \
+	exit $$status
+
+# ======================================================================
 # Flat timing
 # ======================================================================
 # One session per mode and corner. Each writes its slack, its worst
@@ -154,11 +246,12 @@ FLAT_SDC_shift      = $(FLAT_SHIFT_SDC)
 # $(call flat_session,mode,corner)
 define flat_session
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(CURDIR)/$(FLAT_SDC_$(1)) \
+	FLAT_SETTINGS=$(TOOLS_DIR)/timer_settings.tcl \
 	FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_TOP_VIEWS=$(VIEWS_DIR)/cicely_trk \
 	FLAT_LANE_VIEWS=$(VIEWS_DIR)/trk_lane FLAT_OUT_DIR=$(FLAT_DIR) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(CURDIR)/scripts/flat_timing.tcl \
 	  > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
-	grep -E '^(PASS|FAIL|note)' $(FLAT_DIR)/$(1)_$(2).log; \
+	grep -E '^(PASS|FAIL|note|boundary)' $(FLAT_DIR)/$(1)_$(2).log; \
 	$(call verdict,flat $(1) $(2),$(FLAT_DIR)/$(1)_$(2).log)
 endef
 
