@@ -82,8 +82,11 @@ set_output_delay {*}$outside -min   0.0 $core_outputs
 # Ring bytes pass from one lane straight to the next, so each lane of a
 # link takes half of the 10 ns ring period. Chain 3 is the ring chain and
 # shares the ring ports' budget. The core chains carry no data in func,
-# but their ports stay timed on clk_core with the 400 ps that the shift
-# constraints leave far behind, so that no endpoint is unconstrained.
+# but their ports stay timed on clk_core, so that no endpoint is
+# unconstrained. Their outputs cross the die to the top's south pins,
+# which took up to 320 ps of buffered wire in the flat timing of the top,
+# on top of the top's own 300 ps port budget. The outputs therefore leave
+# 700 ps outside and 213 ps inside the lane.
 
 set ring_inputs  [get_ports {ring_reset ring_in_data[*] ring_in_valid scan_in[3]}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[3]}]
@@ -100,7 +103,7 @@ set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set outside [at_mean_arrival clk_core]
 set_input_delay  {*}$outside -max  400.0 $scan_inputs
 set_input_delay  {*}$outside -min    0.0 $scan_inputs
-set_output_delay {*}$outside -max  400.0 $scan_outputs
+set_output_delay {*}$outside -max  700.0 $scan_outputs
 set_output_delay {*}$outside -min    0.0 $scan_outputs
 
 # ======================================================================

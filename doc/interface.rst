@@ -110,7 +110,7 @@ leaves 488 ps for its register beside the pin.
 | scan_in, scan_out of the other | shift    | clk_core   | 0 to 4.0 ns          | 0 to 4.0 ns    |
 | chains                         |          |            |                      |                |
 +--------------------------------+----------+------------+----------------------+----------------+
-| scan_in, scan_out of the other | func     | clk_core   | 0 to 400 ps          | 0 to 400 ps    |
+| scan_in, scan_out of the other | func     | clk_core   | 0 to 300 ps          | 0 to 300 ps    |
 | chains                         |          |            |                      |                |
 +--------------------------------+----------+------------+----------------------+----------------+
 | scan_en, scan_mode             | shift    | clk_core   | 0 to 4.0 ns          | -              |
@@ -121,7 +121,7 @@ leaves 488 ps for its register beside the pin.
 +--------------------------------+----------+------------+----------------------+----------------+
 
 In func mode ``scan_en`` and ``scan_mode`` are held at 0. The core chains
-carry no data in func mode, and their 400 ps budget only keeps every
+carry no data in func mode, and their 300 ps budget only keeps every
 endpoint constrained.
 
 ------------
@@ -197,7 +197,9 @@ both clock arrivals.
 | scan chains 0 to 2, scan_en,   | shift    | clk_core  | 5.0 ns         | 5.0 ns                     |
 | scan_mode                      |          |           |                |                            |
 +--------------------------------+----------+-----------+----------------+----------------------------+
-| scan chains 0 to 2             | func     | clk_core  | 400 ps         | the rest of the period     |
+| scan_in of chains 0 to 2       | func     | clk_core  | 400 ps         | the rest of the period     |
++--------------------------------+----------+-----------+----------------+----------------------------+
+| scan_out of chains 0 to 2      | func     | clk_core  | 700 ps         | the rest of the period     |
 +--------------------------------+----------+-----------+----------------+----------------------------+
 | lane_index                     | func,    | none      | bounded to one | -                          |
 |                                | shift    |           | core period    |                            |
@@ -208,7 +210,10 @@ and the top's register across a channel of at most 12 um, as given in the
 following table. Ring bytes pass from one lane straight to the next, so each
 lane of a ring link takes half of the 10 ns ring period. The scan ports pass
 through the top unregistered, and their 5 ns leave 1 ns beyond the top's 4
-ns pin budget for the wire to the lane.
+ns pin budget for the wire to the lane. In func mode a core chain's output
+crosses the die to the top's south pins, which took up to 320 ps of
+buffered wire in the flat timing of the top, and the top's pin budget is
+300 ps, so the lane's scan outputs leave 700 ps outside.
 
 =====================================  ===================  ===================
 Part                                   Top to lane (ps)     Lane to top (ps)

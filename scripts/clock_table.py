@@ -5,6 +5,7 @@
 # ======================================================================
 
 import argparse
+import subprocess
 import sys
 
 # ======================================================================
@@ -101,6 +102,15 @@ def verdict(row):
     return "met" if all(value <= limit for _, _, value, limit in row["checks"]) else "missed"
 
 
+def commit():
+    try:
+        result = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=12"],
+                                capture_output=True, text=True, check=True)
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+    return result.stdout.strip()
+
+
 def write_table(path, rows, arrivals):
     header = ["Clock", "Partition", "Sinks",
               "Insertion slow", "Insertion fast",
@@ -144,8 +154,8 @@ def write_table(path, rows, arrivals):
     text.append("``clk_qtr``, skew at most 100 ps across the block and to the top's")
     text.append("clocks, and at most 80 ps within a lane.")
     text.append("")
-    text.append("The figures come from the flat timing in the functional mode. The")
-    text.append("views were taken as follows.")
+    text.append("The figures come from the flat timing in the functional mode, made")
+    text.append("in a checkout of commit ``%s``. The views were taken as follows." % commit())
     text.append("")
     for name, key in (("Top", "top"), ("Lanes", "lane")):
         text.append("- %s: ``%s``, %s parasitics"

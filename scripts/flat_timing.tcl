@@ -41,6 +41,7 @@ proc view_record { dir key } {
 # Design
 # ======================================================================
 
+source $::env(FLAT_SETTINGS)
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
@@ -146,14 +147,73 @@ if { $tree_built } {
 # Slack
 # ======================================================================
 
+# Setup keeps a margin, since the lanes' and the top's own sign-off
+# runs each see only their side of the paths across the boundary.
+set setup_margin 20.0
+
 foreach {check side} {setup max hold min} {
   set slack [expr { [sta::worst_slack_cmd $side] * 1e12 }]
   set total [expr { [sta::total_negative_slack_cmd $side] * 1e12 }]
   set line [format "flat %s %s %s: worst %.1f ps, total negative %.1f ps" $mode $corner $check $slack $total]
-  item { $slack >= 0 } $line
+  set bar [expr { $check eq "setup" ? $setup_margin : 0.0 }]
+  item { $slack >= $bar } "$line, at least [format %.1f $bar] ps"
   report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 \
     > $out_dir/${mode}_${corner}_$check.rpt
 }
+
+# ======================================================================
+# Paths across the lane boundary
+# ======================================================================
+# The worst path in each direction and for each capture clock, with the
+# clock arrival at the launching and the capturing register. Scan ports
+# of the top count as the top's side.
+
+proc clock_pin_time { lines } {
+  foreach line $lines {
+    if { [regexp {^\s*\S+\s+(\S+)\s+[\^v]\s+\S+/CLK \(} $line -> time] } {
+      return $time
+    }
+  }
+  return port
+}
+
+set all_cells   [all_registers -cells]
+set lane_cells  [get_cells -quiet [lmap cell $all_cells { expr { [string match u_lane* [get_full_name $cell]] ? [get_full_name $cell] : [continue] } }]]
+set top_cells   [get_cells -quiet [lmap cell $all_cells { expr { [string match u_lane* [get_full_name $cell]] ? [continue] : [get_full_name $cell] } }]]
+set stream [open $out_dir/${mode}_${corner}_boundary.rpt w]
+foreach {check side} {setup max hold min} {
+  foreach clock {clk_core clk_half clk_qtr} {
+    set captured  [all_registers -cells -clock [get_clocks $clock]]
+    set into_lane [get_cells -quiet $captured -filter "full_name =~ u_lane*"]
+    set into_top  [get_cells -quiet $captured -filter "full_name !~ u_lane*"]
+    set pairs [list "top to lane" $top_cells $into_lane "top port to lane" [all_inputs] $into_lane \
+                 "lane to top" $lane_cells $into_top]
+    if { $clock eq "clk_core" } {
+      lappend pairs "lane to top port" $lane_cells [all_outputs]
+    }
+    foreach {direction from to} $pairs {
+      if { [llength $to] == 0 || [llength $from] == 0 } {
+        continue
+      }
+      with_output_to_variable text { report_checks -path_delay $side -from $from -to $to \
+        -format full_clock_expanded -digits 1 -group_path_count 1 }
+      if { ![regexp {(-?[0-9.]+)\s+slack} $text -> slack] } {
+        continue
+      }
+      regexp {Startpoint: (\S+)} $text -> start
+      regexp {Endpoint: (\S+)} $text -> end
+      set lines    [split $text "\n"]
+      set split_at [lsearch -regexp $lines {data arrival time}]
+      set launch   [clock_pin_time [lrange $lines 0 $split_at]]
+      set capture  [clock_pin_time [lrange $lines $split_at end]]
+      puts [format "boundary %s %s %s %-16s %-8s slack %7.1f ps, launch %s, capture %s, %s to %s" \
+              $mode $corner $check $direction $clock $slack $launch $capture $start $end]
+      puts $stream "=== $check $direction $clock"
+      puts $stream $text
+    }
+  }
+}
+close $stream
 
 # The top's own endpoints are sign-off's to judge at its level. Those in
 # the lanes are constrained here only by the top's constraints and the

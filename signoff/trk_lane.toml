@@ -69,10 +69,14 @@ input_ns   = [0.0, 5.0]
 output_ns  = [0.0, 5.0]
 
 [[timing.port]]
-name       = "scan_*"
+name       = "scan_in*"
 modes      = ["func"]
 input_ns   = [0.0, 0.4]
-output_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_ns  = [0.0, 0.7]
 
 [[timing.port]]
 name       = "*"
@@ -98,14 +102,6 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement, after synthesis"
-
-# ======================================================================
-# Mutants
-# ======================================================================
-
-[[mutants.keep]]
-module = "loop_engine"
-reason = "the simulator reads the Verilog that Yosys writes for the bias receiver's byte write (a part-select with a negative base) as zero, so the bias run fails with no mutant on; the RTL and Yosys' own netlist both place the byte correctly"
 
 # ======================================================================
 # Crossings
