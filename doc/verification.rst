@@ -299,8 +299,9 @@ The checks that are skipped or weak are listed in the following table.
 | Scan mode                    | ``scan_en`` and ``scan_mode`` are held at 0. No run uses   |
 |                              | shift mode or the chains.                                  |
 +------------------------------+------------------------------------------------------------+
-| Netlists                     | The runs of this document are on the RTL only. No run on   |
-|                              | the synthesized or final netlist is recorded here.         |
+| Netlists                     | The bench runs on the RTL only. The final netlists run in  |
+|                              | the sign-off command's gate-level runs, the scan-shift and |
+|                              | four-state checks and the divider-phase run of section 7.  |
 +------------------------------+------------------------------------------------------------+
 | Ring clock phase             | ``clk_ring`` starts 3.3 ns after ``clk_core`` in every     |
 |                              | run, so the crossings see only the drift between the two   |
@@ -324,3 +325,69 @@ The checks that are skipped or weak are listed in the following table.
 +------------------------------+------------------------------------------------------------+
 | Seeds                        | Sign-off runs seed 1 only.                                 |
 +------------------------------+------------------------------------------------------------+
+
+--------------------------------------
+7 Divider phase on the final netlists
+--------------------------------------
+
+The in-phase start of the nine dividers (Cicely-TRK tracking array
+specification, section 11.2) is also shown at gate level, by the testbench
+``divider_phase_tb`` in ``make divider-phase``, which is one of the project
+checks of ``make checks``. It simulates the top's final netlist with the
+lane's final netlist in all eight lane instances, taken from the same views
+as the other project checks, with the kit's cell models and no timing, and
+from unknown register contents. After power-up the core reset pin falls four
+times, once at each count of the top's divider. The order of the four
+counts, the wait before each reset and the time the pin is held low are
+drawn from the seed, which is 1 unless ``DIVIDER_SEED`` gives another.
+
+The make target finds each divider's cells by name in the netlists and
+connects them to the testbench. The testbench logs, for every divider, the
+items in the following table in the 32 core cycles from R to R + 31, where R
+is the core edge after which the top's divider clear reads 0.
+
++--------------+------------------------------------------------+--------------------------+
+| Item         | Cells                                          | Value logged             |
++==============+================================================+==========================+
+| Clear        | ``u_reset_control.div_clear`` (top),           | after the edge           |
+|              | ``u_lane_ports.div_clear`` (lane)              |                          |
++--------------+------------------------------------------------+--------------------------+
+| Count        | ``u_clock_divider.count[0]`` and ``count[1]``  | after the edge           |
++--------------+------------------------------------------------+--------------------------+
+| Gate enables | ``u_clock_divider.u_half_gate.u_icg`` and      | ENA after the edge       |
+|              | ``u_clock_divider.u_qtr_gate.u_icg``           |                          |
++--------------+------------------------------------------------+--------------------------+
+| Gate edges   | the same two clock gates                       | GCLK rising at the edge  |
++--------------+------------------------------------------------+--------------------------+
+
+The table script ``scripts/divider_table.py`` judges the log and writes the
+tables below. It fails unless every lane's divider agrees with the top's in
+all four items in every logged cycle of every reset, and unless the clear
+reached the dividers at two or more different counts. An unknown value, a
+missing log, a log without its closing line and a line that it cannot parse
+fail as well.
+
+In the tables, the count is given after each core edge, so ``clk_half``
+passes the next edge where the count is odd and ``clk_qtr`` where it is 3.
+Both gates pass every edge up to R + 16, while core reset is asserted. A
+gate edge is marked ``b`` where both clocks rise, ``h`` where ``clk_half``
+rises alone, ``q`` where ``clk_qtr`` rises alone and ``.`` where neither
+does. The first divided edges after core reset are thus ``clk_half`` at R +
+18 and both clocks at R + 20, as the specification gives.
+
+.. include:: divider_table.rst
+
+The check was seen to fail on ``tests/cases/divider_lane_late.sed``, which
+passes lane 5's ``div_clear`` through one more register in the top's
+netlist, so that its divider leaves clear one core cycle late. It is run
+with ``make divider-phase DIVIDER_TOP_EDIT=tests/cases/divider_lane_late.sed``
+and writes its table beside its log, not into this document. Each of the
+four resets failed with the lines below (seed 1, reset 1 shown), and the
+run ended with ``divider table: 4 of 5 items failed``.
+
+::
+
+    FAIL  reset 1: u_lane5 clear differs from the top's in 1 cycle from R (1 against 0)
+    FAIL  reset 1: u_lane5 count differs from the top's in 31 cycles from R+1 (00 against 01)
+    FAIL  reset 1: u_lane5 enable differs from the top's in 16 cycles from R+16 (11 against 00)
+    FAIL  reset 1: u_lane5 edge differs from the top's in 15 cycles from R+17 (11 against 00)
