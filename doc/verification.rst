@@ -108,15 +108,17 @@ listed in the following table with what each checks beyond section 1.
 +--------------+--------------------------------------------------------------------+
 | handover     | ``START_L2`` refused before L1 lock and taken after it, STOP and   |
 |              | restart, a P-code sequence restart under correlation, and L2       |
-|              | stopping with L1. ``START_L1`` on a running L1 is dropped although |
-|              | it captured another SLOT, and ``START_L2`` restarts a running L2.  |
-|              | Two L1 channels start at the ends of the Doppler range, so that    |
-|              | the loop filter saturates.                                         |
+|              | stopping with L1. Both satellites of lane 0 run L2, and once both  |
+|              | are locked on L2 the ``STATUS`` of every satellite is compared in  |
+|              | three consecutive epochs. ``START_L1`` on a running L1 is dropped  |
+|              | although it captured another SLOT, and ``START_L2`` restarts a     |
+|              | running L2. Two L1 channels start at the ends of the Doppler       |
+|              | range, so that the loop filter saturates.                          |
 +--------------+--------------------------------------------------------------------+
 
-The seven runs of seed 1 took 23.2 s of simulator wall time together, on
-four cores shared with other work, against the limit of 40 s. Seeds 2 and 3
-of every run also passed.
+The seven runs of seed 1 took 13.8 s of simulator wall time together in the
+top's bench check, against the limit of 40 s. Seeds 2 and 3 of every run
+also passed.
 
 ----------
 3 Figures
@@ -153,42 +155,70 @@ given in the following table.
 +------------+-------------------------------------+--------------------------------------------+
 | Level, no. | Place and change                    | Reason                                     |
 +============+=====================================+============================================+
-| top 15     | ``top_ring_node.sv:318``,           | The finish comes while ``table_done`` is   |
+| top 16     | ``top_ring_node.sv:318``,           | The finish comes while ``table_done`` is   |
 |            | ``!table_done`` stuck at 1 in       | still high, a few core cycles early. The   |
 |            | ``table_finish``                    | completion passes a two-flop synchronizer  |
 |            |                                     | into the 10 ns ring clock, so no table     |
 |            |                                     | access can follow within those cycles, and |
 |            |                                     | the ring sees the same completion.         |
 +------------+-------------------------------------+--------------------------------------------+
-| top 19     | ``pcode_gen.sv:40``, bit 6 of the   | Long counter. The wrong count shows only   |
-|            | chip count after the sequence       | at the next restart, 5,110,000 chips (1 s) |
-|            | restart stuck at 1 (lane 7,         | later.                                     |
-|            | satellite B)                        |                                            |
+| top 20     | ``pcode_gen.sv:40``, bit 6 of the   | Long counter. No register reads the        |
+|            | chip count after the sequence       | running count, and a wrong count shows     |
+|            | restart stuck at 1 (lane 7,         | only at the next restart, 5,109,936 chips  |
+|            | satellite B)                        | later. At one chip per sample at most,     |
+|            |                                     | that is 38.5 ms of simulated time, 15 to   |
+|            |                                     | 36 minutes at the bench check's 18 to 42   |
+|            |                                     | us per second. A handover run with its     |
+|            |                                     | sequence restart moved onto this           |
+|            |                                     | generator, 50 chips before the end, passed |
+|            |                                     | with the mutant on.                        |
 +------------+-------------------------------------+--------------------------------------------+
-| top 95     | ``bias_engine.sv:133``, the second  | The arrival fields change only with a new  |
+| top 96     | ``bias_engine.sv:133``, the second  | The arrival fields change only with a new  |
 |            | queue entry reloaded from the       | report, except the temperature bin, so the |
 |            | arrival in every ``clk_half`` cycle | waiting report changes only if             |
 |            |                                     | ``TEMP_BIN`` is written while it waits,    |
 |            |                                     | which the interface forbids.               |
 +------------+-------------------------------------+--------------------------------------------+
-| top 99     | ``status_snapshot.sv:56``, the      | The ring copy then takes a value a few     |
+| top 100    | ``status_snapshot.sv:56``, the      | The ring copy then takes a value a few     |
 |            | top's snapshot loaded in every core | core cycles newer, still from one core     |
 |            | cycle instead of at the handshake   | cycle in a simulation without delays. The  |
 |            |                                     | fault is a crossing hazard, bits changing  |
 |            |                                     | while the ring samples them, which only    |
 |            |                                     | timing or a crossing check can show.       |
 +------------+-------------------------------------+--------------------------------------------+
-| lane 13    | ``sync_2ff.sv:20``, the request     | Both resets hold the request low, so the   |
+| lane 15    | ``sync_2ff.sv:20``, the request     | Both resets hold the request low, so the   |
 |            | synchronizer of the lane's status   | synchronizer reads 0 within two core       |
 |            | handshake never reset               | cycles in either case. The core is armed   |
 |            |                                     | long before the ring can post the next     |
 |            |                                     | request, at least two ring cycles after    |
 |            |                                     | the core reset ends.                       |
 +------------+-------------------------------------+--------------------------------------------+
-| lane 24    | ``channel_control.sv:231``,         | ``ran_l2`` is loaded at every boundary,    |
-|            | ``ran_l2`` of satellite A reset to  | and its only reader, the loop engine, runs |
-|            | 1                                   | after a boundary, so the reset value is    |
-|            |                                     | never read.                                |
+| lane 24    | ``loop_engine.sv:393``, bit 6 of    | No input reaches it. The stored output is  |
+|            | satellite A's stored loop output    | read only by an update in which L1 neither |
+|            | stuck at 1                          | ran the epoch nor started at the boundary, |
+|            |                                     | and no word of such an update is loaded.   |
+|            |                                     | The L1, code and L2 words need L1 to have  |
+|            |                                     | run the epoch, and the L2 start word is    |
+|            |                                     | taken only if L1 is locked at the next     |
+|            |                                     | boundary, which needs an update in which   |
+|            |                                     | it ran.                                    |
++------------+-------------------------------------+--------------------------------------------+
+| lane 32    | ``loop_engine.sv:429``, bit 10 of   | No input reaches it. The register is       |
+|            | satellite A's staged L2 word        | written in all 16 half cycles of the       |
+|            | inverted at every write             | satellite's turn, so the bit is inverted   |
+|            |                                     | five more times after the word is staged   |
+|            |                                     | and ends correct. The lane loads the word  |
+|            |                                     | at ``APPLY_SAMPLE``, after the engine has  |
+|            |                                     | finished (assertion                        |
+|            |                                     | ``a_loop_done_before_apply``).             |
++------------+-------------------------------------+--------------------------------------------+
+| lane 93    | ``loop_engine.sv:241``, the code    | No input reaches it. The code error then   |
+|            | error loaded in every half cycle    | follows the tap registers one half cycle   |
+|            | except those of the discriminator   | late. It holds the L2 error from phase 3   |
+|            | loads                               | and the L1 error from phase 6 of each      |
+|            |                                     | satellite, and its readers take it in      |
+|            |                                     | phase 3 (the L2 copy), phase 8 (the        |
+|            |                                     | estimate) and phase 9 (the code filter).   |
 +------------+-------------------------------------+--------------------------------------------+
 
 The survivors of the first runs, before the bench changes of this document,
@@ -217,13 +247,14 @@ table.
 +------------------------------------------------+------------------------------------------+
 | ``started_l2`` lost (lane 2)                   | ``START_L2`` on a running L2             |
 +------------------------------------------------+------------------------------------------+
+| L2 lock count wrapping instead of holding at 3 | ``STATUS`` of every satellite in three   |
+| (top 34)                                       | consecutive epochs after both lane 0     |
+|                                                | satellites lock on L2, in the handover   |
++------------------------------------------------+------------------------------------------+
 
-No mutant is drawn inside ``loop_engine``, which both configurations keep as
-written. The simulator reads the Verilog that Yosys writes for the bias
-receiver's byte write (``frame_data[8*(byte_index-4'd1) +: 8]``, whose base
-becomes negative) as zero, so the bias run failed with no mutant on. The RTL
-and Yosys' own netlist both place the byte correctly. The engine's inputs
-and outputs are still mutated in the lane.
+The loop engine is mutated like the rest of the RTL, since its bias
+receiver stores bytes 1 to 7 at constant offsets. The lane's three
+survivors inside it cannot be reached by any input, as given above.
 
 ----------------------
 5 Coverage not reached

@@ -763,6 +763,32 @@ package trk_bench_tests_pkg;
       void'(release_epochs(200.0));
     endtask
 
+    // Every satellite's STATUS in consecutive epochs. A lock count that
+    // wraps instead of holding at 3 drops the lock in every third epoch,
+    // so three reads in a row find it.
+    task check_lock_epochs(input int ids[$], input int epochs);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      bit [31:0]    expected;
+      foreach (ids[i])
+        requests.push_back(make_packet(1'b0, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_STATUS));
+      repeat (epochs) begin
+        wait_epoch();
+        hold_epochs();
+        wait_samples(APPLY_SAMPLE + 40);
+        ring_batch(requests, responses);
+        foreach (responses[i]) begin
+          expected = model.read_register(requests[i].node, requests[i].address);
+          if (verbose)
+            $display("satellite %0d STATUS 0x%02h, model 0x%02h", ids[i], responses[i].data[7:0], expected[7:0]);
+          if (responses[i].status != STATUS_DONE || responses[i].data != expected)
+            fail($sformatf("%s: status %02h data 0x%08h, model 0x%08h", describe(requests[i]),
+                           responses[i].status, responses[i].data, expected));
+        end
+        void'(release_epochs(200.0));
+      end
+    endtask
+
     function bit all_locked(int ids[$], int band);
       foreach (ids[i])
         if (!model.lanes[lane_of(ids[i])].locked(2 * (ids[i] % 2) + band))
@@ -1589,12 +1615,12 @@ package trk_bench_tests_pkg;
       bit [31:0] value;
 
       main_sat    = sat_id(0, 0);
-      restart_sat = sat_id(5, 1);
+      restart_sat = sat_id(0, 1);
       stop_sat    = sat_id(3, 0);
       ids         = '{main_sat, restart_sat, stop_sat, sat_id(7, 0), sat_id(6, 1)};
       slots       = '{7, 1, 12, 3, 4, 0};
       void'(add_satellite(0, 0, 7, 1800));
-      void'(add_satellite(5, 1, 1, -2600));
+      void'(add_satellite(0, 1, 1, -2600));
       void'(add_satellite(3, 0, 12, 400));
 
       // Two L1 channels that start at the ends of the Doppler range, so that
@@ -1633,6 +1659,10 @@ package trk_bench_tests_pkg;
       if (value[7] || !value[1])
         fail($sformatf("L2 start after L1 lock not taken, STATUS 0x%02h", value[7:0]));
 
+      // Lock counts hold at 3
+      wait_lock('{main_sat, restart_sat}, 1, 6);
+      check_lock_epochs(ids, 3);
+
       // START_L1 on a running L1 is dropped, with another SLOT captured
       wait_lock('{main_sat}, 1, 6);
       write_register(1, sat_base(main_sat) | LANE_SLOT, 32'(slots[3]));
@@ -1665,7 +1695,7 @@ package trk_bench_tests_pkg;
       sequence_end = 0;
       for (int epoch = 0; epoch < 3; epoch++) begin
         wait_epoch();
-        if (model.lanes[5].pcode_count[1] < 5000)
+        if (model.lanes[0].pcode_count[1] < 5000)
           sequence_end++;
         if (sequence_end != 0 && prompt_magnitude(restart_sat, 0) < 800)
           fail($sformatf("prompt |I| %0d after the P-code restart", prompt_magnitude(restart_sat, 0)));
