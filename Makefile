@@ -8,7 +8,10 @@ include tools/tools.mk
 SHELL              := /bin/bash
 .SHELLFLAGS        := -eo pipefail -c
 
-NUM_CORES          := 4
+# Threads of each layout run, pinned so that a run repeats exactly, and
+# parallel jobs of a sign-off run, whose top-level DRC needs the memory
+NUM_CORES          := 8
+SIGNOFF_JOBS       := 4
 PLATFORM_DIR       := $(FLOW_HOME)/platforms/asap7
 LIB_DIR            := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR            := $(PLATFORM_DIR)/lef
@@ -275,10 +278,6 @@ picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1
           openroad -exit -no_init -no_splash $(CURDIR)/flow/common/picture.tcl > $(3).log 2>&1 && \
           magick $(3).full.png -colors 32 $(3)
 
-# $(call pin_order,def,lefs,out)
-pin_order = PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$(1) PIN_LEFS='$(2)' PIN_ORDER=$(3) \
-            $(call run_layout,$(CURDIR)/flow/common/pin_order.tcl,$(3).log)
-
 images: doc/images/trk_lane.png doc/images/cicely_trk.png
 
 doc/images/trk_lane.png: $(LANE_GDS) flow/common/picture.tcl
@@ -291,26 +290,157 @@ doc/images/cicely_trk.png: $(TOP_BUILD)/final.gds flow/common/picture.tcl
 	$(call picture,$(TOP_BUILD)/final.def,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(TOP_BUILD)/images/cicely_trk.png)
 	cp $(TOP_BUILD)/images/cicely_trk.png $@
 
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+# Each level's routed database, GDS, LEF, netlist, Liberty and SPEF by
+# corner, constraints by mode and pin order, with a manifest. The load
+# check then reads the top as integration does, and the hand-off is done
+# only once it passes.
+
 HANDOFF            := build/handoff
+HANDOFF_DIR         = $(abspath $(HANDOFF))
+HANDOFF_LOGS        = $(HANDOFF_DIR)/logs
+HANDOFF_CORNERS    := slow typical fast
+HANDOFF_THREADS    := 4
+HANDOFF_JOBS       := 4
+
+HANDOFF_KIT_slow    = $(call asap7_libs,SS)
+HANDOFF_KIT_typical = $(call asap7_libs,TT)
+HANDOFF_KIT_fast    = $(call asap7_libs,FF)
+HANDOFF_CELL_LEFS   = $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                      $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_TOP_LEFS    = $(HANDOFF_CELL_LEFS) $(SRAM_LEF) $(HANDOFF_DIR)/trk_lane/trk_lane.lef
+
+HANDOFF_SCRIPTS    := flow/common/pin_order.tcl \
+                      $(addprefix scripts/,handoff_spef.tcl handoff_sdc.tcl handoff_flat_sdc.tcl \
+                        handoff_manifest.py handoff_load.tcl)
+
+# $(call handoff_libs,level,corner) with the lane's own view at the top
+handoff_libs = $(HANDOFF_KIT_$(2)) \
+               $(if $(filter cicely_trk,$(1)),$(SRAM_LIB) $(HANDOFF_DIR)/trk_lane/trk_lane_$(2).lib)
+
+# $(call handoff_flat_libs,level,corner) with the lane as its netlist
+handoff_flat_libs = $(HANDOFF_KIT_$(2)) $(if $(filter cicely_trk,$(1)),$(SRAM_LIB))
+
+# $(call handoff_session,program,script,log) with settings in the environment
+handoff_session = $(1) $(CURDIR)/scripts/$(2) > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+HANDOFF_OPENROAD   := openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_STA        := sta -exit -no_init
+
+# $(call handoff_copy,level,build,results,views)
+define handoff_copy
+	cp $(2)/final.odb $(HANDOFF_DIR)/$(1)/$(1).odb
+	cp $(2)/final.def $(HANDOFF_DIR)/$(1)/$(1).def
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(3)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(4)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+endef
+
+# $(call handoff_spef,level,lefs)
+handoff_spef = HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_DEF=$(HANDOFF_DIR)/$(1)/$(1).def \
+               HANDOFF_LEFS='$(2)' HANDOFF_LIBS='$(call handoff_libs,$(1),slow)' \
+               HANDOFF_CORNERS='$(HANDOFF_CORNERS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+               $(call handoff_session,$(HANDOFF_OPENROAD),handoff_spef.tcl,$(HANDOFF_LOGS)/$(1)_spef.log)
+
+# $(call handoff_sdc,level,mode,lefs,out)
+handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
+              HANDOFF_DEF=$(HANDOFF_DIR)/$(1)/$(1).def HANDOFF_LEFS='$(3)' HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+              $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(call handoff_libs,$(1),$(corner))') \
+              HANDOFF_SDC=$(CURDIR)/constraints/$(1).$(2).sdc HANDOFF_OUT=$(4) \
+              $(call handoff_session,$(HANDOFF_OPENROAD),handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)_$(2)_sdc.log)
+
+# $(call handoff_flat_sdc,mode)
+handoff_flat_sdc = HANDOFF_MODE=$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
+                   HANDOFF_LIBS='$(call handoff_flat_libs,cicely_trk,slow)' \
+                   HANDOFF_SDC=$(CURDIR)/constraints/cicely_trk.$(1).sdc \
+                   HANDOFF_BLOCK_SDC=$(HANDOFF_LOGS)/cicely_trk.$(1).block.sdc \
+                   HANDOFF_OUT=$(HANDOFF_DIR)/cicely_trk/cicely_trk.$(1).sdc \
+                   $(call handoff_session,$(HANDOFF_STA),handoff_flat_sdc.tcl,$(HANDOFF_LOGS)/cicely_trk_$(1)_flat_sdc.log)
+
+# $(call pin_order,def,lefs,out,mirror)
+pin_order = PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$(1) PIN_LEFS='$(2)' PIN_ORDER=$(3) PIN_MIRROR=$(4) \
+            $(call run_layout,$(CURDIR)/flow/common/pin_order.tcl,$(HANDOFF_LOGS)/$(notdir $(3)).log)
 
 handoff: $(HANDOFF)/handoff.done
 
-$(HANDOFF)/handoff.done: $(LANE_ABSTRACT_LEF) $(TOP_ABSTRACT_LEF)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/trk_lane $(HANDOFF)/cicely_trk
-	cp $(LANE_GDS) $(HANDOFF)/trk_lane/trk_lane.gds
-	cp $(LANE_VIEW_DIR)/trk_lane.lef $(LANE_VIEW_DIR)/trk_lane_*.lib $(HANDOFF)/trk_lane/
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/trk_lane/trk_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/trk_lane/trk_lane.spef
-	cp constraints/trk_lane.*.sdc $(HANDOFF)/trk_lane/
-	$(call pin_order,$(LANE_BUILD)/final.def,,$(CURDIR)/$(HANDOFF)/trk_lane/trk_lane.pins)
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/cicely_trk/cicely_trk.gds
-	cp $(TOP_VIEW_DIR)/cicely_trk.lef $(TOP_VIEW_DIR)/cicely_trk_*.lib $(HANDOFF)/cicely_trk/
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/cicely_trk/cicely_trk.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/cicely_trk/cicely_trk.spef
-	cp constraints/cicely_trk.*.sdc $(HANDOFF)/cicely_trk/
-	$(call pin_order,$(TOP_BUILD)/final.def,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(CURDIR)/$(HANDOFF)/cicely_trk/cicely_trk.pins)
-	rm -f $(HANDOFF)/*/*.log
+# The lane's constraints are written on the lane alone. The top's are
+# written twice, on the top with the lanes as blocks for the port
+# budgets, as at sign-off, and on the top with the lanes' netlists for
+# the rest. North-row lanes are placed mirrored (MX), so the lane's pin
+# order also gives each pin's edge and position there.
+$(HANDOFF)/handoff.done: $(LANE_ABSTRACT_LEF) $(TOP_ABSTRACT_LEF) $(HANDOFF_SCRIPTS) \
+                         $(wildcard constraints/*.sdc)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/trk_lane $(HANDOFF_DIR)/cicely_trk $(HANDOFF_LOGS)
+	$(call handoff_copy,trk_lane,$(LANE_BUILD),$(LANE_RESULTS),$(LANE_VIEW_DIR))
+	$(call handoff_copy,cicely_trk,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_VIEW_DIR))
+	$(call handoff_spef,trk_lane,$(HANDOFF_CELL_LEFS))
+	$(call handoff_spef,cicely_trk,$(HANDOFF_TOP_LEFS))
+	$(call handoff_sdc,trk_lane,func,$(HANDOFF_CELL_LEFS),$(HANDOFF_DIR)/trk_lane/trk_lane.func.sdc)
+	$(call handoff_sdc,trk_lane,shift,$(HANDOFF_CELL_LEFS),$(HANDOFF_DIR)/trk_lane/trk_lane.shift.sdc)
+	$(call handoff_sdc,cicely_trk,func,$(HANDOFF_TOP_LEFS),$(HANDOFF_LOGS)/cicely_trk.func.block.sdc)
+	$(call handoff_sdc,cicely_trk,shift,$(HANDOFF_TOP_LEFS),$(HANDOFF_LOGS)/cicely_trk.shift.block.sdc)
+	$(call handoff_flat_sdc,func)
+	$(call handoff_flat_sdc,shift)
+	$(call pin_order,$(HANDOFF_DIR)/trk_lane/trk_lane.def,,$(HANDOFF_DIR)/trk_lane/trk_lane.pins,MX)
+	$(call pin_order,$(HANDOFF_DIR)/cicely_trk/cicely_trk.def,$(SRAM_LEF) $(HANDOFF_DIR)/trk_lane/trk_lane.lef,$(HANDOFF_DIR)/cicely_trk/cicely_trk.pins,)
+	python3 scripts/handoff_manifest.py write $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF)
 	touch $@
+
+# ----------------------------------------------------------------------
+# Hand-off load check
+# ----------------------------------------------------------------------
+# One timing session per level, mode and corner reads the hand-off
+# folder and the kit's libraries alone: the lane by itself, and the top
+# with the lanes' netlists and each lane instance's SPEF. Any unlinked
+# cell, loaded net without parasitics or warning on reading the SDC
+# fails. Where HANDOFF_SDC_EDIT names a sed script of tests/cases, each
+# session reads an edited copy of its SDC and must fail.
+
+HANDOFF_CHECK_DIR     ?= $(HANDOFF_LOGS)/check
+HANDOFF_CHECK_LEVELS  ?= cicely_trk trk_lane
+HANDOFF_CHECK_MODES   ?= func shift
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_SDC_EDIT      ?=
+
+HANDOFF_SESSIONS    = $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_CHECK_MODES),\
+                        $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(level).$(mode).$(corner))))
+
+.PHONY: handoff-check handoff-sessions
+
+# Every session runs, also after one has failed, and one that ends
+# without its verdict line fails as unable to run.
+handoff-check:
+	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/handoff_manifest.py check $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) handoff-sessions > /dev/null 2>&1 || true
+	@status=0; \
+	for session in $(HANDOFF_SESSIONS); do \
+	  log=$(HANDOFF_CHECK_DIR)/$$session.log; name="$$(echo $$session | tr . ' ')"; \
+	  grep -E '^(PASS|FAIL|slack|note|      )' $$log || true; \
+	  if ! grep -q "^handoff $$name: all passed" $$log; then \
+	    grep -q "^handoff $$name: [0-9]* failed" $$log || \
+	      echo "FAIL  $$name: no verdict, $$(grep -m 1 -E '^Error|ERROR' $$log || tail -1 $$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+handoff-sessions: $(HANDOFF_SESSIONS:%=$(HANDOFF_CHECK_DIR)/%.log)
+
+# $(call session_part,session,index) gives its level, mode or corner
+session_part = $(word $(2),$(subst ., ,$(1)))
+
+$(HANDOFF_CHECK_DIR)/%.log:
+	$(if $(HANDOFF_SDC_EDIT),sed -f $(CURDIR)/$(HANDOFF_SDC_EDIT) \
+	  $(HANDOFF_DIR)/$(call session_part,$*,1)/$(call session_part,$*,1).$(call session_part,$*,2).sdc \
+	  > $(HANDOFF_CHECK_DIR)/$*.sdc)
+	LOAD_LEVEL=$(call session_part,$*,1) LOAD_MODE=$(call session_part,$*,2) \
+	  LOAD_CORNER=$(call session_part,$*,3) LOAD_HANDOFF=$(HANDOFF_DIR) LOAD_OUT_DIR=$(HANDOFF_CHECK_DIR) \
+	  LOAD_LIBS='$(call handoff_flat_libs,$(call session_part,$*,1),$(call session_part,$*,3))' \
+	  LOAD_SDC=$(if $(HANDOFF_SDC_EDIT),$(HANDOFF_CHECK_DIR)/$*.sdc) \
+	  $(HANDOFF_STA) $(CURDIR)/scripts/handoff_load.tcl > $@ 2>&1
 
 # ======================================================================
 # Sign-off
@@ -327,8 +457,8 @@ signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds-lane views-lane gds-top
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/trk_lane.toml --out build/signoff_lane -j $(NUM_CORES) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/cicely_trk.toml --out build/signoff_top -j $(NUM_CORES) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/trk_lane.toml --record --out build/signoff_lane -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cicely_trk.toml --record --out build/signoff_top -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory checks || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
