@@ -35,7 +35,12 @@ read_sdc $::env(ABSTRACT_DIR)/view_$corner.sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $routed } {
+  # The extraction reaches the timer only through a SPEF, and without it
+  # the view's arcs held no wire delay (clk_core to report_valid 261 ps
+  # against 397 ps on the extracted wires).
   extract_parasitics -ext_model_file $::env(ABSTRACT_RCX)
+  write_spef $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME)_$corner.spef
+  read_spef $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME)_$corner.spef
 } else {
   estimate_parasitics -placement
 }
