@@ -73,6 +73,11 @@ export TNS_END_PERCENT      = 100
 export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0
 
+# Slew is repaired 20% under the limit. The placement's timing repair
+# left an INVx1 driving twelve scan enable inverters, which the flow's
+# estimate put under 320 ps and sign-off's extraction at 338 ps.
+export SLEW_MARGIN          = 20
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
