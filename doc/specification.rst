@@ -59,7 +59,7 @@ The main figures are listed in the following table.
 | Size             | 24,055 cells per lane and 7,724 cells of the top's own logic after     |
 |                  | synthesis, 200,164 in all, plus the four SRAM macros                   |
 +------------------+------------------------------------------------------------------------+
-| Die              | 440.694 x 220.590 um, lanes of 87.912 x 99.630 um in two rows of four  |
+| Die              | 424.278 x 212.220 um, lanes of 83.808 x 95.040 um in two rows of four  |
 +------------------+------------------------------------------------------------------------+
 
 1.1 L1-to-L2 handover
@@ -881,7 +881,8 @@ margin                                    15             134
 Core and divided sinks in one lane must arrive within 40 ps of each other.
 This offset is timed on every core-to-divided path, each of which gets one
 core period. The insertion delay of every divided clock and its skew to the
-top's, at both corners, are (measured in the run record).
+top's, at both corners, are given in the clock table of the signed-off
+layouts (Cicely-TRK clock insertion delay and skew).
 
 11.4 Timing
 ~~~~~~~~~~~
@@ -1052,26 +1053,27 @@ rows (1.08 um) on each side. The derivation is given in the following table.
 +----------------------------------------------+----------------------------------------------+
 | Step                                         | Figure                                       |
 +==============================================+==============================================+
-| scan netlist cell area (flops counted as     | 4,835.6 um2                                  |
+| scan netlist cell area (flops counted as     | 4,385.8 um2                                  |
 | their scan versions)                         |                                              |
 +----------------------------------------------+----------------------------------------------+
-| core area at 58% utilization                 | 4,835.6 / 0.58 = 8,337 um2                   |
+| core area at 58% utilization                 | 4,385.8 / 0.58 = 7,561.8 um2                 |
 +----------------------------------------------+----------------------------------------------+
-| core width, rounded up to the 0.054 um site  | sqrt(8,337 x 74 / 84) = 85.70, so 85.752 um  |
+| core width, rounded up to the 0.054 um site  | sqrt(7,561.8 x 74 / 84) = 81.62, so 81.648   |
+|                                              | um                                           |
 +----------------------------------------------+----------------------------------------------+
-| core height, rounded up to the 0.27 um row   | 8,337 / 85.752 = 97.23, so 97.470 um         |
+| core height, rounded up to the 0.27 um row   | 7,561.8 / 81.648 = 92.61, so 92.880 um       |
 +----------------------------------------------+----------------------------------------------+
-| core                                         | 85.752 x 97.470 um (8,358 um2, 57.9%         |
+| core                                         | 81.648 x 92.880 um (7,583.5 um2, 57.8%       |
 |                                              | utilization)                                 |
 +----------------------------------------------+----------------------------------------------+
-| outline with the 1.08 um margin              | 87.912 x 99.630 um                           |
+| outline with the 1.08 um margin              | 83.808 x 95.040 um (7,965.1 um2)             |
 +----------------------------------------------+----------------------------------------------+
 
 All signal pins of a lane are on its north edge, which faces the central
 channel, on M5 because that edge is horizontal and M5 is the highest
 vertical layer of the lane. ``clk_core`` takes the middle of the edge. The
-82 signal pins use a small part of the about 1,790 M5 tracks along the
-85.752 um core width. The lane's supply pins are its M6 straps, which the
+82 signal pins use a small part of the about 1,700 M5 tracks along the
+81.648 um core width. The lane's supply pins are its M6 straps, which the
 top's M7 straps join from above.
 
 14.2 Die
@@ -1086,14 +1088,14 @@ placement site and the height to the row.
 =========================  ===============================  ==========
 Direction                  Sum                              Total
 =========================  ===============================  ==========
-width                      4 + 4 x 87.912 + 4 x 10 + 45     440.694 um
-height from the 2:1 ratio  440.694 / 2                      220.590 um
-height needed by the rows  4 + 99.630 + 10 + 99.630 + 4     217.260 um
+width                      4 + 4 x 83.808 + 4 x 10 + 45     424.278 um
+height from the 2:1 ratio  424.278 / 2                      212.220 um
+height needed by the rows  4 + 95.040 + 10 + 95.040 + 4     208.080 um
 =========================  ===============================  ==========
 
-The width sets the die, and the 3.33 um of height beyond the rows' need go
+The width sets the die, and the 4.14 um of height beyond the rows' need go
 first to the central channel, which grows to its limit of 12 um, and then to
-the north and south margins (4.665 um each). The strip measures 45.046 um.
+the north and south margins (5.07 um each). The strip measures 45.046 um.
 Lanes 0 to 3 form the south row and lanes 4 to 7 the north row, each
 numbered from west to east. The north-row lanes are the same macro placed
 mirrored (MX), so that their pins also face the central channel. The ring
@@ -1105,13 +1107,13 @@ runs from the north pins through the top node, then lanes 7, 6, 5, 4, 0, 1,
 
 The four SRAM macros (16.72 x 42.0 um, pins on the west edge on M4) are
 stacked 4 um from the east edge with 4 um between them, 4 x 42 + 3 x 4 = 180
-um of the 220.590 um height, centred on it. From south to north they are the
+um of the 212.220 um height, centred on it. From south to north they are the
 bias table, dump buffer A, dump buffer B and the bias accumulator, so the
 dump buffers sit beside the central channel, where the report links arrive.
 The stock halo of 10 um would need 198 um and would also fit. Their pins
 face west, toward the collector and the bias engine. The top's own cells
-take the rest of the strip. At the lane's density (4,835.6 um2 for 24,055
-cells, 0.20 um2 per cell) its 7,724 cells need about 1,550 um2, against
+take the rest of the strip. At the lane's density (4,385.8 um2 for 24,049
+cells, 0.18 um2 per cell) its 7,724 cells need about 1,410 um2, against
 about 7,100 um2 of the strip beside the macros.
 
 14.4 Top pins
@@ -1167,14 +1169,15 @@ top.
 Lanes have their supply straps on M5 and M6. The top routes signals on M2 to
 M7, and M8 and M9 carry power only. Supply enters from a bump array on M9 at
 50 um pitch for each rail, with VDD and VSS offset by half a pitch, which
-the IR analysis takes as its sources. On this die the array holds 36 VDD and
-32 VSS bumps.
+the IR analysis takes as its sources. On this die the array holds 32 VDD and
+32 VSS bumps, eight columns by four rows each.
 
 Static IR drop is limited to 3% per rail. The levels' drops add, so the
 limit is shared as 1.0% inside a lane and 2.0% in the top. The top's
 analysis counts 3 mW for each SRAM (12 mW in all), a figure that rests on
 the SRAM's typical-only model and is therefore an estimate. The drops of
-each level are (measured in the run record).
+each level are given in the README's table of targets, from the sign-off
+runs.
 
 ------------------------
 16 Scan and clock gating
@@ -1186,21 +1189,23 @@ after the first global placement, and there are 35 of them, as given in the
 following table.
 
 +------------------------+--------------------------------+----------------+----------------------------+
-| Chains                 | Owner                          | Clock in shift | Length                     |
+| Chains                 | Owner                          | Clock in shift | Length (flops)             |
 +========================+================================+================+============================+
-| 0, 1                   | top core, half and quarter     | clk_core       | (measured in the run       |
-|                        | flops                          |                | record)                    |
+| 0, 1                   | top core, half and quarter     | clk_core       | 955 each                   |
+|                        | flops                          |                |                            |
 +------------------------+--------------------------------+----------------+----------------------------+
-| 2                      | top ring flops                 | clk_ring       | (measured in the run       |
-|                        |                                |                | record)                    |
+| 2                      | top ring flops                 | clk_ring       | 297                        |
 +------------------------+--------------------------------+----------------+----------------------------+
-| 3 + 4k, 4 + 4k, 5 + 4k | lane k core, half and quarter  | clk_core       | (measured in the run       |
-|                        | flops (lane chains 0 to 2)     |                | record)                    |
+| 3 + 4k, 4 + 4k, 5 + 4k | lane k core, half and quarter  | clk_core       | 2,048, 2,049 and 2,049     |
+|                        | flops (lane chains 0 to 2)     |                |                            |
 +------------------------+--------------------------------+----------------+----------------------------+
-| 6 + 4k                 | lane k ring flops (lane chain  | clk_ring       | (measured in the run       |
-|                        | 3)                             |                | record), shorter than the  |
-|                        |                                |                | core chains                |
+| 6 + 4k                 | lane k ring flops (lane chain  | clk_ring       | 662                        |
+|                        | 3)                             |                |                            |
 +------------------------+--------------------------------+----------------+----------------------------+
+
+The lengths are those of the signed-off layouts, counted by the scan-shift
+check (``make scan-shift``), which shifts 512 pattern bits through every
+chain of the top with its eight lanes.
 
 Ring chains (2 and 6 + 4k) are timed on ``clk_ring`` and the others on
 ``clk_core``. The lane's scan ports pass through the lane unregistered and
@@ -1271,16 +1276,16 @@ estimates.
 +------------------------+------------------------------+----------------------------+------------------------+
 | Insertion, divided     | 580 ps                       | 714 ps                     | 134 ps                 |
 +------------------------+------------------------------+----------------------------+------------------------+
-| Lane pins              | 82 signal pins               | 85.752 um core width,      | ample                  |
-|                        |                              | about 1,790 M5 tracks      |                        |
+| Lane pins              | 82 signal pins               | 81.648 um core width,      | ample                  |
+|                        |                              | about 1,700 M5 tracks      |                        |
 +------------------------+------------------------------+----------------------------+------------------------+
-| SRAM column            | 4 x 42 + 3 x 4 = 180 um      | 220.590 um of die height   | 40.59 um               |
+| SRAM column            | 4 x 42 + 3 x 4 = 180 um      | 212.220 um of die height   | 32.22 um               |
 +------------------------+------------------------------+----------------------------+------------------------+
 | Central channel lane   | 224 signals                  | 437 M4 and M6 tracks in 12 | x 1.95                 |
 | links                  |                              | um                         |                        |
 +------------------------+------------------------------+----------------------------+------------------------+
-| Static IR drop         | lane 1.0% + top 2.0%         | 3% per rail                | (measured in the run   |
-|                        |                              |                            | record)                |
+| Static IR drop         | lane 1.0% + top 2.0%         | 3% per rail                | given in the README    |
+|                        |                              |                            | from the sign-off runs |
 +------------------------+------------------------------+----------------------------+------------------------+
 
 -------------
