@@ -21,7 +21,8 @@ that is to cover it. The bench runs are selected with ``+test=``. A finding
 is closed when that run passes, and the results stand in the run records.
 Every run named in the table has passed, on the RTL and at gate level, and
 the timing items passed in the sign-off runs of both levels and in the flat
-timing of the top with its lanes (``runs/signoff_first_pass.rst``).
+timing of the top with its lanes, in the clean sign-off run of layouts L6
+and T14 (``runs/clean_signoff.rst``).
 
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | ID     | Failing case                     | Severity    | Fix                            | Test or run            |

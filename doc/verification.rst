@@ -131,7 +131,8 @@ limit of 8.
 
 The mutant and coverage figures are given in the following table. They come
 from the sign-off command's ``mutants`` and ``coverage`` checks on the bench
-described here, one run of each check per level. The lane is judged inside
+described here, in the clean sign-off run of both levels
+(``runs/clean_signoff.rst``). The lane is judged inside
 the top's bench, where all eight lane instances carry the mutant. The bars
 are 26 of 30 mutants over all modules, 14 of 20 in control logic, and 90% of
 lines and of branches.
@@ -139,10 +140,10 @@ lines and of branches.
 ==============================  ===================  ===================
 Figure                          cicely_trk           trk_lane
 ==============================  ===================  ===================
-Mutants caught, all modules     28 of 30             28 of 30
-Mutants caught, control logic   18 of 20             20 of 20
-Line coverage                   99.4% (1423/1431)    99.1% (900/908)
-Branch coverage                 98.1% (561/572)      97.0% (361/372)
+Mutants caught, all modules     28 of 30             27 of 30
+Mutants caught, control logic   18 of 20             19 of 20
+Line coverage                   99.4% (1430/1438)    99.1% (907/915)
+Branch coverage                 98.1% (568/579)      97.1% (368/379)
 ==============================  ===================  ===================
 
 -------------------

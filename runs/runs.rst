@@ -34,15 +34,29 @@ T7      cicely_trk  sign-off, part  +132.8    0.0     +10.5   0         0      2
 T8      cicely_trk  sign-off, part  +107.3    0.0     n/r     0         0      n/r         ``top_signoff_grid.rst``
 T9      cicely_trk  sign-off, part  +139.6    0.0     +12.5   0         0      n/r         ``top_signoff_grid.rst``
 T10     cicely_trk  sign-off        +74.0     0.0     +10.3   0         0      2,077       ``top_signoff_grid.rst``
+L4      trk_lane    sign-off        +102.5    0.0     n/r     0         0      4,488       ``flat_boundary.rst``
+T11     cicely_trk  flat timing     +118.9    0.0     n/r     0         0      2,101       ``flat_boundary.rst``
+L5      trk_lane    sign-off        +53.7     0.0     n/r     0         0      4,492       ``flat_boundary.rst``
+T12     cicely_trk  flat timing     +131.7    0.0     n/r     n/r       n/r    n/r         ``flat_boundary.rst``
+T13     cicely_trk  sign-off, part  +127.5    0.0     n/r     0         0      2,093       ``flat_boundary.rst``
+L6      trk_lane    sign-off        +44.3     0.0     n/r     0         0      4,488       ``clean_signoff.rst``
+T14     cicely_trk  sign-off        +126.7    0.0     n/r     0         0      2,101       ``clean_signoff.rst``
 ======  ==========  ==============  ========  ======  ======  ========  =====  ==========  ================================
 
 L1's figures are from global route, since its flow had no final timing
 report yet. T1 to T3 ran on the views of L1, T4 to T6 on those of L2,
-and T7 to T10 on those of L3. L3 and T10 are the layouts handed over.
-Figures marked n/r were not recorded by the flow of that run.
+and T7 to T10 on those of L3. From L4 on, the layouts are built with the
+loop engine's constant byte offsets and eight layout threads. L4 and T11
+failed the flat timing, L5 took the lane's new scan output budget, T12
+and T13 were laid out on the views of L5 without and with the views'
+wires, and L6 repairs slew with a 20% margin, with T14 on its views. L6
+and T14 are the layouts of the clean sign-off run and the ones handed
+over. Figures marked n/r were not recorded by the flow of that run, and
+the flow's report has no hold figure from L4 on, so hold is given by the
+sign-off runs.
 
-2. Stages of the last runs
---------------------------
+2. Stages of L3 and T10
+-----------------------
 
 The following table gives L3 and T10 stage by stage, on the estimate of
 each stage (placement wires up to the tree, global routes, then
@@ -89,11 +103,11 @@ cicely_trk  clk_ring  250/258 (8)             160/165 (5)
 
 The eight lane clock pins of T10 are reached within 7.5 ps of each other
 at the slow corner (249 to 257 ps midway) and within 7 ps at the fast
-corner (155 to 162 ps). Adding the lane's own insertion puts a lane's
-registers at about 470 to 490 ps from the pin at the slow corner, 60 to
-85 ps after the top's own registers. That offset is an estimate from the
-two levels' reports, since no flat timing of the whole block was run in
-this flow.
+corner (155 to 162 ps). Adding the lane's own insertion gave an estimate
+of 470 to 490 ps from the pin to a lane's registers at the slow corner.
+The flat timing of the whole block later measured 454 to 463 ps on these
+layouts, 52 to 60 ps after the top's own registers, and the clock table
+of the signed-off layouts replaces both figures.
 
 4. Sign-off
 -----------
@@ -130,13 +144,11 @@ IR drop                               0.11%         1.82%
 
 The top's power counts each lane with its own run's 7.69 mW and each
 SRAM with 3 mW, so its power and drop are estimates. The items that
-failed lie outside the layout. The gate-level runs stop on assertions
-(``trk_lane.sv:438`` and ``cicely_trk.sv:514``) on the synthesized
-netlist as well as the final one. Two crossings inside
-``u_top_ring_node.u_core_reset_crossing`` have no entry in the top's
-configuration. The top's level check found the lane's run failed and
-the RTL changed since it. ``runs/signoff.csv`` holds the lane's row,
-written by a later ``--record`` run of the checks that give its
-figures, and has no row for the top yet. The RTL changed after these
-builds, so the next ``make`` rebuilds both levels, and these figures
-must be taken again on that layout.
+failed lie outside the layout. The gate-level runs stopped on assertions
+(``trk_lane.sv:438`` and ``cicely_trk.sv:514``) in the first cycles of
+their random start, two crossings inside
+``u_top_ring_node.u_core_reset_crossing`` had no entry in the top's
+configuration, and the top's level check found the lane's run failed.
+All were fixed as given in ``signoff_first_pass.rst``, and the lane then
+passed a whole run on L3. These figures are superseded by the clean
+sign-off run of section 5.

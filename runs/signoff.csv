@@ -1,29 +1,29 @@
 name,figure,value
 cicely_trk,bench_core_cycles_per_sample,8
-cicely_trk,cell_area_um2,1798.41
+cicely_trk,cell_area_um2,1821.68
 cicely_trk,core_area_um2,88670.1
 cicely_trk,die_area_um2,90040.3
 cicely_trk,excepted_endpoints,832
 cicely_trk,exceptions,15
-cicely_trk,hold_slack_ns,0.009743
+cicely_trk,hold_slack_ns,0.009591
 cicely_trk,max_delays_ns,0.94117
 cicely_trk,period_ns,0.94117
-cicely_trk,power_mw,81.3021
-cicely_trk,setup_slack_ns,0.083763
+cicely_trk,power_mw,80.7502
+cicely_trk,setup_slack_ns,0.134749
 cicely_trk,synth_cells,7712
 cicely_trk,timed_endpoints,10364
-cicely_trk,wire_length_um,143472
+cicely_trk,wire_length_um,143167
 trk_lane,bench_core_cycles_per_sample,8
-trk_lane,cell_area_um2,4466.15
-trk_lane,core_area_um2,7561.42
-trk_lane,die_area_um2,7942.48
+trk_lane,cell_area_um2,4452.32
+trk_lane,core_area_um2,7583.47
+trk_lane,die_area_um2,7965.11
 trk_lane,excepted_endpoints,2540
 trk_lane,exceptions,15
-trk_lane,hold_slack_ns,0.007715
+trk_lane,hold_slack_ns,0.008358
 trk_lane,max_delays_ns,0.94117
 trk_lane,period_ns,0.94117
-trk_lane,power_mw,7.69425
-trk_lane,setup_slack_ns,0.113618
-trk_lane,synth_cells,24055
+trk_lane,power_mw,7.61626
+trk_lane,setup_slack_ns,0.075118
+trk_lane,synth_cells,24049
 trk_lane,timed_endpoints,27318
-trk_lane,wire_length_um,160061
+trk_lane,wire_length_um,159314
