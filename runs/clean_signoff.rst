@@ -32,6 +32,11 @@ The verdict lines of the two sign-off runs were::
     SIGNOFF PASS trk_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cicely_trk: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The figure lines of the two runs were::
+
+    figures: bench_core_cycles_per_sample=8 synth_cells=24049 die_area_um2=7965.1 core_area_um2=7583.5 cell_area_um2=4452.3 wire_length_um=1.5931e+05 power_mw=7.6163 period_ns=0.94117 setup_slack_ns=0.075118 hold_slack_ns=0.008358 timed_endpoints=27318 exceptions=15 excepted_endpoints=2540 max_delays_ns=0.94117
+    figures: bench_core_cycles_per_sample=8 synth_cells=7712 die_area_um2=90040 core_area_um2=88670 cell_area_um2=1821.7 wire_length_um=1.4317e+05 power_mw=80.75 period_ns=0.94117 setup_slack_ns=0.13475 hold_slack_ns=0.009591 timed_endpoints=10364 exceptions=15 excepted_endpoints=832 max_delays_ns=0.94117
+
 The checks that had nothing to judge are listed with the command's reason:
 no frozen views, no antenna rules in the kit, no rebuilt views, no faults
 listed, the lane holds no macro and no lower level, and ``record`` wrote
