@@ -116,8 +116,9 @@ listed in the following table with what each checks beyond section 1.
 |              | range, so that the loop filter saturates.                          |
 +--------------+--------------------------------------------------------------------+
 
-The seven runs of seed 1 took 13.8 s of simulator wall time together in the
-top's bench check, against the limit of 40 s. Seeds 2 and 3 of every run
+The seven runs of seed 1 took 13.8 s of simulator wall time together in a
+run of the sign-off command's bench check at the top, against the limit of
+40 s. Seeds 2 and 3 of every run
 also passed.
 
 ----------

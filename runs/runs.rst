@@ -152,3 +152,13 @@ configuration, and the top's level check found the lane's run failed.
 All were fixed as given in ``signoff_first_pass.rst``, and the lane then
 passed a whole run on L3. These figures are superseded by the clean
 sign-off run of section 5.
+
+5. Clean sign-off run
+---------------------
+
+L6 and T14 were built and judged by one ``make signoff`` from a clean
+checkout of commit ``0181af0``, which gave SIGNOFF PASS at both levels
+and passed every project check. Its verdicts, slack by mode and corner,
+IR drop by rail and the project checks' results are given in
+``clean_signoff.rst``, the hand-off built from it in ``handoff_load.rst``
+and the release runs in ``release_1_0.rst``.
