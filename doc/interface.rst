@@ -278,6 +278,22 @@ epochs. A gap in the tags shows an epoch dropped for want of a buffer, and a
 packet that ends before word ``PACKET_WORDS`` - 1, followed by tag 0, shows
 a core reset.
 
+A fill that times out (specification section 9.4) still gives a packet of
+``PACKET_WORDS`` words. Each word that a lane did not send is replaced by a
+missing-word marker, whose format is given in the following table. The
+consumer finds the lane of a marker from its word index, k = n / (4 x
+``TAPS``). The index field 0xFF never occurs in a dump word at ``TAPS`` = 6
+(indexes run to 191).
+
+=====  =====================================
+Bits   Missing-word marker
+=====  =====================================
+63:56  epoch tag
+55:48  0xFF
+47:8   0
+7:0    word index n
+=====  =====================================
+
 -----------------------
 6 Report and bias links
 -----------------------
@@ -436,7 +452,8 @@ write until its handshake completes.
 | EPOCH_SAMPLES, read                          | the node's first status copy after it    |
 +----------------------------------------------+------------------------------------------+
 | Top STATUS, OVERRUN, EPOCH_IGNORED,          | the core domain is in reset, and until   |
-| EPOCH_COUNT, DIV_MISMATCH, TBL_STATUS, read  | the node's first status copy after it    |
+| EPOCH_COUNT, DIV_MISMATCH, TIMEOUT_COUNT,    | the node's first status copy after it    |
+| MISSING_LANES, TBL_STATUS, read              |                                          |
 +----------------------------------------------+------------------------------------------+
 | TBL_CMD, read or write                       | the core domain is in reset              |
 +----------------------------------------------+------------------------------------------+
@@ -542,7 +559,7 @@ address answers status 03.
 | 0x01     | TEMP_BIN       | RW      | ring        | 0x0         | [3:0] temperature bin of the bias   |
 |          |                |         |             |             | lookups                             |
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
-| 0x02     | STATUS         | R       | core, qtr   | 0x0         | [5:0] as in the following table     |
+| 0x02     | STATUS         | R       | core, qtr   | 0x0         | [6:0] as in the following table     |
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
 | 0x03     | OVERRUN        | R       | qtr         | 0x0         | [15:0] epochs dropped for want of   |
 |          |                |         |             |             | an empty buffer, saturating         |
@@ -555,6 +572,16 @@ address answers status 03.
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
 | 0x06     | DIV_MISMATCH   | R       | core        | 0x0         | [7:0] bit k sticky, lane k's        |
 |          |                |         |             |             | divider differed from the top's     |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x07     | FILL_TIMEOUT   | RW      | ring        | 0x380       | [15:0] fill time limit in clk_qtr   |
+|          |                |         |             |             | cycles (specification section 9.4)  |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x08     | TIMEOUT_COUNT  | R       | qtr         | 0x0         | [15:0] fills closed by the timeout, |
+|          |                |         |             |             | saturating                          |
++----------+----------------+---------+-------------+-------------+-------------------------------------+
+| 0x09     | MISSING_LANES  | R       | qtr         | 0x0         | [7:0] bit k, lane k had not sent    |
+|          |                |         |             |             | all its words when the last fill    |
+|          |                |         |             |             | timed out                           |
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
 | 0x10     | TBL_ADDR       | RW      | ring        | 0x0         | [7:0] entry {slot, temperature      |
 |          |                |         |             |             | bin}, [8] table (0 bias table, 1    |
@@ -584,11 +611,18 @@ Bit  Meaning
 ===  =====================================================
 0    buffer A full
 1    buffer B full
-2    fill running
+2    fill running, its packet completion included
 3    stream active (a packet is open)
 4    DIV_MISMATCH, sticky, OR of the DIV_MISMATCH register
 5    accumulator clear running
+6    an accepted epoch waits for its sample strobe
 ===  =====================================================
+
+``FILL_TIMEOUT`` is a configuration register and keeps its value through a
+core reset. A write to it is taken by the collector four to six
+``clk_qtr`` cycles after the ring node takes it. ``TIMEOUT_COUNT`` and
+``MISSING_LANES`` are read through the status copy, like ``OVERRUN``, and
+answer status 02 during a core reset.
 
 The host reaches the bias table and the bias accumulator through the
 ``TBL_*`` registers. For a write it sets ``TBL_ADDR``, ``TBL_WDATA_LO`` and
@@ -666,8 +700,11 @@ table.
 +----------------------------------+--------------------------------------------------------+
 | Case                             | Outcome                                                |
 +==================================+========================================================+
-| An epoch strobe arrives while a  | It is not accepted and not forwarded to the lanes, and |
-| fill runs.                       | EPOCH_IGNORED increments. The tag does not advance.    |
+| An epoch strobe arrives while    | It is not accepted and not forwarded to the lanes, and |
+| the collector is busy (a fill or | EPOCH_IGNORED increments. The tag does not advance.    |
+| its completion runs, an epoch    |                                                        |
+| waits for its sample, or a       |                                                        |
+| report window is open).          |                                                        |
 +----------------------------------+--------------------------------------------------------+
 | An epoch is accepted while both  | The fill runs without writes, OVERRUN increments, and  |
 | buffers are full (one being      | the tag advances, so the stream shows a gap in the     |
@@ -677,9 +714,43 @@ table.
 | buffer is being drained and the  | together.                                              |
 | other is empty.                  |                                                        |
 +----------------------------------+--------------------------------------------------------+
-| No sample strobe follows an      | The fill does not end, and later epoch strobes are     |
-| accepted epoch, or a lane does   | ignored and counted. The fill has no timeout.          |
-| not report.                      |                                                        |
+| A lane does not report.          | The fill closes FILL_TIMEOUT cycles after the          |
+|                                  | delivery. The lane's words are marked missing in the   |
+|                                  | packet, TIMEOUT_COUNT increments and MISSING_LANES has |
+|                                  | the lane's bit set. The next epoch is accepted once    |
+|                                  | the report window has passed.                          |
++----------------------------------+--------------------------------------------------------+
+| A lane stops in the middle of    | The words it sent are written and the rest are marked  |
+| its slot.                        | missing. A word cut short is not taken.                |
++----------------------------------+--------------------------------------------------------+
+| No sample strobe follows an      | The fill closes FILL_TIMEOUT cycles after acceptance   |
+| accepted epoch.                  | with every word marked missing, and every lane's bit   |
+|                                  | set in MISSING_LANES. STATUS bit 6 stays 1 and epoch   |
+|                                  | strobes are ignored and counted until a sample strobe  |
+|                                  | delivers the epoch, and then for the report window.    |
+|                                  | The lanes' words of that boundary are late: dump words |
+|                                  | are dropped, satellite words get their bias frames.    |
++----------------------------------+--------------------------------------------------------+
+| The sample strobes pause after   | The age restarts at the delivery, so the fill closes   |
+| an accepted epoch and resume     | normally, with every word, if the pause ends before    |
+| before FILL_TIMEOUT has passed.  | FILL_TIMEOUT has passed.                               |
++----------------------------------+--------------------------------------------------------+
+| A word arrives after its fill    | A dump word is not written and a satellite word is     |
+| has closed (a late word).        | served as usual. No epoch is accepted while the lanes  |
+|                                  | of a boundary may still send, so a late word never     |
+|                                  | meets the next fill.                                   |
++----------------------------------+--------------------------------------------------------+
+| A fill times out while           | The packet is completed in its own buffer, which was   |
+| dump_tready is low.              | empty when the fill began, and waits behind the packet |
+|                                  | that is stalled. With both buffers full the next epoch |
+|                                  | runs its fill without writes and counts in OVERRUN.    |
++----------------------------------+--------------------------------------------------------+
+| A fill without a buffer times    | It closes at once. TIMEOUT_COUNT and MISSING_LANES are |
+| out.                             | updated as for any timeout.                            |
++----------------------------------+--------------------------------------------------------+
+| The last lane's word completes   | The word is written and counted, and the fill closes   |
+| at the edge at which the fill    | normally if it was the last one missing. Otherwise the |
+| times out.                       | completion starts after it.                            |
 +----------------------------------+--------------------------------------------------------+
 | Epoch strobes closer than        | Not allowed. Only the outcome of a strobe during a     |
 | MIN_EPOCH_QTR.                   | fill is specified.                                     |
@@ -776,6 +847,18 @@ The outcomes around resets are given in the following table.
 | access runs.                     | are not guaranteed to reach TBL_RDATA, which the ring  |
 |                                  | reset clears.                                          |
 +----------------------------------+--------------------------------------------------------+
+| A core reset while a fill runs,  | The fill, the completion, the wait and the window end. |
+| while a packet is being          | The buffers become empty, so a completed packet that   |
+| completed, while an epoch waits  | had not left is lost. TIMEOUT_COUNT and MISSING_LANES  |
+| for its sample, or in a report   | return to 0 and FILL_TIMEOUT keeps its value. The      |
+| window.                          | first epoch strobe accepted after the reset starts a   |
+|                                  | fill at once.                                          |
++----------------------------------+--------------------------------------------------------+
+| A ring reset while a fill runs   | FILL_TIMEOUT and the collector's copy return to 896.   |
+| or is timing out.                | The fill goes on and closes against 896, at once if    |
+|                                  | its age is already at least 896. The core domain       |
+|                                  | state and the counters are kept.                       |
++----------------------------------+--------------------------------------------------------+
 | A core reset in the middle of a  | dump_tvalid falls without dump_tlast. The buffers      |
 | stream packet.                   | become empty and the tag restarts at 0, so the next    |
 |                                  | packet starts with word 0 and tag 0.                   |
@@ -814,6 +897,15 @@ The remaining cases are given in the following table.
 +----------------------------------+--------------------------------------------------------+
 | dump_tready is low while         | dump_tdata and dump_tlast hold until the handshake.    |
 | dump_tvalid is high.             |                                                        |
++----------------------------------+--------------------------------------------------------+
+| FILL_TIMEOUT is written while a  | The collector takes the new value four to six clk_qtr  |
+| fill runs.                       | cycles later and compares it with the running age from |
+|                                  | then on. A value at or below the age closes the fill   |
+|                                  | at the next edge, with the missing words marked. A     |
+|                                  | larger value extends the fill.                         |
++----------------------------------+--------------------------------------------------------+
+| FILL_TIMEOUT is written twice    | Each write is taken in turn. A ring packet takes at    |
+| in a row.                        | least seven ring cycles, longer than the crossing.     |
 +----------------------------------+--------------------------------------------------------+
 | Sample strobes closer than eight | Not allowed.                                           |
 | core cycles.                     |                                                        |

@@ -219,16 +219,17 @@ each sample on the same core cycle, the fourth after the pin.
 least eight core cycles apart. The sample registers load only on a strobe.
 
 The epoch strobe is captured by a ``clk_qtr`` register at the west edge, at
-the ``clk_qtr`` edge Q. The epoch is accepted unless a fill is running
-(section 9.1). An accepted epoch is attached to the first sample whose
+the ``clk_qtr`` edge Q. The epoch is accepted unless the collector is busy
+with the previous epoch (section 9.4). An accepted epoch is attached to the first sample whose
 strobe the west input register captures at a core edge after Q. A sample
 captured at Q itself is not tagged. The tag joins the sample at the central
 register and follows it through the same pipeline, so each lane sees
 ``epoch`` high in the same cycle as the tagged sample's strobe. The tagged
 sample is sample 0 of the new epoch, and samples are numbered from it within
-the epoch. An accepted epoch must be followed by a sample strobe, because
-the fill that it starts ends only when all eight lanes have reported
-(section 9.1).
+the epoch. The epoch reaches the lanes with that sample, so a pause in the
+sample strobes holds it at the west register. The fill that it starts
+closes when all eight lanes have reported or when its time runs out
+(section 9.4).
 
 3.2 Sample pipeline and correlator schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,9 +698,9 @@ core reset. A packet's tag is the count of the epoch strobe that closed the
 interval it holds. After a core reset every channel is stopped, so the first
 packet (tag 0) holds zeros.
 
-A fill ends when all eight links have sent 4 x ``TAPS`` + 2 words. It has no
-timeout, so a lane that does not report stalls it. An epoch strobe that
-arrives during a fill is ignored and counted in ``EPOCH_IGNORED``, because a
+A fill ends when all eight links have sent 4 x ``TAPS`` + 2 words, or when
+its time runs out (section 9.4). An epoch strobe that arrives while the
+collector is busy is ignored and counted in ``EPOCH_IGNORED``, because a
 boundary in the lanes would overwrite shadow registers that are still being
 sent. An epoch that finds no empty buffer is still accepted and runs its
 fill without writes. Its dump words are dropped, the drop is counted in
@@ -740,9 +741,86 @@ margin                          128             0.48 us
 MIN_EPOCH_QTR                   992             3.73 us
 ==============================  ==============  =======
 
-A strobe during a fill is ignored and counted (section 9.1). No other
-outcome of a shorter interval is specified. At the nominal 1 ms the interval
-is 265,625 ``clk_qtr`` cycles.
+A strobe while the collector is busy is ignored and counted (section 9.1).
+No other outcome of a shorter interval is specified. At the nominal 1 ms the
+interval is 265,625 ``clk_qtr`` cycles.
+
+9.4 Fill timeout
+~~~~~~~~~~~~~~~~
+
+Release 1.0 closed a fill only when all eight lanes had reported, so a lane
+that never reported, or an accepted epoch that no sample strobe followed,
+held the fill open until a core reset. From release 1.1 a fill also closes
+when the time in the top register ``FILL_TIMEOUT`` has passed. The collector
+runs a fill age counter on ``clk_qtr``, which is set to 1 at the edge that
+accepts the epoch and set to 1 again at the first ``clk_qtr`` edge at which
+the collector sees that the tagged sample has left the west register (the
+delivery). Between these events it counts up by one at every edge and holds
+at 65,535. The fill closes by timeout at the first edge at which the age is
+at least ``FILL_TIMEOUT`` and not every lane has reported. The limit is taken
+at every edge, so a new value acts on the fill that is running.
+
+When a fill with a buffer closes by timeout, the collector completes the
+packet before it sets the full flag. Lanes report their dump words in the
+order of the word index, so the words that a lane has sent are the first
+c_k of its 4 x ``TAPS``. The collector writes a missing-word marker at every
+index k x 4 x ``TAPS`` + w with w from c_k to 4 x ``TAPS`` - 1, lane by
+lane from lane 0, one word a cycle and one step cycle per lane, so the
+completion takes at most ``PACKET_WORDS`` + 8 = 200 cycles. The last write
+sets the full flag as usual, and the packet leaves with all
+``PACKET_WORDS`` words. The marker format is in the Cicely-TRK interface
+specification, section 5. A fill without a buffer closes at once. Every
+timeout increments ``TIMEOUT_COUNT`` and records in ``MISSING_LANES`` the
+lanes that had not sent all their words.
+
+The collector is busy, and ignores epoch strobes, from the accepting edge
+until all of the following hold:
+
+1. the fill has closed and its packet is complete,
+2. the epoch has been delivered, and
+3. the report window of ``REPORT_WINDOW_QTR`` = 8 x ``SLOT_QTR`` + 64 =
+   928 cycles after the delivery has passed.
+
+Words that reach the collector after the fill has closed are late. Late
+dump words are not written, and late satellite words are served by the bias
+engine as usual (section 10), so each lane still gets its bias frames before
+its next boundary. Every word that a lane sends for a boundary arrives
+within its report window, and no epoch is accepted inside the window, so a
+late word never meets the next fill.
+
+The reset value of ``FILL_TIMEOUT`` follows from the slowest normal fill.
+The tagged sample leaves the west register at most eight core cycles after
+Q, and the lanes count their qtr cycle 0 at most one ``clk_qtr`` cycle after
+the delivery edge. Lane 7's last beat is in its output register in qtr cycle
+7 x ``SLOT_QTR`` + 103 + 4 = 863. The port register, the top's link register,
+the beat register and the word counter add four edges, so a normal fill
+closes at an age of at most 869 after the delivery. Because the age restarts
+at the delivery, this bound does not depend on the sample rate or on the
+epoch interval. The reset value 896 (0x380) leaves 27 cycles of margin. The
+window ends at most 8 + 928 cycles after Q, before the next strobe at
+``MIN_EPOCH_QTR`` = 992, so a normal fill never times out and never delays an
+epoch at any legal interval. A fill that times out with one lane missing is
+complete by about 896 + 24 + 8 = 928 cycles after the delivery, also before
+that strobe. With every lane missing the completion takes 200 cycles, and a
+strobe at the minimum interval is then ignored and counted. The derived
+figures are listed in the following table.
+
+=====================  ====================================  ===============
+Figure                 Definition                            clk_qtr cycles
+=====================  ====================================  ===============
+Normal fill            age at close after the delivery       at most 869
+FILL_TIMEOUT reset     normal fill plus margin               896
+REPORT_WINDOW_QTR      8 x SLOT_QTR + 64                     928
+Completion             PACKET_WORDS + 8, at most             200
+=====================  ====================================  ===============
+
+Values of ``FILL_TIMEOUT`` below 870 cut the last lanes' words off normal
+fills, and those words are then marked missing. Values above
+``MIN_EPOCH_QTR`` - 64 let a lane that never reports cost the next epoch at
+the minimum interval. The timeout register lives in the ring domain and
+reaches the collector through a two-flop synchronizer on a change flag, so a
+write takes effect four to six ``clk_qtr`` cycles after the ring node takes
+it.
 
 --------------
 10 Bias engine
@@ -949,7 +1027,10 @@ channels stop, armed commands are dropped, and accumulators, shadows, loop
 states, slot codes and biases return to 0. The configuration registers keep
 their values, so the channels stay stopped until they are started again. The
 dump buffers become empty, the epoch count restarts at 0, and a packet in
-progress ends without ``dump_tlast``. The bias accumulator is cleared by the
+progress ends without ``dump_tlast``. A running fill, a packet completion,
+an epoch that waits for its sample and a report window all end, so the
+collector is idle after the reset. ``TIMEOUT_COUNT`` and ``MISSING_LANES``
+return to 0, and ``FILL_TIMEOUT`` keeps its value. The bias accumulator is cleared by the
 sweep of section 10, while the bias table and ``TBL_RDATA`` keep their
 contents.
 
@@ -965,8 +1046,11 @@ first accepted, and an epoch strobe captured at the next ``clk_qtr`` edge (R +
 
 A ring reset alone returns the ring nodes, the configuration registers,
 ``TEMP_BIN`` and the table registers (``TBL_RDATA`` included) to their reset
-values. While the lane's core domain sees the ring reset, ``STOP`` is armed
-on both of its satellites, whether they run or not. That stop stays armed
+values. ``FILL_TIMEOUT`` returns to 896, and the collector's copy of it
+returns to 896 while the core domain sees the ring reset, so a running fill
+closes against that value. While the lane's core domain sees the ring
+reset, ``STOP`` is armed on both of its satellites, whether they run or
+not. That stop stays armed
 until the next boundary and wins there, so all running channels stop, and no
 start armed before that boundary acts, including one that was in its
 handshake when the reset came. A ring reset does not hold the core domain,
