@@ -253,7 +253,8 @@ pass every core edge.
 
 The dumps leave on an AXI4-Stream master without TKEEP, TSTRB, TID, TDEST or
 TUSER. One packet carries one epoch and holds ``PACKET_WORDS`` = 32 x
-``TAPS`` = 192 words. Word n of a packet carries word index n, which is::
+``TAPS`` = 192 words. Word n of a packet is dump word n, or a missing-word
+marker for it, and a dump word carries word index n, which is::
 
     n = k x 4 x TAPS + b x TAPS + t
 
@@ -452,8 +453,8 @@ write until its handshake completes.
 | EPOCH_SAMPLES, read                          | the node's first status copy after it    |
 +----------------------------------------------+------------------------------------------+
 | Top STATUS, OVERRUN, EPOCH_IGNORED,          | the core domain is in reset, and until   |
-| EPOCH_COUNT, DIV_MISMATCH, TIMEOUT_COUNT,    | the node's first status copy after it    |
-| MISSING_LANES, TBL_STATUS, read              |                                          |
+| EPOCH_COUNT, DIV_MISMATCH, TIMEOUT_COUNT,    | the node's first status copy after a     |
+| MISSING_LANES, TBL_STATUS, read              | core or ring reset                       |
 +----------------------------------------------+------------------------------------------+
 | TBL_CMD, read or write                       | the core domain is in reset              |
 +----------------------------------------------+------------------------------------------+
@@ -559,13 +560,13 @@ address answers status 03.
 | 0x01     | TEMP_BIN       | RW      | ring        | 0x0         | [3:0] temperature bin of the bias   |
 |          |                |         |             |             | lookups                             |
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
-| 0x02     | STATUS         | R       | core, qtr   | 0x0         | [6:0] as in the following table     |
+| 0x02     | STATUS         | R       | core, qtr   | 0x0         | [7:0] as in the following table     |
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
 | 0x03     | OVERRUN        | R       | qtr         | 0x0         | [15:0] epochs dropped for want of   |
 |          |                |         |             |             | an empty buffer, saturating         |
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
-| 0x04     | EPOCH_IGNORED  | R       | qtr         | 0x0         | [15:0] epoch strobes ignored during |
-|          |                |         |             |             | a fill, saturating                  |
+| 0x04     | EPOCH_IGNORED  | R       | qtr         | 0x0         | [15:0] epoch strobes ignored while  |
+|          |                |         |             |             | the collector is busy, saturating   |
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
 | 0x05     | EPOCH_COUNT    | R       | qtr         | 0x0         | [7:0] tag of the next accepted      |
 |          |                |         |             |             | epoch                               |
@@ -616,6 +617,7 @@ Bit  Meaning
 4    DIV_MISMATCH, sticky, OR of the DIV_MISMATCH register
 5    accumulator clear running
 6    an accepted epoch waits for its sample strobe
+7    report window open (specification section 9.4)
 ===  =====================================================
 
 ``FILL_TIMEOUT`` is a configuration register and keeps its value through a
@@ -718,7 +720,9 @@ table.
 |                                  | delivery. The lane's words are marked missing in the   |
 |                                  | packet, TIMEOUT_COUNT increments and MISSING_LANES has |
 |                                  | the lane's bit set. The next epoch is accepted once    |
-|                                  | the report window has passed.                          |
+|                                  | the completion has ended and the report window has     |
+|                                  | passed, which at FILL_TIMEOUT = 896 and one lane       |
+|                                  | missing is 928 cycles after the delivery.              |
 +----------------------------------+--------------------------------------------------------+
 | A lane stops in the middle of    | The words it sent are written and the rest are marked  |
 | its slot.                        | missing. A word cut short is not taken.                |
@@ -732,8 +736,11 @@ table.
 |                                  | are dropped, satellite words get their bias frames.    |
 +----------------------------------+--------------------------------------------------------+
 | The sample strobes pause after   | The age restarts at the delivery, so the fill closes   |
-| an accepted epoch and resume     | normally, with every word, if the pause ends before    |
-| before FILL_TIMEOUT has passed.  | FILL_TIMEOUT has passed.                               |
+| an accepted epoch and resume     | normally, with every word. A delivery on the edge at   |
+| before FILL_TIMEOUT has passed.  | which the age reaches FILL_TIMEOUT comes too late, and |
+|                                  | the fill times out. The report window starts at the    |
+|                                  | delivery, so after a pause of more than about 60       |
+|                                  | cycles a strobe at MIN_EPOCH_QTR is ignored.           |
 +----------------------------------+--------------------------------------------------------+
 | A word arrives after its fill    | A dump word is not written and a satellite word is     |
 | has closed (a late word).        | served as usual. No epoch is accepted while the lanes  |
@@ -748,12 +755,18 @@ table.
 | A fill without a buffer times    | It closes at once. TIMEOUT_COUNT and MISSING_LANES are |
 | out.                             | updated as for any timeout.                            |
 +----------------------------------+--------------------------------------------------------+
-| The last lane's word completes   | The word is written and counted, and the fill closes   |
-| at the edge at which the fill    | normally if it was the last one missing. Otherwise the |
-| times out.                       | completion starts after it.                            |
+| A word is counted at the edge at | The word is written and counted, and the completion    |
+| which the fill times out.        | starts after it. The fill counts as timed out, and the |
+|                                  | word's lane is in MISSING_LANES, since it had not sent |
+|                                  | every word before that edge.                           |
 +----------------------------------+--------------------------------------------------------+
-| Epoch strobes closer than        | Not allowed. Only the outcome of a strobe during a     |
-| MIN_EPOCH_QTR.                   | fill is specified.                                     |
+| A fill times out when only       | No marker is written, and the full flag stays as the   |
+| satellite words are missing.     | last dump word set it. TIMEOUT_COUNT increments and    |
+|                                  | MISSING_LANES has the lanes' bits set. The satellite   |
+|                                  | words that come later are served as late words.        |
++----------------------------------+--------------------------------------------------------+
+| Epoch strobes closer than        | Not allowed. Only the outcome of a strobe while the    |
+| MIN_EPOCH_QTR.                   | collector is busy is specified.                        |
 +----------------------------------+--------------------------------------------------------+
 | An epoch strobe arrives during   | Ignored and not counted.                               |
 | core reset.                      |                                                        |
@@ -814,7 +827,10 @@ the specification, section 6.2.
 |                                  | before an accepted epoch strobe acts at that strobe's  |
 |                                  | boundary, and one whose packet enters after the strobe |
 |                                  | acts at a later boundary. In the 2 us before a strobe  |
-|                                  | the order is free.                                     |
+|                                  | the order is free. This holds while the sample strobes |
+|                                  | do not pause. If they pause after an accepted strobe,  |
+|                                  | the boundary is the delivery (STATUS bit 6 falls), and |
+|                                  | a command that reaches the lane before it acts there.  |
 +----------------------------------+--------------------------------------------------------+
 
 10.4 Resets
@@ -854,6 +870,10 @@ The outcomes around resets are given in the following table.
 | window.                          | first epoch strobe accepted after the reset starts a   |
 |                                  | fill at once.                                          |
 +----------------------------------+--------------------------------------------------------+
+| A FILL_TIMEOUT write during a    | Taken by the ring node with status 01, and by the      |
+| core reset.                      | collector, whose copy of the limit is outside the core |
+|                                  | reset.                                                 |
++----------------------------------+--------------------------------------------------------+
 | A ring reset while a fill runs   | FILL_TIMEOUT and the collector's copy return to 896.   |
 | or is timing out.                | The fill goes on and closes against 896, at once if    |
 |                                  | its age is already at least 896. The core domain       |
@@ -888,8 +908,10 @@ The remaining cases are given in the following table.
 +==================================+========================================================+
 | TEMP_BIN is written while        | Not allowed. The host writes TEMP_BIN only from        |
 | reports are being served.        | MIN_EPOCH_QTR clk_qtr cycles after an epoch strobe     |
-|                                  | until the next strobe. A write takes effect for the    |
-|                                  | reports that start after it.                           |
+|                                  | until the next strobe, and only while STATUS bits 6    |
+|                                  | and 7 are 0, since a pause of the sample strobes moves |
+|                                  | the reports after the delivery. A write takes effect   |
+|                                  | for the reports that start after it.                   |
 +----------------------------------+--------------------------------------------------------+
 | A configuration register is      | No effect on the running channel. The value is used by |
 | written while its satellite      | the next START_L1.                                     |

@@ -751,32 +751,44 @@ interval is 265,625 ``clk_qtr`` cycles.
 Release 1.0 closed a fill only when all eight lanes had reported, so a lane
 that never reported, or an accepted epoch that no sample strobe followed,
 held the fill open until a core reset. From release 1.1 a fill also closes
-when the time in the top register ``FILL_TIMEOUT`` has passed. The collector
-runs a fill age counter on ``clk_qtr``, which is set to 1 at the edge that
-accepts the epoch and set to 1 again at the first ``clk_qtr`` edge at which
-the collector sees that the tagged sample has left the west register (the
-delivery). Between these events it counts up by one at every edge and holds
-at 65,535. The fill closes by timeout at the first edge at which the age is
-at least ``FILL_TIMEOUT`` and not every lane has reported. The limit is taken
-at every edge, so a new value acts on the fill that is running.
+when the time in the top register ``FILL_TIMEOUT`` has passed.
 
-When a fill with a buffer closes by timeout, the collector completes the
-packet before it sets the full flag. Lanes report their dump words in the
-order of the word index, so the words that a lane has sent are the first
-c_k of its 4 x ``TAPS``. The collector writes a missing-word marker at every
-index k x 4 x ``TAPS`` + w with w from c_k to 4 x ``TAPS`` - 1, lane by
-lane from lane 0, one word a cycle and one step cycle per lane, so the
-completion takes at most ``PACKET_WORDS`` + 8 = 200 cycles. The last write
-sets the full flag as usual, and the packet leaves with all
-``PACKET_WORDS`` words. The marker format is in the Cicely-TRK interface
-specification, section 5. A fill without a buffer closes at once. Every
-timeout increments ``TIMEOUT_COUNT`` and records in ``MISSING_LANES`` the
-lanes that had not sent all their words.
+The collector keeps a fill age on ``clk_qtr``. In what follows the age at
+an edge is the value held before that edge. The edge that accepts the epoch
+(A) sets the age to 1, and so does the delivery edge (D), the first
+``clk_qtr`` edge at which the collector sees that the tagged sample has
+left the west register. At every other edge the age counts up by one, and
+it holds at 65,535. The fill closes by timeout at the first edge at which
+it is still open, not every lane has sent its 4 x ``TAPS`` + 2 words, and
+the age is at least ``FILL_TIMEOUT``. Without a pause the fill therefore
+closes at edge D + ``FILL_TIMEOUT`` at the latest. The limit is compared at
+every edge, so a new value acts on the fill that is running. At an edge at
+which a delivery or a new limit arrives, the age before the edge and the
+old limit decide, so a delivery on the timeout edge does not save the
+fill.
+
+The word counts of the lanes stop at the edge at which the fill closes,
+and a word counted at that edge is written. When a fill with a buffer
+closes by timeout, the collector completes the packet. Lanes send their
+dump words in the order of the word index, so the words that lane k has
+sent are the first c_k of its 4 x ``TAPS``, with c_k taken at the closing
+edge. The collector writes a missing-word marker at every index k x 4 x
+``TAPS`` + w with w from c_k to 4 x ``TAPS`` - 1, lane by lane from lane
+0, one word a cycle. The completion starts one cycle after the close and
+spends one step cycle on each lane, so it takes at most ``PACKET_WORDS`` +
+9 = 201 cycles. The last marker sets the full flag as any last write does,
+and the packet leaves with all ``PACKET_WORDS`` words. A timeout at which
+every dump word has arrived (only satellite words are missing) writes
+nothing, and the full flag stays as the last dump word set it. A fill
+without a buffer closes at once. Every timeout increments
+``TIMEOUT_COUNT`` and records in ``MISSING_LANES`` the lanes that had not
+sent all 4 x ``TAPS`` + 2 words. The marker format is in the Cicely-TRK
+interface specification, section 5, and it requires ``TAPS`` of at most 7.
 
 The collector is busy, and ignores epoch strobes, from the accepting edge
 until all of the following hold:
 
-1. the fill has closed and its packet is complete,
+1. the fill has closed and its completion has ended,
 2. the epoch has been delivered, and
 3. the report window of ``REPORT_WINDOW_QTR`` = 8 x ``SLOT_QTR`` + 64 =
    928 cycles after the delivery has passed.
@@ -789,38 +801,46 @@ within its report window, and no epoch is accepted inside the window, so a
 late word never meets the next fill.
 
 The reset value of ``FILL_TIMEOUT`` follows from the slowest normal fill.
-The tagged sample leaves the west register at most eight core cycles after
-Q, and the lanes count their qtr cycle 0 at most one ``clk_qtr`` cycle after
-the delivery edge. Lane 7's last beat is in its output register in qtr cycle
-7 x ``SLOT_QTR`` + 103 + 4 = 863. The port register, the top's link register,
-the beat register and the word counter add four edges, so a normal fill
-closes at an age of at most 869 after the delivery. Because the age restarts
-at the delivery, this bound does not depend on the sample rate or on the
-epoch interval. The reset value 896 (0x380) leaves 27 cycles of margin. The
-window ends at most 8 + 928 cycles after Q, before the next strobe at
-``MIN_EPOCH_QTR`` = 992, so a normal fill never times out and never delays an
-epoch at any legal interval. A fill that times out with one lane missing is
-complete by about 896 + 24 + 8 = 928 cycles after the delivery, also before
-that strobe. With every lane missing the completion takes 200 cycles, and a
-strobe at the minimum interval is then ignored and counted. The derived
-figures are listed in the following table.
+The lanes count their qtr cycle 0 at most one cycle after D. Lane 7's last
+beat is in its output register in its qtr cycle 7 x ``SLOT_QTR`` + 103 + 4
+= 863. It passes the lane's port register and the top's link register on
+``clk_core``, is taken by the beat register at qtr cycle 864, completes a
+word that is counted at 865, and the fill closes at 866. A normal fill
+therefore closes by edge D + 867, and a limit of 867 or more never cuts it.
+Because the age restarts at D, this bound does not depend on the sample
+rate or on the epoch interval. The reset value 896 (0x380) leaves 29
+cycles of margin. Without a pause, D is at most three cycles after the
+capture edge Q, so the window ends by Q + 3 + 928 = Q + 931, before the next
+strobe at ``MIN_EPOCH_QTR`` = 992, and a normal fill never times out and
+never delays the next epoch. A pause of more than about 60 cycles between
+acceptance and delivery moves the window past Q + 992, and a strobe at the
+minimum interval is then ignored and counted.
+
+With m lanes missing, the completion of a timed-out fill ends about
+``FILL_TIMEOUT`` + 9 + 24 x m cycles after D. A strobe at the minimum
+interval is therefore lost when that sum exceeds ``MIN_EPOCH_QTR`` - 4 =
+988. At the reset value that happens from four missing lanes on. At the
+nominal 1 ms interval no strobe is lost. The derived figures are listed in
+the following table.
 
 =====================  ====================================  ===============
 Figure                 Definition                            clk_qtr cycles
 =====================  ====================================  ===============
-Normal fill            age at close after the delivery       at most 869
+Normal fill            closing edge after D, at most         867
 FILL_TIMEOUT reset     normal fill plus margin               896
 REPORT_WINDOW_QTR      8 x SLOT_QTR + 64                     928
-Completion             PACKET_WORDS + 8, at most             200
+Completion             PACKET_WORDS + 9, at most             201
 =====================  ====================================  ===============
 
-Values of ``FILL_TIMEOUT`` below 870 cut the last lanes' words off normal
-fills, and those words are then marked missing. Values above
-``MIN_EPOCH_QTR`` - 64 let a lane that never reports cost the next epoch at
-the minimum interval. The timeout register lives in the ring domain and
-reaches the collector through a two-flop synchronizer on a change flag, so a
-write takes effect four to six ``clk_qtr`` cycles after the ring node takes
-it.
+Values of ``FILL_TIMEOUT`` of 866 or less can cut the last lane's words off
+a normal fill, and those words are then marked missing. The register lives
+in the ring domain. The ring node flips a change flag one ring cycle after
+each write, and the flag reaches the collector through a two-flop
+synchronizer on ``clk_qtr``, upon which the collector copies the limit. A
+write therefore takes effect four to six ``clk_qtr`` cycles after the ring
+node takes it. The copy and its synchronizer are reset by the ring reset
+alone (section 12), so the limit survives a core reset, and a write during
+a core reset is taken.
 
 --------------
 10 Bias engine
@@ -1012,7 +1032,10 @@ hold check, and the same bound applies from the reset pins and from
 
 There are two reset domains. The core reset covers every ``clk_core``,
 ``clk_half`` and ``clk_qtr`` flop of the block, and the ring reset covers
-the ring nodes and configuration registers. Every flop has a synchronous
+the ring nodes and configuration registers. The collector's copy of
+``FILL_TIMEOUT`` and its synchronizer are ``clk_qtr`` flops of the ring
+reset, as are the table read register and the ring reset's own
+synchronizer of release 1.0 on ``clk_core``. Every flop has a synchronous
 reset, because no ASAP7 scan flop has an asynchronous one. ``rst_core_n``
 and ``rst_ring_n`` are asynchronous pins, each synchronized by a two-flop
 synchronizer in the top.
@@ -1030,7 +1053,9 @@ dump buffers become empty, the epoch count restarts at 0, and a packet in
 progress ends without ``dump_tlast``. A running fill, a packet completion,
 an epoch that waits for its sample and a report window all end, so the
 collector is idle after the reset. ``TIMEOUT_COUNT`` and ``MISSING_LANES``
-return to 0, and ``FILL_TIMEOUT`` keeps its value. The bias accumulator is cleared by the
+return to 0. ``FILL_TIMEOUT`` and the collector's copy of it keep their
+values, because the copy and its synchronizer are the only ``clk_qtr``
+flops that the ring reset clears instead of the core reset. The bias accumulator is cleared by the
 sweep of section 10, while the bias table and ``TBL_RDATA`` keep their
 contents.
 
