@@ -11,6 +11,10 @@ SYNTHESIS          := gatesyn
 PLACE_ROUTE        := laypnr
 EQUIVALENCE        := eqcheck
 
+# The ECO planner's SAT solver: a DIMACS file and a proof path in, exit
+# code 10 (satisfiable) or 20 (unsatisfiable) out.
+SAT_SOLVER         := $(EQUIVALENCE) sat
+
 export OPENROAD_EXE := $(shell command -v $(PLACE_ROUTE))
 
 TOOLS_DIR          := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
