@@ -267,6 +267,48 @@ $(TOP_ABSTRACT_LEF): $(TOP_BUILD)/final.gds flow/common/abstract.tcl
 	$(call top_view,fast,$(call asap7_libs,FF) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_fast.lib)
 
 # ======================================================================
+# Release 1.1 ECO
+# ======================================================================
+# The release 1.0 sources stay as they are, so that make rebuilds T14 as
+# the ECO's start. The ECO's RTL, model and bench changes are patches in
+# eco/, applied in order to a copy of rtl, model and tb. The changed top
+# is synthesized with the same script and constraints, and the layout
+# stage of flow/cicely_trk/eco/eco.mk edits the routed T14 into it.
+
+ECO_BUILD          := $(CURDIR)/build/eco
+ECO_SOURCE         := $(ECO_BUILD)/source
+ECO_PATCHES        := $(sort $(wildcard eco/*.patch))
+ECO_TOP_RTL         = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+ECO_START_DEF      := $(TOP_BUILD)/final.def
+ECO_START_ODB      := $(TOP_BUILD)/final.odb
+
+.PHONY: eco-source eco-synth eco-layout eco-start
+
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_SOURCE)/patched: $(ECO_PATCHES) $(TOP_RTL) $(LANE_RTL) $(wildcard model/*.sv tb/*.sv tb/*/*.sv)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch; done
+	touch $@
+
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/synth.v: $(ECO_SOURCE)/patched $(TOP_SDC) tools/synth.tcl tools/tools.mk
+	$(call run_synthesis,cicely_trk,$(ECO_TOP_RTL),$(TOP_SDC),$(ECO_BUILD),trk_lane,$(SRAM_LIB),$(SRAM_LEF))
+
+# The start is release 1.0's routed top as this checkout rebuilds it. Its
+# DEF checksum goes into the ECO's record, to be compared with T14's.
+eco-start: $(ECO_BUILD)/start.sha256
+
+$(ECO_BUILD)/start.sha256: $(TOP_BUILD)/final.gds
+	mkdir -p $(ECO_BUILD)
+	cd $(TOP_BUILD) && sha256sum final.def final.odb > $@
+	cat $@
+
+-include flow/cicely_trk/eco/eco.mk
+
+# ======================================================================
 # Pictures and hand-off
 # ======================================================================
 
