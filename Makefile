@@ -539,8 +539,8 @@ ci-flow:
 
 # Continuous integration: the lock, the design files, the bench with its
 # coverage and mutants at both levels, the lane's flow through global
-# placement with its checks and equivalence, and the early sign-off of
-# both levels.
+# placement with its checks and equivalence, the early sign-off of both
+# levels, and the lock, design files and bench of the release 1.1 ECO.
 CI_OUT             := build/ci
 CI_CORES           := $(shell nproc)
 
@@ -552,10 +552,12 @@ ci:
 	$(MAKE) --no-print-directory synth-top || status=1; \
 	signoff run signoff/trk_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/lane_early -j $(CI_CORES) || status=1; \
 	signoff run signoff/cicely_trk.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early -j $(CI_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco-source || status=1; \
+	signoff run signoff/cicely_trk_eco.toml --only lock,design,bench --out $(CI_OUT)/eco -j $(CI_CORES) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(LANE_BUILD) $(TOP_BUILD) $(HANDOFF)
+	rm -rf $(LANE_BUILD) $(TOP_BUILD) $(ECO_BUILD) $(HANDOFF)
 
 # ======================================================================
 # Project checks

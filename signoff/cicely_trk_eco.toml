@@ -1,0 +1,74 @@
+# ======================================================================
+# cicely_trk_eco.toml
+# Sign-off configuration of the release 1.1 ECO top
+# ======================================================================
+
+include  = ["signoff/cicely_trk.limits.toml", "signoff/cicely_trk.common.toml"]
+design   = "designs/cicely_trk_eco.json"
+
+[files]
+synth = "build/eco/synth.v"
+def   = "build/eco/final.def"
+gds   = "build/eco/final.gds"
+
+# ======================================================================
+# Frozen start
+# ======================================================================
+# The start is release 1.0's routed top (T14) as make rebuilds it. The
+# chip's floorplan stays: ports, pin shapes, pin order and outline. Start
+# cells keep their places, except the gates, repair buffers and fill that
+# the ECO removes (the numbered gates of synthesis and the cells that the
+# flow named after its steps) and the one register that the change renames.
+
+[frozen]
+start  = "build/cicely_trk/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_*_", "FILLER*", "rebuffer*", "split*", "hold*", "input*", "output*", "wire*", "u_dump_collector.fill_running*"]
+reason = "the fill timeout replaces the fan-in of 185 endpoints, so their old gates and the flow's buffers on them are removed, and the collector's fill flag is a new register"
+
+# ======================================================================
+# ECO targets
+# ======================================================================
+# From the plan of the change (scripts/eco_plan.py on the two synthesized
+# netlists): 1,143 gates and 139 registers to create, 419 gates and one
+# register to remove, 185 endpoints to reconnect. Repair is allowed up to
+# 400 buffers and 200 resized cells on the new paths. Start cells are
+# locked while the new ones are legalized, and the router may touch
+# neighbours of the changed nets, up to three nets for each changed one.
+
+[[goal]]
+figure = "cells_added"
+max    = 1700
+
+[[goal]]
+figure = "cells_removed"
+max    = 650
+
+[[goal]]
+figure = "cells_resized"
+max    = 200
+
+[[goal]]
+figure = "cells_moved"
+max    = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 7000
+
+# ======================================================================
+# Crossings of the fill timeout
+# ======================================================================
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_top_ring_node.fill_timeout_change"]
+to       = ["u_dump_collector.u_sync_timeout_change*"]
+gated_by = ["u_top_ring_node.u_sync_ring_reset*"]
+reason   = "the ring node flips the change flag one ring cycle after each FILL_TIMEOUT write, and the collector synchronizes it on clk_qtr"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_ring_node.fill_timeout*"]
+to     = ["u_dump_collector.timeout_limit*"]
+reason = "the limit is held for a whole ring packet after the change flag flips, and the collector copies it only on the synchronized flag"
