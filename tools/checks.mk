@@ -111,6 +111,7 @@ scan-shift: views sim-models
 # the synchronizers fill and fails in four states only.
 
 FOUR_STATE_DIR     := $(CHECKS_DIR)/four_state
+FOUR_STATE_RTL_DIR ?= rtl
 FOUR_STATE_RTL     = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # $(call four_state,name,files)
@@ -131,7 +132,7 @@ endef
 
 four-state: views sim-models
 	rm -rf $(FOUR_STATE_DIR)/source && mkdir -p $(FOUR_STATE_DIR)/source
-	cp -r rtl $(FOUR_STATE_DIR)/source/
+	cp -r $(FOUR_STATE_RTL_DIR) $(FOUR_STATE_DIR)/source/rtl
 	$(if $(FOUR_STATE_PATCH),patch -d $(FOUR_STATE_DIR)/source -p1 < $(FOUR_STATE_PATCH))
 	@status=0; \
 	( $(call four_state,rtl,$(addprefix $(FOUR_STATE_DIR)/source/,$(FOUR_STATE_RTL)) \
