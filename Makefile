@@ -488,21 +488,33 @@ $(HANDOFF_CHECK_DIR)/%.log:
 # Sign-off
 # ======================================================================
 
-# Every level is rebuilt from the committed files, and the lane is judged
-# before the top, whose level check reads the lane's report. Each step
-# runs after a failed one, and a marker file carries the verdict. The
-# sign-off runs stand on lines of their own, since make runs every line
-# that names $(MAKE) even under -n.
+# Every level is rebuilt from the committed files: the lane, release
+# 1.0's top as the ECO's start, and the ECO top of release 1.1. The lane
+# is judged before the ECO top, whose level check reads the lane's
+# report. Each step runs after a failed one, and a marker file carries
+# the verdict. The sign-off runs stand on lines of their own, since make
+# runs every line that names $(MAKE) even under -n.
 SIGNOFF_FAILED     := build/signoff.failed
 
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds-lane views-lane gds-top
+	$(MAKE) --no-print-directory eco-start eco-layout
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/trk_lane.toml --record --out build/signoff_lane -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/cicely_trk.toml --record --out build/signoff_top -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory checks || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cicely_trk_eco.toml --record --out build/signoff_eco -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
+
+# The project's checks judge the ECO top: its views, its sign-off run and
+# its RTL.
+ECO_CHECKS          = TOP_RESULTS=$(ECO_RESULTS) TOP_SIGNOFF_DIRS=build/signoff_eco \
+                      FOUR_STATE_RTL_DIR=$(ECO_SOURCE)/rtl
+
+.PHONY: eco-checks
+
+eco-checks: eco-source
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
 # ======================================================================
 # Checks
