@@ -6,7 +6,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``0181af0`` (tag ``v1.0``). On it, one ``make
+Release 1.0 is commit ``0181af0``. On it, one ``make
 signoff`` from a clean checkout gave SIGNOFF PASS at ``trk_lane`` and at
 ``cicely_trk`` and passed every project check (``clean_signoff.rst``), and
 ``make handoff`` built the views of both levels and loaded the top's
