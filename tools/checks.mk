@@ -22,10 +22,12 @@ FLAT_SHIFT_SDC     ?= constraints/cicely_trk.shift.sdc
 CLOCK_ARRIVALS     ?=
 TARGET_TOP_DEF     ?=
 DIVIDER_TOP_EDIT   ?=
+PCODE_PATCH        ?=
 
 CLOCK_TABLE        := doc/clock_table.rst
 
-.PHONY: checks views sim-models scan-shift four-state divider-phase flat-timing clock-table targets
+.PHONY: checks views sim-models scan-shift four-state divider-phase flat-timing clock-table targets \
+        pcode-bench
 
 # A session that ends without its verdict line fails as unable to run.
 # $(call verdict,name,log)
@@ -36,7 +38,7 @@ verdict = if grep -q "^$(1): all passed" $(2); then true; \
 # Every check runs, also after one has failed.
 checks:
 	@status=0; \
-	for check in scan-shift four-state divider-phase flat-timing clock-table targets; do \
+	for check in scan-shift four-state divider-phase flat-timing clock-table targets pcode-bench; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -319,3 +321,29 @@ targets: views
 	( $(call check_targets,cicely_trk,layout,$(if $(TARGET_TOP_DEF),$(CURDIR)/$(TARGET_TOP_DEF),$(call views_layout,cicely_trk)),\
 	    $(SRAM_LEF) $(LANE_ABSTRACT_LEF)) ) || status=1; \
 	exit $$status
+
+# ======================================================================
+# P-code generator bench
+# ======================================================================
+# The generator alone across two sequence restarts, 10.2 million chips,
+# which the top's bench can't reach in its time. The mutant check puts
+# its mutants into a flattened top that this bench does not read, so the
+# bench runs here, and PCODE_PATCH plants a fault in a copy of the RTL.
+
+PCODE_DIR          := $(CHECKS_DIR)/pcode_bench
+
+pcode-bench:
+	rm -rf $(PCODE_DIR) && mkdir -p $(PCODE_DIR)/source
+	cp -r rtl $(PCODE_DIR)/source/
+	$(if $(PCODE_PATCH),patch -s -d $(PCODE_DIR)/source -p1 < $(PCODE_PATCH))
+	printf '%s\n' $(PCODE_DIR)/source/rtl/common/trk_pkg.sv $(PCODE_DIR)/source/rtl/lane/pcode_gen.sv \
+	  $(CURDIR)/model/trk_model_pkg.sv $(CURDIR)/tb/pcode_gen_tb.sv > $(PCODE_DIR)/files.f
+	@status=0; \
+	( cd $(PCODE_DIR) && $(SIMULATOR) sim -f files.f --top pcode_gen_tb --seed 1 > sim.log 2>&1 ) || status=1; \
+	grep -E 'restarts at|chips checked' $(PCODE_DIR)/sim.log || true; \
+	if [ $$status -eq 0 ] && tail -1 $(PCODE_DIR)/sim.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(PCODE_DIR)/sim.log; then \
+	  echo "PASS  pcode bench"; \
+	else \
+	  echo "FAIL  pcode bench: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $(PCODE_DIR)/sim.log || tail -1 $(PCODE_DIR)/sim.log)"; \
+	  false; \
+	fi
