@@ -114,7 +114,9 @@ macros and the collector holds one word per link. The planned size is
 therefore about 24,000 synthesized cells a lane at ``TAPS`` = 6, about 7,700
 for the top's own logic, and about 231,000 placed instances in all, taps,
 fill, clock tree and repair buffers included. These counts are estimates,
-not limits, and no logic is added to reach them.
+not limits, and no logic is added to reach them. The fill timeout of
+release 1.1 (section 9.4) brings the top's own logic to 8,867 synthesized
+cells, 2,358 of them registers, against 7,724 and 2,220 in release 1.0.
 
 -------
 2 Units
