@@ -9,10 +9,12 @@ diff -ruN a/rtl/top/cicely_trk.sv b/rtl/top/cicely_trk.sv
    logic [15:0]      ignored_count;
  
    // Lane links
-@@ -62,6 +63,14 @@
+@@ -61,7 +62,15 @@
+   logic             lanes_out_valid;
  
    // Collector, buffers and stream
-   logic             fill_running;
+-  logic             fill_running;
++  logic             fill_active;
 +  logic             collector_busy;
 +  logic             epoch_waiting;
 +  logic             window_open;
@@ -88,7 +90,7 @@ diff -ruN a/rtl/top/cicely_trk.sv b/rtl/top/cicely_trk.sv
 +    .fill_timeout        (fill_timeout),
 +    .fill_timeout_change (fill_timeout_change),
 +    .buffer_full         (buffer_full),
-+    .fill_running        (fill_running),
++    .fill_active         (fill_active),
 +    .collector_busy      (collector_busy),
 +    .epoch_waiting       (epoch_waiting),
 +    .window_open         (window_open),
@@ -115,7 +117,7 @@ diff -ruN a/rtl/top/cicely_trk.sv b/rtl/top/cicely_trk.sv
    // Ring node and status
    // ==========================================================================
 -  assign top_status.flags         = {2'b00, table_clearing, |div_mismatch, stream_active, fill_running, buffer_full};
-+  assign top_status.flags         = {window_open, epoch_waiting, table_clearing, |div_mismatch, stream_active, fill_running, buffer_full};
++  assign top_status.flags         = {window_open, epoch_waiting, table_clearing, |div_mismatch, stream_active, fill_active, buffer_full};
    assign top_status.overrun       = overrun_count;
    assign top_status.epoch_ignored = ignored_count;
    assign top_status.epoch_count   = epoch_count;
@@ -188,7 +190,8 @@ diff -ruN a/rtl/top/dump_collector.sv b/rtl/top/dump_collector.sv
 +  input  logic [15:0]      fill_timeout,
 +  input  logic             fill_timeout_change,
    input  logic [1:0]       buffer_full,
-   output logic             fill_running,
+-  output logic             fill_running,
++  output logic             fill_active,
 +  output logic             collector_busy,
 +  output logic             epoch_waiting,
 +  output logic             window_open,
@@ -212,7 +215,7 @@ diff -ruN a/rtl/top/dump_collector.sv b/rtl/top/dump_collector.sv
    logic                        is_dump;
    logic                        is_satellite;
    logic [7:0]                  word_index;
-+  logic                        fill_open;
++  logic                        fill_running;
 +  logic [15:0]                 fill_age;
 +  logic                        delivery_seen;
 +  logic                        fill_timed_out;
@@ -229,7 +232,7 @@ diff -ruN a/rtl/top/dump_collector.sv b/rtl/top/dump_collector.sv
  
    // --------------------------------------------------------------------------
    // Lane link input registers (core)
-@@ -141,44 +168,153 @@
+@@ -141,21 +168,80 @@
    // --------------------------------------------------------------------------
    // Fill control
    // --------------------------------------------------------------------------
@@ -240,7 +243,7 @@ diff -ruN a/rtl/top/dump_collector.sv b/rtl/top/dump_collector.sv
 +      if (core_reset || epoch_accepted)
          word_count[k] <= '0;
 -      else if (word_complete[k] && !lane_done[k])
-+      else if (fill_open && word_complete[k] && !lane_done[k])
++      else if (fill_running && word_complete[k] && !lane_done[k])
          word_count[k] <= word_count[k] + 1'b1;
      end
    end
@@ -308,32 +311,18 @@ diff -ruN a/rtl/top/dump_collector.sv b/rtl/top/dump_collector.sv
 +      window_open <= 1'b0;
 +  end
 +
-+  assign fill_timed_out = fill_open && !(&lane_done) && fill_age >= timeout_limit;
++  assign fill_timed_out = fill_running && !(&lane_done) && fill_age >= timeout_limit;
 +
    // Buffer A is taken before B. An epoch that finds neither empty still
    // runs a fill, without writes, so its strobe window and tag are kept.
    always_ff @(posedge clk_qtr) begin
-     if (core_reset) begin
--      fill_running    <= 1'b0;
-+      fill_open       <= 1'b0;
-       fill_has_buffer <= 1'b0;
-       fill_buffer     <= 1'b0;
-       fill_epoch      <= '0;
-       epoch_count     <= '0;
-       overrun_count   <= '0;
-     end else if (epoch_accepted) begin
--      fill_running    <= 1'b1;
-+      fill_open       <= 1'b1;
-       fill_has_buffer <= ~(buffer_full[0] & buffer_full[1]);
-       fill_buffer     <= buffer_full[0];
-       fill_epoch      <= epoch_count;
+@@ -174,11 +260,61 @@
        epoch_count     <= epoch_count + 8'd1;
        if (buffer_full[0] && buffer_full[1] && overrun_count != 16'hFFFF)
          overrun_count <= overrun_count + 16'd1;
 -    end else if (fill_running && (&lane_done)) begin
--      fill_running <= 1'b0;
-+    end else if (fill_open && ((&lane_done) || fill_timed_out)) begin
-+      fill_open <= 1'b0;
++    end else if (fill_running && ((&lane_done) || fill_timed_out)) begin
+       fill_running <= 1'b0;
      end
    end
  
@@ -384,8 +373,8 @@ diff -ruN a/rtl/top/dump_collector.sv b/rtl/top/dump_collector.sv
 +  assign complete_write = completing && !complete_load && complete_word != LANE_DUMPS;
 +  assign missing_index  = 8'(complete_lane) * 8'(LANE_WORDS) + 8'(complete_word);
 +
-+  assign fill_running   = fill_open || completing;
-+  assign collector_busy = fill_running || epoch_waiting || window_open;
++  assign fill_active   = fill_running || completing;
++  assign collector_busy = fill_active || epoch_waiting || window_open;
 +
    // --------------------------------------------------------------------------
    // Buffer write stage
@@ -397,7 +386,7 @@ diff -ruN a/rtl/top/dump_collector.sv b/rtl/top/dump_collector.sv
 -      write_valid   <= is_dump && fill_running && fill_has_buffer;
 -      write_address <= word_index;
 -      write_data    <= {fill_epoch, word_index, selected_low};
-+      write_valid   <= (is_dump && fill_open && fill_has_buffer) || complete_write;
++      write_valid   <= (is_dump && fill_running && fill_has_buffer) || complete_write;
 +      write_address <= complete_write ? missing_index : word_index;
 +      write_data    <= complete_write ? {fill_epoch, 8'hFF, 40'h0, missing_index} : {fill_epoch, word_index, selected_low};
      end

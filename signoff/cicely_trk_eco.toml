@@ -16,15 +16,15 @@ gds   = "build/eco/final.gds"
 # ======================================================================
 # The start is release 1.0's routed top (T14) as make rebuilds it. The
 # chip's floorplan stays: ports, pin shapes, pin order and outline. Start
-# cells keep their places, except the gates, repair buffers and fill that
-# the ECO removes (the numbered gates of synthesis and the cells that the
-# flow named after its steps) and the one register that the change renames.
+# cells keep their places, except those that the ECO removes: the
+# numbered gates of synthesis and the flow's repair and hold buffers on
+# the replaced cones.
 
 [frozen]
 start  = "build/cicely_trk/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "FILLER*", "rebuffer*", "split*", "hold*", "input*", "output*", "wire*", "u_dump_collector.fill_running*"]
-reason = "the fill timeout replaces the fan-in of 185 endpoints, so their old gates and the flow's buffers on them are removed, and the collector's fill flag is a new register"
+except = ["_*_", "load_slew*", "rebuffer*", "hold*"]
+reason = "the fill timeout replaces the fan-in of 186 endpoints, so their old gates and the flow's buffers on them are removed"
 
 # ======================================================================
 # ECO targets
