@@ -21,7 +21,7 @@ proc eco_inst { name } {
 }
 
 proc eco_is_repeater { inst } {
-  return [regexp {^(BUF|HB)x} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB[0-9]*)x} [[$inst getMaster] getName]]
 }
 
 proc eco_is_logic { inst } {
