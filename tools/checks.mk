@@ -27,7 +27,7 @@ PCODE_PATCH        ?=
 CLOCK_TABLE        := doc/clock_table.rst
 
 .PHONY: checks views sim-models scan-shift four-state divider-phase flat-timing clock-table targets \
-        pcode-bench
+        pcode-bench link-fault
 
 # A session that ends without its verdict line fails as unable to run.
 # $(call verdict,name,log)
@@ -38,7 +38,7 @@ verdict = if grep -q "^$(1): all passed" $(2); then true; \
 # Every check runs, also after one has failed.
 checks:
 	@status=0; \
-	for check in scan-shift four-state divider-phase flat-timing clock-table targets pcode-bench; do \
+	for check in scan-shift four-state divider-phase flat-timing clock-table targets pcode-bench link-fault; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -345,5 +345,34 @@ pcode-bench:
 	  echo "PASS  pcode bench"; \
 	else \
 	  echo "FAIL  pcode bench: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $(PCODE_DIR)/sim.log || tail -1 $(PCODE_DIR)/sim.log)"; \
+	  false; \
+	fi
+
+# ======================================================================
+# Link fault bench
+# ======================================================================
+# The release 1.1 bench that withholds lane reports by forcing the top's
+# report links. It reaches inside the design, so it runs here and not in
+# the sign-off command's bench, whose mutant check flattens the design.
+# LINK_RTL_DIR=rtl runs it on release 1.0's RTL, where it must fail.
+
+LINK_DIR           := $(CHECKS_DIR)/link_fault
+LINK_SOURCE        ?= $(ECO_SOURCE)
+LINK_RTL_DIR       ?= $(LINK_SOURCE)/rtl
+LINK_BENCH         := model/trk_model_pkg.sv tb/trk_bench_pkg.sv tb/trk_bench_if.sv tb/ring_host.sv \
+                      tb/stream_monitor.sv tb/trk_bench_tests.sv tb/cicely_trk_link_tb.sv
+
+link-fault: sim-models $(if $(filter $(ECO_SOURCE),$(LINK_SOURCE)),eco-source)
+	rm -rf $(LINK_DIR) && mkdir -p $(LINK_DIR)
+	{ cat $(MODELS_DIR)/models.f; echo $(LINK_SOURCE)/tb/models/fakeram_256x64.sv; \
+	  for file in $(FOUR_STATE_RTL:rtl/%=%); do echo $(abspath $(LINK_RTL_DIR))/$$file; done; \
+	  for file in $(LINK_BENCH); do echo $(LINK_SOURCE)/$$file; done; } > $(LINK_DIR)/files.f
+	@status=0; \
+	( cd $(LINK_DIR) && $(SIMULATOR) sim -f files.f --top cicely_trk_link_tb --threads $(NUM_CORES) --seed 1 \
+	    +test=link_fault > sim.log 2>&1 ) || status=1; \
+	if [ $$status -eq 0 ] && tail -1 $(LINK_DIR)/sim.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(LINK_DIR)/sim.log; then \
+	  echo "PASS  link fault"; \
+	else \
+	  echo "FAIL  link fault: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $(LINK_DIR)/sim.log || tail -1 $(LINK_DIR)/sim.log)"; \
 	  false; \
 	fi
