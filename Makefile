@@ -248,12 +248,20 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.done $(LANE_GDS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-# $(call top_view,corner,libraries)
+# $(call top_view,corner,libraries,database,folder)
 top_view = ABSTRACT_CORNER=$(1) ABSTRACT_LIBS='$(2)' ABSTRACT_NAME=cicely_trk \
-           ABSTRACT_ODB=$(TOP_BUILD)/final.odb ABSTRACT_SDC=$(CURDIR)/$(TOP_SDC) \
+           ABSTRACT_ODB=$(3) ABSTRACT_SDC=$(CURDIR)/$(TOP_SDC) \
            ABSTRACT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
-           ABSTRACT_DIR=$(TOP_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-           $(call run_layout,$(CURDIR)/flow/common/abstract.tcl,$(TOP_VIEW_DIR)/$(1).log)
+           ABSTRACT_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+           $(call run_layout,$(CURDIR)/flow/common/abstract.tcl,$(4)/$(1).log)
+
+# $(call top_views,database,folder)
+define top_views
+	mkdir -p $(2)
+	$(call top_view,slow,$(call asap7_libs,SS) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_slow.lib,$(1),$(2))
+	$(call top_view,typical,$(call asap7_libs,TT) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_typical.lib,$(1),$(2))
+	$(call top_view,fast,$(call asap7_libs,FF) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_fast.lib,$(1),$(2))
+endef
 
 TOP_VIEW_DIR       := $(TOP_BUILD)/abstract
 TOP_ABSTRACT_LEF   := $(TOP_VIEW_DIR)/cicely_trk.lef
@@ -261,10 +269,7 @@ TOP_ABSTRACT_LEF   := $(TOP_VIEW_DIR)/cicely_trk.lef
 views-top: $(TOP_ABSTRACT_LEF)
 
 $(TOP_ABSTRACT_LEF): $(TOP_BUILD)/final.gds flow/common/abstract.tcl
-	mkdir -p $(TOP_VIEW_DIR)
-	$(call top_view,slow,$(call asap7_libs,SS) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_slow.lib)
-	$(call top_view,typical,$(call asap7_libs,TT) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_typical.lib)
-	$(call top_view,fast,$(call asap7_libs,FF) $(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_fast.lib)
+	$(call top_views,$(TOP_BUILD)/final.odb,$(TOP_VIEW_DIR))
 
 # ======================================================================
 # Release 1.1 ECO
@@ -308,6 +313,16 @@ $(ECO_BUILD)/start.sha256: $(TOP_BUILD)/final.gds
 
 -include flow/cicely_trk/eco/eco.mk
 
+ECO_VIEW_DIR       := $(ECO_BUILD)/abstract
+ECO_ABSTRACT_LEF   := $(ECO_VIEW_DIR)/cicely_trk.lef
+
+.PHONY: views-eco
+
+views-eco: $(ECO_ABSTRACT_LEF)
+
+$(ECO_ABSTRACT_LEF): $(ECO_BUILD)/final.gds flow/common/abstract.tcl
+	$(call top_views,$(ECO_BUILD)/final.odb,$(ECO_VIEW_DIR))
+
 # ======================================================================
 # Pictures and hand-off
 # ======================================================================
@@ -320,27 +335,45 @@ picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1
           openroad -exit -no_init -no_splash $(CURDIR)/flow/common/picture.tcl > $(3).log 2>&1 && \
           magick $(3).full.png -colors 32 $(3)
 
-images: doc/images/trk_lane.png doc/images/cicely_trk.png
+images: doc/images/trk_lane.png doc/images/cicely_trk.png doc/images/eco_region.png
 
 doc/images/trk_lane.png: $(LANE_GDS) flow/common/picture.tcl
 	mkdir -p $(LANE_BUILD)/images doc/images
 	$(call picture,$(LANE_BUILD)/final.def,,$(LANE_BUILD)/images/trk_lane.png)
 	cp $(LANE_BUILD)/images/trk_lane.png $@
 
-doc/images/cicely_trk.png: $(TOP_BUILD)/final.gds flow/common/picture.tcl
-	mkdir -p $(TOP_BUILD)/images doc/images
-	$(call picture,$(TOP_BUILD)/final.def,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(TOP_BUILD)/images/cicely_trk.png)
-	cp $(TOP_BUILD)/images/cicely_trk.png $@
+# The top's picture is release 1.1's, the ECO top.
+doc/images/cicely_trk.png: $(ECO_BUILD)/final.gds flow/common/picture.tcl
+	mkdir -p $(ECO_BUILD)/images doc/images
+	$(call picture,$(ECO_BUILD)/final.def,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(ECO_BUILD)/images/cicely_trk.png)
+	cp $(ECO_BUILD)/images/cicely_trk.png $@
+
+# The cells that the ECO added, highlighted over the region they span
+doc/images/eco_region.png: $(ECO_BUILD)/final.gds flow/common/picture_region.tcl
+	mkdir -p $(ECO_BUILD)/images doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_BUILD)/final.def \
+	  PICTURE_START_DEF=$(ECO_START_DEF) PICTURE_LEFS='$(SRAM_LEF) $(LANE_ABSTRACT_LEF)' \
+	  PICTURE_PNG=$(ECO_BUILD)/images/eco_region.full.png PICTURE_PIXELS=800 \
+	  openroad -exit -no_init -no_splash $(CURDIR)/flow/common/picture_region.tcl > $(ECO_BUILD)/images/eco_region.log 2>&1
+	magick $(ECO_BUILD)/images/eco_region.full.png -colors 32 $@
 
 # ----------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------
 # Each level's routed database, GDS, LEF, netlist, Liberty and SPEF by
 # corner, constraints by mode and pin order, with a manifest. The load
-# check then reads the top as integration does, and the hand-off is done
-# only once it passes.
+# check then reads the top as integration does, the view check holds
+# the timing views against the flat layout, and the hand-off is done
+# only once both pass.
 
 HANDOFF            := build/handoff
+
+# The top is handed off as release 1.1's, the ECO top. Release 1.0's is
+# built with HANDOFF_TOP_BUILD=$(TOP_BUILD) HANDOFF_TOP_RESULTS=$(TOP_RESULTS)
+# HANDOFF_TOP_VIEWS=$(TOP_VIEW_DIR).
+HANDOFF_TOP_BUILD  ?= $(ECO_BUILD)
+HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_TOP_VIEWS  ?= $(ECO_VIEW_DIR)
 HANDOFF_DIR         = $(abspath $(HANDOFF))
 HANDOFF_LOGS        = $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS    := slow typical fast
@@ -356,11 +389,13 @@ HANDOFF_TOP_LEFS    = $(HANDOFF_CELL_LEFS) $(SRAM_LEF) $(HANDOFF_DIR)/trk_lane/t
 
 HANDOFF_SCRIPTS    := flow/common/pin_order.tcl \
                       $(addprefix scripts/,handoff_spef.tcl handoff_sdc.tcl handoff_flat_sdc.tcl \
-                        handoff_manifest.py handoff_load.tcl)
+                        handoff_views.tcl handoff_manifest.py handoff_load.tcl handoff_view_check.tcl)
 
-# $(call handoff_libs,level,corner) with the lane's own view at the top
+# $(call handoff_libs,level,corner) with the lane's view at the top. The
+# top's port budgets are resolved on the lane views that its layout and
+# sign-off read, so that they stay as signed off.
 handoff_libs = $(HANDOFF_KIT_$(2)) \
-               $(if $(filter cicely_trk,$(1)),$(SRAM_LIB) $(HANDOFF_DIR)/trk_lane/trk_lane_$(2).lib)
+               $(if $(filter cicely_trk,$(1)),$(SRAM_LIB) $(LANE_VIEW_DIR)/trk_lane_$(2).lib)
 
 # $(call handoff_flat_libs,level,corner) with the lane as its netlist
 handoff_flat_libs = $(HANDOFF_KIT_$(2)) $(if $(filter cicely_trk,$(1)),$(SRAM_LIB))
@@ -376,7 +411,7 @@ define handoff_copy
 	cp $(2)/final.def $(HANDOFF_DIR)/$(1)/$(1).def
 	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(3)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(4)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp $(4)/$(1).lef $(HANDOFF_DIR)/$(1)/
 endef
 
 # $(call handoff_spef,level,lefs)
@@ -400,6 +435,12 @@ handoff_flat_sdc = HANDOFF_MODE=$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
                    HANDOFF_OUT=$(HANDOFF_DIR)/cicely_trk/cicely_trk.$(1).sdc \
                    $(call handoff_session,$(HANDOFF_STA),handoff_flat_sdc.tcl,$(HANDOFF_LOGS)/cicely_trk_$(1)_flat_sdc.log)
 
+# $(call handoff_view,level,corner) on the flat layout of the hand-off
+handoff_view = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+               HANDOFF_LIBS='$(call handoff_flat_libs,$(1),$(2))' \
+               HANDOFF_SETTINGS=$(TOOLS_DIR)/timer_settings.tcl \
+               $(call run_layout,$(CURDIR)/scripts/handoff_views.tcl,$(HANDOFF_LOGS)/$(1)_view_$(2).log)
+
 # $(call pin_order,def,lefs,out,mirror)
 pin_order = PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$(1) PIN_LEFS='$(2)' PIN_ORDER=$(3) PIN_MIRROR=$(4) \
             $(call run_layout,$(CURDIR)/flow/common/pin_order.tcl,$(HANDOFF_LOGS)/$(notdir $(3)).log)
@@ -409,13 +450,15 @@ handoff: $(HANDOFF)/handoff.done
 # The lane's constraints are written on the lane alone. The top's are
 # written twice, on the top with the lanes as blocks for the port
 # budgets, as at sign-off, and on the top with the lanes' netlists for
-# the rest. North-row lanes are placed mirrored (MX), so the lane's pin
-# order also gives each pin's edge and position there.
-$(HANDOFF)/handoff.done: $(LANE_ABSTRACT_LEF) $(TOP_ABSTRACT_LEF) $(HANDOFF_SCRIPTS) \
+# the rest. The timing views are written from the hand-off's own
+# netlists, parasitics and constraints, the top's with the lanes flat.
+# North-row lanes are placed mirrored (MX), so the lane's pin order also
+# gives each pin's edge and position there.
+$(HANDOFF)/handoff.done: $(LANE_ABSTRACT_LEF) $(HANDOFF_TOP_VIEWS)/cicely_trk.lef $(HANDOFF_SCRIPTS) \
                          $(wildcard constraints/*.sdc)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/trk_lane $(HANDOFF_DIR)/cicely_trk $(HANDOFF_LOGS)
 	$(call handoff_copy,trk_lane,$(LANE_BUILD),$(LANE_RESULTS),$(LANE_VIEW_DIR))
-	$(call handoff_copy,cicely_trk,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_VIEW_DIR))
+	$(call handoff_copy,cicely_trk,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_VIEWS))
 	$(call handoff_spef,trk_lane,$(HANDOFF_CELL_LEFS))
 	$(call handoff_spef,cicely_trk,$(HANDOFF_TOP_LEFS))
 	$(call handoff_sdc,trk_lane,func,$(HANDOFF_CELL_LEFS),$(HANDOFF_DIR)/trk_lane/trk_lane.func.sdc)
@@ -424,10 +467,15 @@ $(HANDOFF)/handoff.done: $(LANE_ABSTRACT_LEF) $(TOP_ABSTRACT_LEF) $(HANDOFF_SCRI
 	$(call handoff_sdc,cicely_trk,shift,$(HANDOFF_TOP_LEFS),$(HANDOFF_LOGS)/cicely_trk.shift.block.sdc)
 	$(call handoff_flat_sdc,func)
 	$(call handoff_flat_sdc,shift)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,trk_lane,$(corner)) && \
+	  $(call handoff_view,cicely_trk,$(corner)) &&) true
 	$(call pin_order,$(HANDOFF_DIR)/trk_lane/trk_lane.def,,$(HANDOFF_DIR)/trk_lane/trk_lane.pins,MX)
 	$(call pin_order,$(HANDOFF_DIR)/cicely_trk/cicely_trk.def,$(SRAM_LEF) $(HANDOFF_DIR)/trk_lane/trk_lane.lef,$(HANDOFF_DIR)/cicely_trk/cicely_trk.pins,)
 	python3 scripts/handoff_manifest.py write $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF)
+	status=0; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-view-check HANDOFF=$(HANDOFF) || status=1; \
+	exit $$status
 	touch $@
 
 # ----------------------------------------------------------------------
@@ -483,6 +531,58 @@ $(HANDOFF_CHECK_DIR)/%.log:
 	  LOAD_LIBS='$(call handoff_flat_libs,$(call session_part,$*,1),$(call session_part,$*,3))' \
 	  LOAD_SDC=$(if $(HANDOFF_SDC_EDIT),$(HANDOFF_CHECK_DIR)/$*.sdc) \
 	  $(HANDOFF_STA) $(CURDIR)/scripts/handoff_load.tcl > $@ 2>&1
+
+# ----------------------------------------------------------------------
+# Hand-off view check
+# ----------------------------------------------------------------------
+# For each level, mode and corner, the level's timing view and its flat
+# layout are timed in separate sessions under the level's hand-off
+# constraints, and every port that the constraints time must have an arc
+# in the view no faster than the layout. The sessions are those of the
+# load check. Where HANDOFF_VIEW_EDIT names a sed script of tests/cases,
+# each session reads an edited copy of its view.
+
+HANDOFF_VIEW_DIR      ?= $(HANDOFF_LOGS)/view_check
+HANDOFF_VIEW_EDIT     ?=
+
+.PHONY: handoff-view-check handoff-view-sessions
+
+handoff-view-check:
+	rm -rf $(HANDOFF_VIEW_DIR) && mkdir -p $(HANDOFF_VIEW_DIR)
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) handoff-view-sessions > /dev/null 2>&1 || true
+	@status=0; passed=0; \
+	for session in $(HANDOFF_SESSIONS); do \
+	  log=$(HANDOFF_VIEW_DIR)/$$session.log; name="$$(echo $$session | tr . ' ')"; \
+	  grep -E '^(PASS|FAIL|note|view check)' $$log 2> /dev/null || true; \
+	  if grep -q "^view check $$name: all passed" $$log 2> /dev/null; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    grep -q "^view check $$name: [0-9]* failed" $$log 2> /dev/null || \
+	      echo "FAIL  $$name: no verdict, $$(cat $(HANDOFF_VIEW_DIR)/$$session.*log | grep -m 1 -E '^Error|ERROR' || echo no log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	echo "view check: $$passed of $(words $(HANDOFF_SESSIONS)) sessions passed"; \
+	exit $$status
+
+handoff-view-sessions: $(HANDOFF_SESSIONS:%=$(HANDOFF_VIEW_DIR)/%.log)
+
+# $(call view_step,session,step)
+view_step = VIEW_STEP=$(2) VIEW_LEVEL=$(call session_part,$(1),1) VIEW_MODE=$(call session_part,$(1),2) \
+            VIEW_CORNER=$(call session_part,$(1),3) VIEW_HANDOFF=$(HANDOFF_DIR) VIEW_OUT_DIR=$(HANDOFF_VIEW_DIR) \
+            VIEW_LIBS='$(call handoff_flat_libs,$(call session_part,$(1),1),$(call session_part,$(1),3))' \
+            VIEW_LIB=$(if $(HANDOFF_VIEW_EDIT),$(HANDOFF_VIEW_DIR)/$(1).lib) \
+            $(HANDOFF_STA) $(CURDIR)/scripts/handoff_view_check.tcl
+
+# The first session step takes the pins' transitions from the view, the
+# second times the layout and the third the view, and compares.
+$(HANDOFF_VIEW_DIR)/%.log:
+	$(if $(HANDOFF_VIEW_EDIT),sed -f $(CURDIR)/$(HANDOFF_VIEW_EDIT) \
+	  $(HANDOFF_DIR)/$(call session_part,$*,1)/$(call session_part,$*,1)_$(call session_part,$*,3).lib \
+	  > $(HANDOFF_VIEW_DIR)/$*.lib)
+	$(call view_step,$*,slews) > $(HANDOFF_VIEW_DIR)/$*.slews.log 2>&1
+	$(call view_step,$*,layout) > $(HANDOFF_VIEW_DIR)/$*.layout.log 2>&1
+	$(call view_step,$*,view) > $@ 2>&1
 
 # ======================================================================
 # Sign-off

@@ -398,15 +398,14 @@ of the top.
 +=====================================+===========================================================+
 | LEVEL.gds                           | layout, the top's with the lanes' layout merged in        |
 +-------------------------------------+-----------------------------------------------------------+
-| LEVEL.def, LEVEL.odb                | routed database, as DEF and in the router's own format    |
+| LEVEL.def, LEVEL.odb                | routed database, as DEF and in the router's own format.   |
+|                                     | Only the router reads LEVEL.odb. OpenROAD can't read it   |
+|                                     | and takes LEVEL.def.                                      |
 +-------------------------------------+-----------------------------------------------------------+
 | LEVEL.lef                           | abstract view                                             |
 +-------------------------------------+-----------------------------------------------------------+
-| LEVEL_slow.lib, LEVEL_typical.lib,  | timing view of each corner, each written in a session     |
-| LEVEL_fast.lib                      | that reads only that corner's libraries, on the           |
-|                                     | extracted wires and the func constraints without their    |
-|                                     | driving cells, so that it carries the block's clock       |
-|                                     | latency                                                   |
+| LEVEL_slow.lib, LEVEL_typical.lib,  | timing view of each corner (section 10.2)                 |
+| LEVEL_fast.lib                      |                                                           |
 +-------------------------------------+-----------------------------------------------------------+
 | LEVEL.v                             | final netlist                                             |
 +-------------------------------------+-----------------------------------------------------------+
@@ -426,6 +425,9 @@ of the top.
 |                                     | that the hand-off was built from                          |
 +-------------------------------------+-----------------------------------------------------------+
 
+10.1 Constraints
+~~~~~~~~~~~~~~~~
+
 The top's SDC files are written for the top read with the lanes' netlists,
 as integration times it flat. They define ``clk_half`` and ``clk_qtr`` at
 all nine divider gates, and the crossing bounds and the shift mode's case
@@ -433,15 +435,84 @@ values reach into the lanes. The port budgets were resolved with the lanes
 read as blocks, as at sign-off, and checked to be equal in the flat
 session.
 
-``make handoff`` ends with ``make handoff-check``, which loads the hand-off
-as integration would. One timing session per level, mode and corner reads
-the kit's libraries and the hand-off folder alone, the top with the lanes'
-netlists and each lane instance's SPEF, and fails on an unlinked cell, a
-loaded net without parasitics, a SPEF warning or a warning while reading
-the SDC. The sequence from a clean checkout is::
+10.2 Timing views
+~~~~~~~~~~~~~~~~~
+
+Each view is written in a session that reads only its corner's libraries
+and the hand-off's own netlist and parasitics, the top's with the lanes'
+netlists and each lane instance's SPEF, so that the top's view is timed
+through the lanes flat. The session reads the level's func constraints as
+handed off, without their driving cells and without the constants on
+``scan_en`` and ``scan_mode``. One view therefore serves both modes, and
+the two scan pins have arcs of their own. The divided clocks are made from
+``clk_core``, so their launches and captures appear as arcs of the
+``clk_core`` pin, and every arc includes the block's clock latency. The
+``dump_*`` and ``epoch_strobe`` arcs thus relate to ``clk_core``, and the
+chip times them over one ``clk_qtr`` period (section 4).
+
+The clock-to-output arcs are written without on-chip variation and are
+meant to be read with the 5% derate of section 2.3, as the top's own timing
+reads the lane. The setup and hold arcs already include it. The lane views
+that the top's layout and sign-off read are written by the layout flow and
+are not part of the hand-off.
+
+10.3 Checks
+~~~~~~~~~~~
+
+``make handoff`` ends with two checks of the hand-off folder, each with one
+timing session per level, mode and corner, which read the kit's libraries
+and the hand-off folder alone. Either check fails where a session ends
+without its verdict, as it does on a missing file.
+
+The load check (``make handoff-check``) loads the hand-off as integration
+would, the top with the lanes' netlists and each lane instance's SPEF, and
+fails on an unlinked cell, a loaded net without parasitics, a SPEF warning
+or a warning while reading the SDC.
+
+The view check (``make handoff-view-check``) holds each level's timing view
+against its own layout. It times the layout as the load check does, and in
+a separate session the view alone, as one instance in a wrapper netlist,
+both under the level's hand-off constraints. In both sessions the inputs
+get the transitions that the constraints' driving cell gives at the view's
+pins, without the driving cell's own delay, and the outputs get the
+constraints' load. The view is read with the constraints' derate
+(section 10.2). For every port that the constraints give an input or
+output delay, and for each clock pin whose registers the port reaches, the
+figures of the following table are taken as the worst over those
+registers, the divided clocks counting with ``clk_core``.
+
++--------+--------+-------------------------------------------------+--------------------------+
+| Figure | Ports  | Definition                                      | The view passes when it  |
++========+========+=================================================+==========================+
+| setup  | input  | data delay from the pin to the register, plus   | is not smaller           |
+|        |        | the register's setup time, less the capture     |                          |
+|        |        | clock's latency from the clock pin              |                          |
++--------+--------+-------------------------------------------------+--------------------------+
+| hold   | input  | capture clock latency from the clock pin, plus  | is not smaller           |
+|        |        | the register's hold time, less the data delay   |                          |
+|        |        | from the pin                                    |                          |
++--------+--------+-------------------------------------------------+--------------------------+
+| late   | output | latest arrival at the pin after the launching   | is not smaller           |
+|        |        | edge at the clock pin                           |                          |
++--------+--------+-------------------------------------------------+--------------------------+
+| early  | output | earliest arrival at the pin after that edge     | is not larger            |
++--------+--------+-------------------------------------------------+--------------------------+
+
+A view with a smaller hold figure or a larger early figure than the layout
+would let the chip's hold check pass where the layout fails it, as a view
+with a smaller setup or late figure would for setup. A port fails where the
+view has no arc for a figure of the layout, or where the view is on the
+optimistic side by more than 1 ps, which allows for the 0.01 ps rounding
+of the view's tables and for reading them between points. The pins of the
+view must match the layout's ports by name and direction.
+
+The sequence from a clean checkout is::
 
     make signoff
     make handoff
+
+``make handoff-view-check HANDOFF=folder`` runs the view check alone on an
+existing hand-off folder.
 
 -------------------
 11 Measured figures
@@ -559,8 +630,7 @@ the fill along with the rest of the core logic.
 
 The SRAMs have a typical-only timing model, and the block's power counts
 3 mW for each of them, so all timing through an SRAM and the top's power
-and IR drop are estimates. The block's timing views leave out the launch
-of a lane output by the lane's own divided clocks, which only the core
-scan chains' outputs have. Those are covered by the lane's 700 ps func
-budget for them and by the flat timing. Nothing is open in the sign-off
+and IR drop are estimates. The view check compares the timing views with
+the layout at the constraints' transitions and load only, so the rest of
+each view's tables is not compared. Nothing is open in the sign-off
 (``signoff/pending`` is empty).

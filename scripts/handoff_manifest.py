@@ -14,6 +14,10 @@ MANIFEST = "manifest.txt"
 SKIPPED = {MANIFEST, "handoff.done"}
 LOGS = "logs"
 
+# The router writes the .odb files in its own format, which OpenROAD
+# can't read, so the manifest tells integration to take the DEF.
+ODB_NOTE = "LEVEL.odb is read by the router alone. OpenROAD can't read it and takes LEVEL.def."
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -50,11 +54,16 @@ def write(folder):
         state = "dirty" + "".join(f", {label}: {' '.join(names)}"
                                   for label, names in (("changed", changed), ("untracked", untracked)) if names)
 
-    lines = [f"# commit  {commit}", f"# tree    {state}", "# sha256  size  file"]
-    for path in files(folder):
+    lines = ["# hand-off manifest written by scripts/handoff_manifest.py",
+             f"# commit  {commit}",
+             f"# tree    {state}",
+             f"# odb     {ODB_NOTE}",
+             "# sha256  size  file"]
+    listed = files(folder)
+    for path in listed:
         lines.append(f"{sha256(path)}  {path.stat().st_size:>11}  {path.relative_to(folder).as_posix()}")
     (folder / MANIFEST).write_text("\n".join(lines) + "\n")
-    print(f"manifest of {folder}: {len(lines) - 3} files, commit {commit[:12]}, tree {state}")
+    print(f"manifest of {folder}: {len(listed)} files, commit {commit[:12]}, tree {state}")
 
 
 # ======================================================================
