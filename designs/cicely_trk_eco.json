@@ -80,7 +80,11 @@
       "+test=ring_reset",
       "+test=backpressure",
       "+test=bias",
-      "+test=handover"
+      "+test=handover",
+      "+test=sample_pause",
+      "+test=timeout_limit",
+      "+test=timeout_stall",
+      "+test=timeout_resets"
     ],
     "timescale": "1ns/1ps"
   },
