@@ -173,3 +173,92 @@ still fit. The SRAM column was planned with gaps of 4 um, because the stock
 halo of 10 um would have needed 198 um of the planned 192 um die height. The
 die is now 220.590 um high, so either spacing fits, and the gaps of 4 um are
 kept.
+
+Review of the release 1.1 fill timeout
+--------------------------------------
+
+The fill timeout changes the top's architecture at the dump collector, so
+its specification (the Cicely-TRK tracking array specification, section
+9.4, and the interface specification, sections 5, 9 and 10) was reviewed
+before its RTL was written, by a reviewer who had only the requirements
+and the two specifications. The reviewer worked a lane that never reports,
+sample strobes that pause and resume, late words, a timeout behind a
+stalled stream, the timeout register written in mid-fill, and each reset
+alone in each state of the fill, and recomputed the derived figures. The
+findings are listed in the following table (E for ECO), each with its fix,
+which is now part of the two specifications, and the bench run that covers
+it.
+
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| ID     | Failing case                     | Severity    | Fix                            | Test or run            |
++========+==================================+=============+================================+========================+
+| E1     | The collector's copy of          | high        | The copy and its synchronizer  | +test=timeout_resets,  |
+|        | FILL_TIMEOUT was a clk_qtr flop  |             | are reset by the ring reset    | core resets under a    |
+|        | of the core reset. After a core  |             | alone, so a core reset keeps   | limit of 547 that must |
+|        | reset it lost the host's value,  |             | the host's value, and a write  | still cut the next     |
+|        | although the register still read |             | during a core reset is taken.  | fill.                  |
+|        | it, and a write during a core    |             |                                |                        |
+|        | reset was lost.                  |             |                                |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| E2     | A fill that timed out with only  | high        | A timeout with every dump word | +test=link_fault (link |
+|        | satellite words missing would    |             | present writes nothing and     | bench), with lane 1    |
+|        | set the full flag again after    |             | leaves the full flag as the    | cut in satellite word  |
+|        | the packet had left, so the      |             | last dump word set it. It      | B and lane 7 in        |
+|        | drained buffer would be sent a   |             | still counts in TIMEOUT_COUNT  | satellite word A.      |
+|        | second time with the same tag.   |             |                                |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| E3     | The completion did not say when  | medium      | The word counts stop at the    | +test=timeout_limit    |
+|        | the count of a lane's words is   |             | closing edge, a word counted   | (limit cutting lanes 5 |
+|        | taken. Read when the completion  |             | there is written, and the      | to 7, late words) and  |
+|        | reached the lane, a late word    |             | completion reads the counts    | +test=link_fault       |
+|        | would be neither written nor     |             | one cycle after the close.     | (words cut short).     |
+|        | marked, and the packet would     |             |                                |                        |
+|        | carry a stale word.              |             |                                |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| E4     | The host's rules for TEMP_BIN    | medium      | STATUS bit 7 shows the report  | +test=sample_pause,    |
+|        | writes and for command timing    |             | window. TEMP_BIN is written    | which reads STATUS     |
+|        | counted from the epoch strobe,   |             | only while STATUS bits 6 and 7 | through the pauses.    |
+|        | but after a pause the reports    |             | are 0, and the command rule    |                        |
+|        | follow the delivery, so one      |             | names the delivery as the      |                        |
+|        | epoch's biases could come from   |             | boundary when the sample       |                        |
+|        | two temperature bins.            |             | strobes pause.                 |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| E5     | A delivery on the edge at which  | medium      | The age at an edge is the      | Not covered by a run:  |
+|        | the age reaches the limit had    |             | value before it, and a         | no run places a        |
+|        | two outcomes, and the age at an  |             | delivery or a new limit on the | delivery on the        |
+|        | edge was not defined, so every   |             | timeout edge does not save the | timeout edge. Listed   |
+|        | expected timeout edge was        |             | fill.                          | in the verification    |
+|        | uncertain by one cycle.          |             |                                | gaps.                  |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| E6     | A read of the new status         | medium      | These reads answer status 02   | +test=timeout_resets,  |
+|        | registers right after a ring     |             | until the node's first status  | reads of the new       |
+|        | reset had three outcomes, since  |             | copy after a core or ring      | registers as each      |
+|        | the node's status copy is        |             | reset.                         | reset ends.            |
+|        | cleared by the ring reset.       |             |                                |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| E7     | Derived thresholds disagreed     | medium      | Recomputed: a limit of 867 or  | +test=timeout_limit,   |
+|        | with the rules: the link's two   |             | more never cuts a normal fill; | +test=link_fault with  |
+|        | clk_core registers were counted  |             | a strobe at the minimum        | every lane withheld    |
+|        | as clk_qtr edges, and the loss   |             | interval is lost when the      | (the next strobe is    |
+|        | of the next epoch was stated for |             | limit + 9 + 24 m exceeds 988   | ignored).              |
+|        | the wrong range of limits and    |             | for m missing lanes, or after  |                        |
+|        | pauses.                          |             | a pause of about 60 cycles.    |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| E8     | The window bound added core      | low         | Stated in clk_qtr cycles       | Document only.         |
+|        | cycles to clk_qtr cycles.        |             | (Q + 931).                     |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| E9     | The marker's index code 0xFF is  | low         | The marker format requires     | Document only.         |
+|        | a real word index at TAPS = 8.   |             | TAPS of at most 7, as the      |                        |
+|        |                                  |             | specification now states.      |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| E10    | Wording of release 1.0 remained  | low         | Reworded to "while the         | Document only.         |
+|        | (EPOCH_IGNORED "during a fill",  |             | collector is busy" and "or a   |                        |
+|        | word n "carries index n").       |             | missing-word marker for it".   |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+
+The reviewer also worked cases that held: a lane that never reports
+(closed at D + 896, completed by D + 928), a pause before and past the
+timeout, late words against the next fill, a timeout behind a stalled
+stream, mid-fill writes of the limit, each reset alone in each state, and
+bias frames for late satellite reports, which reach the lane before its
+next boundary in every case worked.
