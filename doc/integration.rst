@@ -202,9 +202,15 @@ a ``clk_qtr`` edge. The ``div_phase`` register itself is not reset.
 ``epoch_strobe`` is high for one ``clk_qtr`` cycle (four core cycles) per
 epoch and is launched from a ``clk_qtr`` edge. Strobes must be at least
 ``MIN_EPOCH_QTR`` = 992 ``clk_qtr`` cycles (3.73 us) apart, against a
-nominal epoch of 1 ms, and an accepted epoch must be followed by a sample
-strobe. A strobe that arrives while a fill runs is ignored and counted in
-``EPOCH_IGNORED``.
+nominal epoch of 1 ms. A strobe that arrives while the collector is busy
+is ignored and counted in ``EPOCH_IGNORED``. From release 1.1 a fill that
+does not complete closes after ``FILL_TIMEOUT`` ``clk_qtr`` cycles (896
+after reset), counted from the acceptance and again from the sample that
+takes the epoch to the lanes, and its packet leaves with the missing words
+marked (interface specification, sections 5 and 10.2). Software watches
+``TIMEOUT_COUNT`` and ``MISSING_LANES``. ``STATUS`` bit 6 stays 1 while an
+accepted epoch waits for a sample strobe, which shows a front end that has
+stopped its samples.
 
 ``dump_tdata``, ``dump_tvalid`` and ``dump_tlast`` change only after a
 ``clk_qtr`` edge, and ``dump_tready`` is sampled at those edges. A consumer
@@ -622,11 +628,12 @@ Scan shift simulation           512 bits through each of the 35 chains, passed
 12 Known gaps
 -------------
 
-A fill of the dump buffers ends only when all eight lanes have reported,
-and it has no timeout. A lane that never reports, or an accepted epoch that
-no sample strobe follows, therefore stalls the fill. Later epoch strobes
-are then ignored and counted in ``EPOCH_IGNORED`` until a core reset clears
-the fill along with the rest of the core logic.
+Release 1.0 has no fill timeout: a lane that never reports, or an
+accepted epoch that no sample strobe follows, stalls its fill until a core
+reset. Release 1.1 closes such a fill after ``FILL_TIMEOUT``. While the
+sample strobes stay stopped, an accepted epoch still waits for its sample,
+and later epoch strobes are ignored and counted, since the lanes cannot
+close an epoch without samples.
 
 The SRAMs have a typical-only timing model, and the block's power counts
 3 mW for each of them, so all timing through an SRAM and the top's power

@@ -173,7 +173,13 @@ given in the following table.
 |            |                                     | us per second. A handover run with its     |
 |            |                                     | sequence restart moved onto this           |
 |            |                                     | generator, 50 chips before the end, passed |
-|            |                                     | with the mutant on.                        |
+|            |                                     | with the mutant on. The P-code generator's |
+|            |                                     | own bench (``tb/pcode_gen_tb.sv``, ``make  |
+|            |                                     | pcode-bench``) runs across two restarts    |
+|            |                                     | and fails with the mutant applied to a     |
+|            |                                     | copy of the RTL. The mutant check cannot   |
+|            |                                     | use that bench, since it mutates a         |
+|            |                                     | flattened top (``runs/pcode_mutant.rst``). |
 +------------+-------------------------------------+--------------------------------------------+
 | top 96     | ``bias_engine.sv:133``, the second  | The arrival fields change only with a new  |
 |            | queue entry reloaded from the       | report, except the temperature bin, so the |
@@ -424,3 +430,300 @@ run ended with ``divider table: 4 of 5 items failed``.
     FAIL  reset 1: u_lane5 count differs from the top's in 31 cycles from R+1 (00 against 01)
     FAIL  reset 1: u_lane5 enable differs from the top's in 16 cycles from R+16 (11 against 00)
     FAIL  reset 1: u_lane5 edge differs from the top's in 15 cycles from R+17 (11 against 00)
+
+-------------------
+8 Fill timeout runs
+-------------------
+
+Release 1.1 adds the fill timeout of the dump collector (Cicely-TRK
+tracking array specification, section 9.4). It is tested by four runs of
+the main testbench and by one run of a second testbench that injects faults
+on the report links. All five are judged against the reference model, word
+by word for packets and register by register for reads.
+
+8.1 Model
+~~~~~~~~~
+
+The model's collector steps once per ``clk_qtr`` edge. The bench calls it
+just before each edge, with the epoch strobe that the edge captures. At
+each edge the model first decides the fill on the age, the limit and the
+word counts held before the edge. It closes the fill when every lane has
+sent its 26 words, or by timeout when the age has reached ``FILL_TIMEOUT``.
+Words counted at the closing edge are written, and their lanes still count
+in ``MISSING_LANES``. Only then does the edge set the age to 1 at the
+acceptance or the delivery, or count it up. A delivery or a new limit on
+the timeout edge therefore comes too late for that fill.
+
+A timed-out fill with a buffer is completed in a load cycle, one step
+cycle per lane and one cycle per missing-word marker. The last marker sets
+the full flag. A timeout at which only satellite words are missing writes
+nothing, and the buffer counts as full at once. The collector stays busy
+through the fill, the completion, the wait for the sample and the report
+window of 928 cycles after the delivery, which ``STATUS`` bit 7 shows.
+Satellite words are served whether they are late or not, and a word that
+its link did not carry is not served. The collector's copy of
+``FILL_TIMEOUT`` follows every write, keeps its value through a core reset
+and returns to 896 at a ring reset.
+
+The specification bounds a word's arrival only from above. The model
+counts word w of lane k at an age of k x 108 + 4w + 10, which is that
+bound, and release 1.0's collector was seen to count it at the same age.
+A lane may start its slot one cycle earlier, so every cut that a run makes
+falls where no word arrives for at least one cycle on either side. The
+cuts are given in the following table.
+
+===========================  ========================  ===========================================
+Cut                          Age                       Clear of
+===========================  ========================  ===========================================
+Limit set before the fill    k x 108 + 115             lane k's last word (+109 or +110),
+                                                       lane k + 1's first (+117 or +118)
+Limit before satellites      7 x 108 + 104 = 860       lane 7's last dump word (857 or 858),
+                                                       its first satellite word (861 or 862)
+Limit written in mid-fill    about k x 108 + 111       lane k's last dump word (+101 or +102),
+                                                       lane k + 1's first word
+===========================  ========================  ===========================================
+
+A write in mid-fill is timed from the ring clock so that the top node takes
+its status byte four to seven cycles before the target age. The collector
+then takes the value within a few cycles of that age, at any latency of
+four to six cycles. The model takes the value 24 ns after the status byte
+is driven.
+
+8.2 Runs
+~~~~~~~~
+
+The runs are given in the following table. The first four are plusargs of
+the main testbench, and ``link_fault`` runs in the link testbench of section
+8.3. ``STATUS`` bits 0 to 2, 6 and 7 are compared in every read of it, and
+bit 3 where the stream stands still. The model's ``STATUS`` is taken as the
+request leaves the host, because the answer returns about 50 ``clk_qtr``
+cycles later.
+
++-----------------+---------------------------------------------------------------------+
+| Run             | Checks                                                              |
++=================+=====================================================================+
+| sample_pause    | The sample strobes stop after an accepted epoch. After a short      |
+|                 | pause the age restarts at the delivery and the fill closes whole,   |
+|                 | although it ends more than ``FILL_TIMEOUT`` after the strobe. After |
+|                 | a long pause, with ``dump_tready`` low, the fill closes with every  |
+|                 | word marked and every lane in ``MISSING_LANES``, while ``STATUS``   |
+|                 | bit 6 stays set. Strobes during the wait and during the report      |
+|                 | window are ignored and counted. The lanes' late dump words leave    |
+|                 | the marked packet intact, and their late satellite words bring new  |
+|                 | biases, which show in the dumps of the normal fills that follow.    |
++-----------------+---------------------------------------------------------------------+
+| timeout_limit   | ``FILL_TIMEOUT`` reads 0x380 after reset. A limit of 547 cuts lanes |
+|                 | 5 to 7 off a fill, whose late satellite words bring the biases that |
+|                 | the next fill shows. The limit is then raised above the age in      |
+|                 | mid-fill (the fill closes whole), lowered below it after lane 3     |
+|                 | (lanes 4 to 7 marked) and written twice in a row, first below and   |
+|                 | then above the age (the first closes the fill, the second stays).   |
+|                 | A limit of 860 cuts off only lane 7's satellite words, so the       |
+|                 | packet leaves without a marker while the timeout is counted and     |
+|                 | ``MISSING_LANES`` reads 0x80. Every value is read back, with        |
+|                 | ``TIMEOUT_COUNT`` and ``MISSING_LANES``.                            |
++-----------------+---------------------------------------------------------------------+
+| timeout_stall   | With ``dump_tready`` low, two fills time out with lanes 6 and 7     |
+|                 | missing and are completed in their own buffers behind the stalled   |
+|                 | packet. The third fill has no buffer, counts in ``OVERRUN`` and     |
+|                 | closes at its limit with no completion, and so does a fourth that   |
+|                 | no sample follows. ``STATUS`` is compared in full while the stream  |
+|                 | stands still, and both completed packets leave whole when it        |
+|                 | resumes.                                                            |
++-----------------+---------------------------------------------------------------------+
+| timeout_resets  | A core reset in a fill, in a completion, while an epoch waits, in a |
+|                 | report window and while idle. After four of them a sample strobe    |
+|                 | reaches the first edge that takes one (R + 17) and an epoch strobe  |
+|                 | the first ``clk_qtr`` edge (R + 20), and the fill starts at once.   |
+|                 | ``TIMEOUT_COUNT`` and ``MISSING_LANES`` are read as the reset ends  |
+|                 | and answer 02 or the value 0, and ``FILL_TIMEOUT`` keeps its value. |
+|                 | A ``FILL_TIMEOUT`` write during the reset in the report window is   |
+|                 | taken, and the fill that follows that reset is cut after lane 2. A  |
+|                 | ring reset in the same five states returns the limit to 896, which  |
+|                 | closes a fill whole, or at once when the age is past it, and keeps  |
+|                 | the counters, which are read again right after it. A                |
+|                 | ``FILL_TIMEOUT`` write in the first ring cycle after a ring reset   |
+|                 | is served whole or dropped whole.                                   |
++-----------------+---------------------------------------------------------------------+
+| link_fault      | Lane 3 withheld for its whole slot, so that its words are marked    |
+|                 | and it keeps its old biases. Words cut short in four lanes at once  |
+|                 | (lane 0 in word 0, lane 6 in word 10, lane 1 in satellite word B,   |
+|                 | lane 7 in satellite word A), so that the words sent are written,    |
+|                 | the rest marked and only the satellite words sent served. Every     |
+|                 | lane withheld, so that the completion keeps the collector busy past |
+|                 | the next strobe at the minimum interval, which is ignored and       |
+|                 | counted.                                                            |
++-----------------+---------------------------------------------------------------------+
+
+The ``ring_reset`` run also writes 3, 5 and 0 to ``TBL_CMD`` with a
+nonzero entry at ``TBL_ADDR`` and checks that ``TBL_RDATA`` stays 0, since
+the interface specification, section 9, lets no other command word start
+an access.
+
+8.3 Link testbench
+~~~~~~~~~~~~~~~~~~
+
+The testbench ``cicely_trk_link_tb`` instantiates the top as the main
+testbench does and forces the top's ``report_valid`` net of one lane low,
+from the middle of a given beat of the lane's next slot to the end of that
+slot. The lane itself is not touched. On release 1.0's collector, cuts at
+beats 0, 1, 42, 97 and 103 left its word counters at 0, 0, 10, 24 and 25
+words.
+
+Because it reaches inside the design, the link testbench can run only on
+the RTL. The mutant check simulates a flattened netlist in which the
+forced net has no name, so it cannot build the link testbench, which
+therefore stands outside the sign-off configuration. It runs among the
+project's checks as ``make link-fault``, on the ECO's source, and with
+``LINK_RTL_DIR=rtl`` on release 1.0's RTL, where it fails. The coverage
+check ran it once as an extra testbench (run ``new_rtl_link_coverage``),
+and the mutant figures below come from the main testbench alone.
+
+8.4 Results
+~~~~~~~~~~~
+
+Each new run was first made on release 1.0's RTL, where every one of them
+must fail on a check. The result lines of seed 1 are given below. The first
+four come from the sign-off bench check, in which the seven earlier runs
+passed on the same RTL, and ``link_fault`` from a run of the link testbench
+alone.
+
+::
+
+    BENCH FAIL: sample_pause at 19073.3 ns: STATUS 0x04, model 0x44 (mask 0xc7)
+    BENCH FAIL: timeout_limit at 1003.3 ns:  read node 0 address 0x07: status 03, expected 01
+    BENCH FAIL: timeout_stall at 17713.3 ns: write node 0 address 0x07 data 0x0000028f: status 03, expected 01
+    BENCH FAIL: timeout_resets at 5383.3 ns: write node 0 address 0x07 data 0x00000223: status 03, expected 01
+    BENCH FAIL: link_fault at 28543.3 ns:  read node 0 address 0x08: status 03, expected 01
+
+Release 1.0 lacks the three registers, so four runs stop at their first
+access. With those accesses taken out of a copy of the testbench, and
+``STATUS`` bits 6 and 7 masked, the runs that do not depend on a written
+limit still failed on the behaviour itself, with the lines below.
+
+::
+
+    BENCH FAIL: sample_pause at 28023.3 ns: STATUS 0x0d, model 0x4b (mask 0x0f)
+    BENCH FAIL: timeout_resets at 39793.3 ns: STATUS 0x04, model 0x41 (mask 0x07)
+    BENCH FAIL: link_fault at 40943.3 ns: read node 0 address 0x04: 0x00000003, expected 0x00000001
+
+On the release 1.1 RTL all eleven runs of the main testbench passed in the
+sign-off bench check, and ``link_fault`` passed in the coverage check. The
+closing lines of the five runs of this section (seed 1) are given below.
+
+::
+
+    sample_pause: 8 packets checked, 4987 samples, 51654 core cycles
+    BENCH PASS
+    timeout_limit: 11 packets checked, 7925 samples, 63510 core cycles
+    BENCH PASS
+    timeout_stall: 7 packets checked, 6341 samples, 53770 core cycles
+    BENCH PASS
+    timeout_resets: 12 packets checked, 7452 samples, 78410 core cycles
+    BENCH PASS
+    link_fault: 9 packets checked, 7716 samples, 61842 core cycles
+    BENCH PASS
+
+The eleven runs of the main testbench took 22.4 s of simulator time
+together in the bench check (run ``new_rtl_final``), against the limit of
+40 s. The four runs of this section took 5.7 s of it. ``link_fault`` took
+2.5 s in the coverage check, with coverage counting on. Seeds 2 to 7 of the
+four new runs, of ``core_reset`` and of ``ring_reset``, and seeds 2 to 4 of
+``link_fault``, also passed.
+
+The coverage and mutant figures are given in the following table. They
+come from the sign-off command's coverage and mutant checks on the release
+1.1 RTL with the main testbench alone (run ``new_rtl_final``). The link
+testbench, added in the coverage check of run ``new_rtl_link_coverage``,
+left both coverage figures as they were.
+
+==============================  ===================
+Figure                          cicely_trk, 1.1
+==============================  ===================
+Mutants caught, all modules     28 of 30
+Mutants caught, control logic   18 of 20
+Line coverage                   99.5% (1521/1529)
+Branch coverage                 97.9% (615/628)
+==============================  ===================
+
+The survivors are the four of release 1.0 (section 4). The first, the
+``!table_done`` condition of ``table_finish``, now stands at line 365 of
+``top_ring_node.sv``. No mutant of the default draw in ``dump_collector``,
+``epoch_fanout``, ``top_ring_node`` or ``cicely_trk`` survived.
+
+A second draw (``--seed 2``) caught 22 of 30 mutants over all modules and
+17 of 20 in control logic on release 1.1, below the first bar. Release
+1.0 with its own testbench gave exactly the same figures and the same
+eleven survivors, which lie in the lanes, the reset control, the lanes'
+status snapshot, the bias accumulator's address and the ``TBL_CMD``
+decode of ``top_ring_node``. None of them is in the timeout logic. The
+``TBL_CMD`` survivor accepted command words other than 1 and 2 as reads.
+The ``ring_reset`` check of section 8.2 was added for it, and it failed
+with that mutant at ``read node 0 address 0x14: 0x89abcdef, model
+0x00000000``. With that check the second draw catches 23 of 30 and 17 of
+20 on release 1.1 (run ``new_rtl_final_seed2``).
+
+The points of the changed units that the runs do not reach are given in
+the following table.
+
++------------------------------------+---------------------------------------------------+
+| Place                              | Reason                                            |
++====================================+===================================================+
+| ``dump_collector.sv:221``, fill    | Long counter. It needs a fill open for 65,535     |
+| age holding at 65,535              | ``clk_qtr`` cycles (246 us).                      |
++------------------------------------+---------------------------------------------------+
+| ``dump_collector.sv:274``,         | Long counter. It needs 65,535 timeouts.           |
+| ``TIMEOUT_COUNT`` saturating       |                                                   |
++------------------------------------+---------------------------------------------------+
+
+The runs named in this section are sign-off command runs and testbench
+runs of the development tree, on the RTL and testbench of commit
+``ba2dad7``. They are given in the following table.
+
+===========================  ===========================================================
+Run                          Content
+===========================  ===========================================================
+``new_rtl_final``            release 1.1, sign-off design, bench, coverage and mutants
+``new_rtl_link_coverage``    release 1.1, coverage check with the link testbench added
+``new_rtl_final_seed2``      release 1.1, mutants of the second draw
+``rtl_1_0_final``            release 1.0 RTL, sign-off design and bench
+``rtl_1_0_link``             release 1.0 RTL, link testbench by hand
+``rtl_1_0_behaviour``        release 1.0 RTL, copy without the new registers' accesses
+``rtl_1_0_mutants_seed2``    release 1.0 with its own testbench, second draw
+===========================  ===========================================================
+
+8.5 Limits
+~~~~~~~~~~
+
+The checks that are weak or left out are listed in the following table.
+
++------------------------------+------------------------------------------------------------+
+| Item                         | Limit                                                      |
++==============================+============================================================+
+| Close edge                   | Only the outcome of a close is checked, not its edge. The  |
+|                              | cuts are placed so that any arrival up to the              |
+|                              | specification's bound gives the same packet.               |
++------------------------------+------------------------------------------------------------+
+| Delivery on the timeout edge | Not driven. The model decides on the age before the edge,  |
+|                              | but the delivery edge is fixed only inside the collector,  |
+|                              | so no run places a delivery on the timeout edge.           |
++------------------------------+------------------------------------------------------------+
+| ``MISSING_LANES`` after a    | The bit of the lane whose satellite words meet the write   |
+| write in mid-fill            | (lane 3, then lane 2) is not judged, because those words   |
+|                              | may be counted or not.                                     |
++------------------------------+------------------------------------------------------------+
+| Completion length            | The model takes 9 cycles plus one per marker. Strobes stay |
+|                              | at least 40 cycles from the end of a busy period, so the   |
+|                              | length itself is not measured.                             |
++------------------------------+------------------------------------------------------------+
+| ``STATUS`` bit 3             | Compared only while the stream stands still.               |
++------------------------------+------------------------------------------------------------+
+| Reads right after a reset    | ``TIMEOUT_COUNT`` and ``MISSING_LANES`` may answer 02 with |
+|                              | data 0 or 01 with the model's value, since the first       |
+|                              | status copy after a reset is not given to the cycle.       |
++------------------------------+------------------------------------------------------------+
+| Counter saturation           | The fill age and ``TIMEOUT_COUNT`` never saturate.         |
++------------------------------+------------------------------------------------------------+
+| Link testbench               | RTL only. It runs neither at gate level nor in the mutant  |
+|                              | check, since it reaches inside the design.                 |
++------------------------------+------------------------------------------------------------+
