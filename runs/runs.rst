@@ -41,6 +41,12 @@ T12     cicely_trk  flat timing     +131.7    0.0     n/r     n/r       n/r    n
 T13     cicely_trk  sign-off, part  +127.5    0.0     n/r     0         0      2,093       ``flat_boundary.rst``
 L6      trk_lane    sign-off        +44.3     0.0     n/r     0         0      4,488       ``clean_signoff.rst``
 T14     cicely_trk  sign-off        +126.7    0.0     n/r     0         0      2,101       ``clean_signoff.rst``
+E5      cicely_trk  ECO, part       +130.7    0.0     +9.5    0         0      2,003       ``eco_layout.rst``
+E6      cicely_trk  ECO, GDS        +125.2    0.0     +9.6    0         0      n/r         ``eco_layout.rst``
+E7      cicely_trk  ECO, GDS        +129.3    0.0     +9.8    0         0      n/r         ``eco_layout.rst``
+E8      cicely_trk  ECO, GDS        +36.1     0.0     +9.6    0         0      n/r         ``eco_layout.rst``
+E9      cicely_trk  ECO, part       +130.1    0.0     +9.6    0         0      n/r         ``eco_layout.rst``
+E10     cicely_trk  ECO, sign-off   +130.3    0.0     +9.7    0         0      1,934       ``eco_layout.rst``
 ======  ==========  ==============  ========  ======  ======  ========  =====  ==========  ================================
 
 L1's figures are from global route, since its flow had no final timing
@@ -50,8 +56,11 @@ loop engine's constant byte offsets and eight layout threads. L4 and T11
 failed the flat timing, L5 took the lane's new scan output budget, T12
 and T13 were laid out on the views of L5 without and with the views'
 wires, and L6 repairs slew with a 20% margin, with T14 on its views. L6
-and T14 are the layouts of the clean sign-off run and the ones handed
-over. Figures marked n/r were not recorded by the flow of that run, and
+and T14 are the layouts of release 1.0's clean sign-off run. E1 to E10
+are the ECO of release 1.1 on T14, whose first four runs stopped or
+failed on the way (``eco_layout.rst``, section 4). E10 is release 1.1's
+top; from E5 on, the hold figure is the flow's final report at the fast
+corner. Figures marked n/r were not recorded by the flow of that run, and
 the flow's report has no hold figure from L4 on, so hold is given by the
 sign-off runs.
 
