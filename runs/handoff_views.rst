@@ -145,7 +145,27 @@ levels failed on exactly the edited port in each case.
     FAIL  trk_lane func slow div_phase[0]         clk_core late view 56.9 layout 420.7 margin -363.8, clk_core early view 30.0 layout 334.5 margin +304.4
     view check: 0 of 2 sessions passed
 
-6. Not checked
+6. Release 1.1 hand-off
+-----------------------
+
+``make handoff`` built release 1.1's hand-off in the development tree
+(commit ``4724aa4``, the design review document then uncommitted) from
+the lane L6 and the ECO top E10, in 26 minutes. The manifest lists 28
+files that match their checksums, and the ``.odb`` line says that the
+router alone reads the ``.odb`` and OpenROAD takes the DEF. The load check
+passed in all 12 sessions, and the view check gave::
+
+    view check cicely_trk func slow: all passed (177 ports)
+    view check cicely_trk shift slow: all passed (179 ports)
+    view check trk_lane func slow: all passed (78 ports)
+    view check trk_lane shift slow: all passed (80 ports)
+    view check: 12 of 12 sessions passed
+
+The top's view of release 1.1 therefore carries arcs for every port of
+its constraints, the dump stream on ``clk_qtr`` included, none faster than
+the ECO top's layout.
+
+7. Not checked
 --------------
 
 The views are compared at the transitions that the constraints' driving
