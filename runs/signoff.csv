@@ -13,6 +13,20 @@ cicely_trk,setup_slack_ns,0.134749
 cicely_trk,synth_cells,7712
 cicely_trk,timed_endpoints,10364
 cicely_trk,wire_length_um,143167
+cicely_trk_eco,bench_core_cycles_per_sample,8
+cicely_trk_eco,cell_area_um2,1934.2
+cicely_trk_eco,core_area_um2,88670.1
+cicely_trk_eco,die_area_um2,90040.3
+cicely_trk_eco,excepted_endpoints,996
+cicely_trk_eco,exceptions,15
+cicely_trk_eco,hold_slack_ns,0.009056
+cicely_trk_eco,max_delays_ns,0.94117
+cicely_trk_eco,period_ns,0.94117
+cicely_trk_eco,power_mw,80.8703
+cicely_trk_eco,setup_slack_ns,0.138723
+cicely_trk_eco,synth_cells,8855
+cicely_trk_eco,timed_endpoints,10914
+cicely_trk_eco,wire_length_um,157309
 trk_lane,bench_core_cycles_per_sample,8
 trk_lane,cell_area_um2,4452.32
 trk_lane,core_area_um2,7583.47
