@@ -256,6 +256,12 @@ it.
 |        | word n "carries index n").       |             | missing-word marker for it".   |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 
+Every run named in the table passed on the release 1.1 RTL in the clean
+sign-off run of commit ``9b5e926``, the main bench's runs in the sign-off
+command's bench and gate-level checks and ``link_fault`` in the project's
+checks (``runs/release_1_1.rst``), and each failed on release 1.0's RTL
+(verification document, section 8.4).
+
 The reviewer also worked cases that held: a lane that never reports
 (closed at D + 896, completed by D + 928), a pause before and past the
 timeout, late words against the next fill, a timeout behind a stalled
