@@ -117,6 +117,10 @@ fill, clock tree and repair buffers included. These counts are estimates,
 not limits, and no logic is added to reach them. The fill timeout of
 release 1.1 (section 9.4) brings the top's own logic to 8,867 synthesized
 cells, 2,358 of them registers, against 7,724 and 2,220 in release 1.0.
+The cell counts in this section are the synthesis log's totals, which
+include the eight lane instances and the four SRAM macros. The sign-off
+command's size figure counts standard cells alone, 12 fewer (8,855 in
+release 1.1 and 7,712 in release 1.0).
 
 -------
 2 Units

@@ -219,8 +219,8 @@ E10 ran from T14 as this checkout rebuilds it (DEF checksum ``b13553c1``,
 equal to T14's in release 1.0's hand-off manifest) and the changed RTL of
 commit ``6b282be`` with the fix above. The sign-off command's frozen,
 equiv, rtl, structure, placement, routing, slack, electrical and clocks
-checks all passed on it (``--only``, folder
-``/var/cache/cicely/eco_check2``). Its frozen figures were cells_added
+checks all passed on it (an ``--only`` run into a scratch folder outside
+the checkout). Its frozen figures were cells_added
 1,370, cells_removed 640, cells_resized 0, cells_moved 0 and
 nets_rerouted 3,339, within the goals of 1,700, 650, 200, 10 and 7,000.
 No start cell moved, so none needs an explanation. Its slack in ps is

@@ -11,7 +11,7 @@ Hand-off timing views
 
 The view check of the Cicely-TRK integration guide, section 10.3, was run
 on release 1.0's hand-off (commit ``0181af0``, layouts L6 and T14), copied
-to ``/var/cache/cicely/hv/release_1_0/handoff``. It failed in all 12
+to a scratch folder outside the checkout. It failed in all 12
 sessions, with 15 to 40 of the lane's 78 or 80 ports and 147 to 164 of
 the top's 177 or 179 ports failing. Some of its lines at the slow corner
 are given below (times in ps).
@@ -71,8 +71,8 @@ arc and so can't match the layout's early and late times at once.
 4. Before and after
 -------------------
 
-``make handoff`` was run from the same layouts into
-``/var/cache/cicely/hv/handoff`` on commit ``6df2d7c``, with this change
+``make handoff`` was run from the same layouts into a scratch folder
+outside the checkout (``HANDOFF`` below) on commit ``6df2d7c``, with this change
 not yet committed (the manifest's tree line lists the changed files). It
 took 30 minutes on three threads. The load check passed in all 12
 sessions, and the view check gave the following lines, among others::
@@ -134,8 +134,8 @@ levels failed on exactly the edited port in each case.
 
 ::
 
-    make handoff-view-check HANDOFF=/var/cache/cicely/hv/handoff HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
-      HANDOFF_VIEW_DIR=/var/cache/cicely/hv/bad_missing_arc HANDOFF_VIEW_EDIT=tests/cases/handoff_view_missing_arc.sed
+    make handoff-view-check HANDOFF=$HANDOFF HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow \
+      HANDOFF_VIEW_DIR=$HANDOFF/../bad_missing_arc HANDOFF_VIEW_EDIT=tests/cases/handoff_view_missing_arc.sed
     FAIL  cicely_trk func slow ring_out_valid       clk_ring late no arc (layout 498.7), clk_ring early no arc (layout 431.4)
     FAIL  trk_lane func slow ring_out_valid       clk_ring late no arc (layout 308.7), clk_ring early no arc (layout 253.3)
     view check: 0 of 2 sessions passed

@@ -66,7 +66,7 @@ limit lowered to 1,000 cycles.
 The testbench was added to the top's sign-off configuration as an
 ``[[extra_bench]]``, and the sign-off command ran::
 
-    signoff run signoff/cicely_trk.toml --only design,bench,mutants --out /var/cache/cicely/pcode/signoff -j 3
+    signoff run signoff/cicely_trk.toml --only design,bench,mutants --out $OUT -j 3
 
 on commit ``5424497``, with the testbench and the entry not yet committed.
 The command took the entry without a complaint and ran the testbench on
