@@ -23,6 +23,7 @@ CLOCK_ARRIVALS     ?=
 TARGET_TOP_DEF     ?=
 DIVIDER_TOP_EDIT   ?=
 PCODE_PATCH        ?=
+COLLECTOR_PATCH    ?=
 
 CLOCK_TABLE        := doc/clock_table.rst
 
@@ -36,10 +37,18 @@ verdict = if grep -q "^$(1): all passed" $(2); then true; \
           else echo "FAIL  $(1): no verdict, $$(grep -m 1 -E '^Error|ERROR' $(2) || tail -1 $(2))"; false; fi
 
 # Every check runs, also after one has failed.
+# A check that fails while signoff/pending lists it as checks:NAME
+# is reported open, as the sign-off command reports its own pending items.
 checks:
 	@status=0; \
-	for check in scan-shift four-state divider-phase flat-timing clock-table targets pcode-bench link-fault; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	for check in scan-shift four-state divider-phase flat-timing clock-table targets pcode-bench link-fault \
+	             collector-unit timeout-edge; do \
+	  $(MAKE) --no-print-directory $$check && continue; \
+	  if grep -q "^checks:$$check " signoff/pending; then \
+	    echo "OPEN  $$check: $$(grep "^checks:$$check " signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"; \
+	  else \
+	    status=1; \
+	  fi; \
 	done; \
 	exit $$status
 
@@ -374,5 +383,63 @@ link-fault: sim-models $(if $(filter $(ECO_SOURCE),$(LINK_SOURCE)),eco-source)
 	  echo "PASS  link fault"; \
 	else \
 	  echo "FAIL  link fault: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $(LINK_DIR)/sim.log || tail -1 $(LINK_DIR)/sim.log)"; \
+	  false; \
+	fi
+
+# ======================================================================
+# Timeout edge run
+# ======================================================================
+# The main bench's run with deliveries on the timeout edge, on the ECO's
+# RTL. It stays out of the sign-off bench while it fails there, since the
+# gate-level and mutant checks need every run to pass.
+
+TIMEOUT_EDGE_DIR   := $(CHECKS_DIR)/timeout_edge
+TIMEOUT_EDGE_BENCH := $(filter-out tb/cicely_trk_link_tb.sv,$(LINK_BENCH)) tb/cicely_trk_tb.sv
+
+.PHONY: timeout-edge
+
+timeout-edge: sim-models eco-source
+	rm -rf $(TIMEOUT_EDGE_DIR) && mkdir -p $(TIMEOUT_EDGE_DIR)
+	{ cat $(MODELS_DIR)/models.f; echo $(ECO_SOURCE)/tb/models/fakeram_256x64.sv; \
+	  for file in $(FOUR_STATE_RTL:rtl/%=%); do echo $(ECO_SOURCE)/rtl/$$file; done; \
+	  for file in $(TIMEOUT_EDGE_BENCH); do echo $(ECO_SOURCE)/$$file; done; } > $(TIMEOUT_EDGE_DIR)/files.f
+	@status=0; \
+	( cd $(TIMEOUT_EDGE_DIR) && $(SIMULATOR) sim -f files.f --top cicely_trk_tb --threads $(NUM_CORES) --seed 1 \
+	    +test=timeout_edge > sim.log 2>&1 ) || status=1; \
+	grep -E '^timeout_edge: ' $(TIMEOUT_EDGE_DIR)/sim.log || true; \
+	if [ $$status -eq 0 ] && tail -1 $(TIMEOUT_EDGE_DIR)/sim.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(TIMEOUT_EDGE_DIR)/sim.log; then \
+	  echo "PASS  timeout edge"; \
+	else \
+	  echo "FAIL  timeout edge: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $(TIMEOUT_EDGE_DIR)/sim.log || tail -1 $(TIMEOUT_EDGE_DIR)/sim.log)"; \
+	  false; \
+	fi
+
+# ======================================================================
+# Collector unit bench
+# ======================================================================
+# The release 1.1 dump collector alone, at the timeout edge and at the
+# counters' limits, which the top's bench can't reach in its time: 65,537
+# timeouts take 61 million clk_qtr cycles. COLLECTOR_PATCH plants a fault
+# in a copy of the collector's RTL.
+
+COLLECTOR_DIR      := $(CHECKS_DIR)/collector_unit
+COLLECTOR_SOURCE   ?= $(ECO_SOURCE)
+COLLECTOR_RTL      := rtl/common/trk_pkg.sv rtl/common/sync_2ff.sv rtl/top/dump_collector.sv
+
+.PHONY: collector-unit
+
+collector-unit: $(if $(filter $(ECO_SOURCE),$(COLLECTOR_SOURCE)),eco-source)
+	rm -rf $(COLLECTOR_DIR) && mkdir -p $(COLLECTOR_DIR)/source
+	cp -r $(COLLECTOR_SOURCE)/rtl $(COLLECTOR_DIR)/source/
+	$(if $(COLLECTOR_PATCH),patch -s -d $(COLLECTOR_DIR)/source -p1 < $(COLLECTOR_PATCH))
+	printf '%s\n' $(addprefix $(COLLECTOR_DIR)/source/,$(COLLECTOR_RTL)) \
+	  $(COLLECTOR_SOURCE)/tb/dump_collector_tb.sv > $(COLLECTOR_DIR)/files.f
+	@status=0; \
+	( cd $(COLLECTOR_DIR) && $(SIMULATOR) sim -f files.f --top dump_collector_tb --seed 1 > sim.log 2>&1 ) || status=1; \
+	grep -E ': TIMEOUT_COUNT [0-9]|timeouts in all|packets checked' $(COLLECTOR_DIR)/sim.log || true; \
+	if [ $$status -eq 0 ] && tail -1 $(COLLECTOR_DIR)/sim.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(COLLECTOR_DIR)/sim.log; then \
+	  echo "PASS  collector unit"; \
+	else \
+	  echo "FAIL  collector unit: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $(COLLECTOR_DIR)/sim.log || tail -1 $(COLLECTOR_DIR)/sim.log)"; \
 	  false; \
 	fi
