@@ -676,3 +676,156 @@ clean:
 # ======================================================================
 
 -include tools/checks.mk
+
+# ======================================================================
+# Power breakdown
+# ======================================================================
+# Release 1.1's power by unit, clock and register group at TT, mode
+# func, over the whole workload run. The signed-off layouts are
+# extracted again, the netlist run of the top with its eight lanes gives
+# every net's activity, and an RTL run of the same workload counts how
+# often each register group takes a new value. The layouts are read as
+# make leaves them and never rebuilt here: make gds-lane, views-lane and
+# eco-layout first.
+
+include tools/power.mk
+
+POWER_DIR          ?= $(CURDIR)/build/power
+POWER_RUN          ?= P1
+POWER_THREADS      := 4
+POWER_LANE_DEF     ?= $(LANE_BUILD)/final.def
+POWER_TOP_DEF      ?= $(ECO_BUILD)/final.def
+POWER_LANE_LEF     ?= $(LANE_ABSTRACT_LEF)
+POWER_LANE_LIB     ?= $(LANE_VIEW_DIR)/trk_lane_typical.lib
+POWER_SOURCE       ?= $(ECO_SOURCE)
+POWER_SIGNOFF_LANE ?= build/signoff_lane/report.json
+POWER_SIGNOFF_TOP  ?= build/signoff_eco/report.json
+POWER_REPORT_EDIT  ?=
+POWER_FROM_PS      ?=
+
+POWER_OPENROAD     := openroad -exit -no_init -no_splash -threads $(POWER_THREADS)
+POWER_CELL_LEFS     = $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                      $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+POWER_TOP_LEFS      = $(POWER_CELL_LEFS) $(SRAM_LEF) $(POWER_LANE_LEF)
+POWER_LANES        := 0 1 2 3 4 5 6 7
+POWER_BENCH        := model/trk_model_pkg.sv tb/trk_bench_pkg.sv tb/trk_bench_if.sv tb/ring_host.sv \
+                      tb/stream_monitor.sv tb/trk_bench_tests.sv tb/cicely_trk_tb.sv
+POWER_RTL           = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+POWER_LANE_OUT      = $(POWER_DIR)/trk_lane
+POWER_TOP_OUT       = $(POWER_DIR)/cicely_trk
+
+.PHONY: power-breakdown power-tables
+
+power-breakdown: $(POWER_DIR)/tables.rst
+
+# $(call power_session,step,level,out,def,lefs,libs) with settings in the environment
+power_session = POWER_STEP=$(1) POWER_LEVEL=$(2) POWER_OUT=$(3) POWER_DEF=$(4) POWER_LEFS='$(5)' \
+                POWER_LIBS='$(6)' POWER_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+                $(POWER_OPENROAD) $(CURDIR)/scripts/power_breakdown.tcl > $(3)/$(1).log 2>&1 \
+                || { grep -m 3 -E '^Error|ERROR' $(3)/$(1).log || tail -3 $(3)/$(1).log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------
+
+$(POWER_DIR)/views.done: $(wildcard $(POWER_LANE_DEF) $(POWER_TOP_DEF)) scripts/power_breakdown.tcl
+	@for input in $(POWER_LANE_DEF) $(POWER_TOP_DEF) $(POWER_LANE_LEF) $(POWER_LANE_LIB); do \
+	  test -f $$input || { echo "power breakdown: $$input is missing (make gds-lane views-lane eco-layout)"; exit 1; }; \
+	done
+	mkdir -p $(POWER_LANE_OUT) $(POWER_TOP_OUT)
+	$(call power_session,views,trk_lane,$(POWER_LANE_OUT),$(POWER_LANE_DEF),$(POWER_CELL_LEFS),\
+	  $(call asap7_libs,TT))
+	$(call power_session,views,cicely_trk,$(POWER_TOP_OUT),$(POWER_TOP_DEF),$(POWER_TOP_LEFS),\
+	  $(call asap7_libs,TT) $(SRAM_LIB) $(POWER_LANE_LIB))
+	touch $@
+
+# ----------------------------------------------------------------------
+# Workload runs
+# ----------------------------------------------------------------------
+
+$(POWER_DIR)/models/models.f: scripts/sim_models.sh
+	scripts/sim_models.sh $(KIT_MODELS) $(POWER_DIR)/models
+
+$(POWER_DIR)/netlist/activity.saif: $(POWER_DIR)/views.done $(POWER_DIR)/models/models.f \
+                                    $(POWER_SOURCE)/patched tools/power.mk
+	rm -rf $(POWER_DIR)/netlist && mkdir -p $(POWER_DIR)/netlist
+	{ cat $(POWER_DIR)/models/models.f; echo $(POWER_SOURCE)/tb/models/fakeram_256x64.sv; \
+	  echo $(POWER_LANE_OUT)/trk_lane.v; echo $(POWER_TOP_OUT)/cicely_trk.v; \
+	  echo $(POWER_SOURCE)/rtl/common/trk_pkg.sv; \
+	  for file in $(POWER_BENCH); do echo $(POWER_SOURCE)/$$file; done; } > $(POWER_DIR)/netlist/files.f
+	$(call power_netlist_run,$(POWER_DIR)/netlist,$(POWER_FROM_PS))
+	grep -q '^BENCH PASS' $(POWER_DIR)/netlist/sim.log
+
+$(POWER_DIR)/rtl/update_monitor.sv: $(POWER_DIR)/views.done scripts/power_breakdown.py
+	mkdir -p $(POWER_DIR)/rtl
+	python3 scripts/power_breakdown.py monitor --clock cicely_trk_tb.clk_core --top-scope cicely_trk_tb.dut \
+	  --netlist $(POWER_LANE_OUT)/trk_lane.v=cicely_trk_tb.dut.u_lane0 \
+	  --netlist $(POWER_TOP_OUT)/cicely_trk.v=cicely_trk_tb.dut --out $@
+
+$(POWER_DIR)/rtl/sim.log: $(POWER_DIR)/rtl/update_monitor.sv $(POWER_DIR)/models/models.f \
+                          $(POWER_SOURCE)/patched tools/power.mk
+	{ cat $(POWER_DIR)/models/models.f; echo $(POWER_SOURCE)/tb/models/fakeram_256x64.sv; \
+	  for file in $(POWER_RTL) $(POWER_BENCH); do echo $(POWER_SOURCE)/$$file; done; \
+	  echo $(POWER_DIR)/rtl/update_monitor.sv; } > $(POWER_DIR)/rtl/files.f
+	$(call power_rtl_run,$(POWER_DIR)/rtl)
+	grep -q '^BENCH PASS' $@
+
+# ----------------------------------------------------------------------
+# Power sessions
+# ----------------------------------------------------------------------
+# The lane's session writes lane 0 instance by instance and sums the
+# other seven lanes, each with its own activity.
+
+# The timer propagates no activity past the clock-to-output arcs of the
+# SRAM and the lane view, and drops the activity set on the nets behind
+# them, so that 750 repeaters behind the lanes' outputs counted zero.
+# The power session reads copies of the two views with these arcs made
+# combinational. Timing is not read from them.
+POWER_MACRO_LIBS    = $(POWER_DIR)/libs/fakeram_256x64.lib $(POWER_DIR)/libs/trk_lane_typical.lib
+
+$(POWER_DIR)/libs/%.lib: $(wildcard $(SRAM_LIB) $(POWER_LANE_LIB))
+	mkdir -p $(POWER_DIR)/libs
+	sed 's/timing_type : rising_edge;/timing_type : combinational;/' \
+	  $(filter %/$*.lib,$(SRAM_LIB) $(POWER_LANE_LIB)) > $@
+
+$(POWER_DIR)/power.done: $(POWER_DIR)/netlist/activity.saif $(POWER_MACRO_LIBS) scripts/power_breakdown.tcl
+	python3 scripts/power_breakdown.py activity --saif $< \
+	  --scope cicely_trk_tb/dut=$(POWER_TOP_OUT)/activity.tsv \
+	  $(foreach lane,$(POWER_LANES),--scope cicely_trk_tb/dut/u_lane$(lane)=$(POWER_LANE_OUT)/activity_lane$(lane).tsv)
+	POWER_SDC=$(LANE_SDC) POWER_SPEF=$(POWER_LANE_OUT)/trk_lane.spef \
+	  POWER_ACTIVITY='$(foreach lane,$(POWER_LANES),u_lane$(lane) $(POWER_LANE_OUT)/activity_lane$(lane).tsv)' \
+	  $(call power_session,power,trk_lane,$(POWER_LANE_OUT),$(POWER_LANE_DEF),$(POWER_CELL_LEFS),\
+	    $(call asap7_libs,TT))
+	POWER_SDC=$(TOP_SDC) POWER_SPEF=$(POWER_TOP_OUT)/cicely_trk.spef \
+	  POWER_ACTIVITY='dut $(POWER_TOP_OUT)/activity.tsv' \
+	  $(call power_session,power,cicely_trk,$(POWER_TOP_OUT),$(POWER_TOP_DEF),$(POWER_TOP_LEFS),\
+	    $(call asap7_libs,TT) $(POWER_MACRO_LIBS))
+	touch $@
+
+# ----------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------
+# Where POWER_REPORT_EDIT names a sed script of tests/cases, the tables
+# read an edited copy of the lane's power report and must fail.
+
+POWER_LANE_REPORT   = $(if $(POWER_REPORT_EDIT),$(POWER_DIR)/edited/instances.tsv,$(POWER_LANE_OUT)/instances.tsv)
+
+$(POWER_DIR)/tables.rst: $(POWER_DIR)/power.done $(POWER_DIR)/rtl/sim.log scripts/power_breakdown.py
+	$(MAKE) --no-print-directory power-tables
+
+power-tables:
+	$(if $(POWER_REPORT_EDIT),mkdir -p $(POWER_DIR)/edited && \
+	  sed -f $(CURDIR)/$(POWER_REPORT_EDIT) $(POWER_LANE_OUT)/instances.tsv > $(POWER_LANE_REPORT))
+	python3 scripts/power_breakdown.py tables --run $(POWER_RUN) \
+	  --lane $(POWER_LANE_OUT) --lane-instances $(POWER_LANE_REPORT) --top $(POWER_TOP_OUT) \
+	  --lane-activity $(POWER_LANE_OUT)/activity_lane0.tsv \
+	  --lane-rtl-scope cicely_trk_tb.dut.u_lane0 --top-rtl-scope cicely_trk_tb.dut \
+	  $(foreach lef,$(POWER_CELL_LEFS) $(SRAM_LEF) $(POWER_LANE_LEF),--lef $(lef)) \
+	  --updates $(POWER_DIR)/rtl/sim.log --netlist-log $(POWER_DIR)/netlist/sim.log \
+	  $(if $(POWER_FROM_PS),--from-ps $(POWER_FROM_PS)) \
+	  --limits signoff/cicely_trk.limits.toml \
+	  $(if $(wildcard $(POWER_SIGNOFF_LANE)),--signoff-lane $(POWER_SIGNOFF_LANE)) \
+	  $(if $(wildcard $(POWER_SIGNOFF_TOP)),--signoff-top $(POWER_SIGNOFF_TOP)) \
+	  --out $(if $(POWER_REPORT_EDIT),$(POWER_DIR)/edited/tables.rst,$(POWER_DIR)/tables.rst) \
+	  --summary $(if $(POWER_REPORT_EDIT),$(POWER_DIR)/edited/summary.json,$(POWER_DIR)/summary.json)
