@@ -1403,8 +1403,290 @@ estimates.
 |                        |                              |                            | from the sign-off runs |
 +------------------------+------------------------------+----------------------------+------------------------+
 
+------------------------------
+18 Power recovery, release 1.2
+------------------------------
+
+Release 1.2 lowers the block's power at the same clocks, function and
+floorplan, mainly by stopping the clock of registers that hold their
+value. This section is its plan. Its figures come from the power
+breakdown of release 1.1 ("Power breakdown of release 1.1", runs P1 and
+P2), which measured the signed-off layouts L6 and E10 at TT, mode func,
+over the workload run of the testbench, and counts the SRAMs as the
+sign-off does. Every saving below is an estimate for that run.
+
+18.1 Where the power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 1.1 is summarized in the following table (run
+P1, whole workload run).
+
+==================================  ============  ===========
+Part                                Power (mW)    Share
+==================================  ============  ===========
+lane, register clock pins           4.64          61% of lane
+lane, clock tree and clock nets     2.00          26% of lane
+lane, combinational logic           0.65          8.5% of lane
+lane, register data and outputs     0.32          4% of lane
+lane, leakage                       0.01          0.15% of lane
+lane, total (lane 0)                7.61
+eight lanes                         60.71         75% of block
+SRAMs, stated 3.0 mW each           12.00         15% of block
+SRAMs, Liberty view                 4.81          6% of block
+top's own cells                     3.14          4% of block
+block                               80.66
+==================================  ============  ===========
+
+Clocking takes 87% of a lane. Of the lane's 4,845 clk_core flops, 2,354
+load at an epoch, on a configuration write or on the status handshake,
+in fewer than 0.05% of the core cycles. Of these, 1,202 take every core
+edge and the 1,152 shadow registers every edge of their bank gate. Only
+the accumulator banks and the loop engine's satellites are behind clock
+gates (section 16), and these gates are open far longer than their
+registers load. A bank gate is open in the bank's two read and two
+write cycles of every running sample, for its accumulators and its
+shadow registers alike. A satellite gate is open on every clk_half edge
+while the satellite's L1 runs. The SRAMs' Liberty power is clock power,
+drawn on every edge whether the macro is accessed or not.
+
+A lane that tracks two satellites on both bands draws 9.24 mW (run P2),
+21% more than the workload's average, because the workload's channels
+are stopped for its first third and its L2 channels run for 44% of it.
+
+18.2 What stays
+~~~~~~~~~~~~~~~
+
+Release 1.2 keeps the following, and the bench judges it unchanged:
+
+- the outline, the pins and the pin order of the lane and the top, and
+  the floorplan of section 14, with the power grid of section 15,
+- the clocks and their periods, the modes and the ports,
+- the function at the ports, cycle for cycle, in both modes,
+- every target of the requirements, the sign-off limits and the
+  specification's budgets, among them the insertion, skew and offset
+  limits of section 11,
+- the testbench and its workload run, which give the release's power,
+- the SRAMs' stated 3.0 mW each.
+
+18.3 Clock gates on register groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new gate pays where its registers' clock pins and leaf clock net draw
+more than the gate. In run P1 an ungated clk_core flop draws 1.23 uW at
+its clock pin and 0.33 uW of its leaf net, and a gate with its enable
+logic about 2 uW (the bank gates draw 1.5 to 1.9 uW). A group of n flops
+that is clocked in a share d of the cycles therefore saves about
+n x 1.56 x (1 - d) - 2 uW, so a gate pays for every group of four or
+more flops that idles in more than half the cycles. Every group below
+has at least 16 flops and idles in more than 85% of the cycles, except
+L11, which idles in 45%. One gate
+serves the registers of a unit that load on the same condition, and a
+gate is split only where its sinks lie apart (section 18.4).
+
+The lane's gates are given in the following table. The saving of each
+is its flops' clock pin and leaf net power in run P1, less their power
+at the new enable's share and the gates' own, per lane.
+
+===  ======================================  =====  ===================================  =======  =====  ===========
+ID   Registers                               Flops  Enable (with core reset)             Clocked  Gates  Saving (uW)
+===  ======================================  =====  ===================================  =======  =====  ===========
+L1   bank shadows, one gate per bank         1,152  the bank's read cycles of an         0.03%    4      499
+                                                    epoch sample
+L2   bank accumulators, taps 0 to 3 and 4    1,152  the bank's write cycle of each       5 to 8%  8      362
+     and 5 of each bank                             tap pair
+L3   channel configuration per satellite     556    the START_L1 capture and the two     0.03%    2      866
+     (armed configuration, start words)             cycles after it
+L4   channel boundary loads per satellite    368    the boundary, an armed or written    0.03%    2      582
+     (active configuration, biases, flags)          command, the ring reset
+L5   status snapshot                         232    the handshake's take                 1.6%     1      350
+L6   carrier NCO per band-channel, code      546    the running channel's sample step,   5 to 8%  6      752
+     NCO, history and P-code per satellite          start load and word load
+L7   sample pipeline stages (mixer, table,   254    the stage's strobe                   12.5%    4      326
+     windows, counters, operands)
+L8   loop engine satellites (existing        554    the engine working on the            0.5%     0      290
+     gates, clk_half)                               satellite
+L9   loop engine datapath (clk_half)         353    the engine busy                      1.0%     1      283
+L10  bias receiver (clk_half)                185    a bias byte arriving                 0.6%     1      145
+L11  correlator tap units                    440    a read cycle of a running channel    55%      4      299
+===  ======================================  =====  ===================================  =======  =====  ===========
+
+L1 and L2 replace the four bank gates, so the lane gains 29 clock gates,
+and the gates save 4.75 mW of its 7.61 mW.
+L11 saves only while channels are stopped, and nothing in a lane that
+tracks on all four band-channels. L8 changes the enable of the existing
+satellite gates, whose registers load only while the engine works on
+their satellite.
+
+The top's gates are given in the following table, in the same terms.
+
+===  ======================================  =====  ===================================  =======  =====  ===========
+ID   Registers                               Flops  Enable (with core reset)             Clocked  Gates  Saving (uW)
+===  ======================================  =====  ===================================  =======  =====  ===========
+T1   the four SRAMs' clock pins              -      the macro's chip enable              0.5 to   4      4,100
+                                                                                         15%
+T2   table registers, core side              138    the table handshake's take           0.1%     1      223
+T3   status snapshot                         81     the handshake's take                 1.6%     1      136
+T4   bias link bytes                         72     a bias frame being sent              5%       1      113
+T5   report link registers                   136    the link's report beat, per link     7%       8      198
+T6   sample pipeline (west, central,         96     the sample strobe of the stage       12.5%    3      349
+     column registers)
+T7   bias engine words and frame queue       423    the stage holding a report           1%       6      339
+     (clk_half)
+T8   collector word registers (clk_qtr)      512    the link's word being assembled      7%       8      182
+===  ======================================  =====  ===================================  =======  =====  ===========
+
+T1 rests on the SRAM's Liberty view, which charges 2.69 pJ on every
+clock cycle. The chip enable is high in 15% and 8% of the dump buffers'
+cycles and below 1% of the bias SRAMs' (run P1), and read data is
+captured in the cycle after an access, so a gated clock changes no read.
+T6 holds the sample pipeline's data between strobes. The lanes' port
+registers load only on the strobe, so the lanes see the same samples.
+Its saving counts the pipeline's data nets, which the bench switches on
+every cycle, and would be smaller with a front end that changes its
+samples once per sample.
+
+18.4 Gated clock tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new gate is placed among its sinks and takes the place of a leaf
+buffer, so that a sink sees the same number of stages from the lane's
+clock pin as today. A gate of up to about 24 sinks drives them directly,
+and a larger group gets one level of leaf buffers below its gate, sized
+for slew alone, since they switch only when the gate is open. The tree
+above the gates then serves about 30 gates and 300 ungated sinks on a
+lane's clk_core instead of 4,845 sinks. The lane's clock stays on M4 to M6 with
+double spacing, where wires are a third of the clk_core clock
+capacitance (1,113 of 3,357 fF in run P1). The shared part of the lane's
+tree draws 0.99 mW and the top's 0.54 mW today, and a quarter of each,
+0.25 mW a lane and 0.11 mW in the top, is taken as the saving of the
+smaller tree.
+
+18.5 Sizing and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells off the critical paths are not resized or moved to another
+threshold in release 1.2. Leakage is 0.012 mW a lane and 0.02 mW in the
+top's cells at TT (0.15% of the lane), and SLVT cells are 2.6% of the
+cells, so no threshold change can save more than a few uW a lane. The
+lane's repeaters and inverters off the clock draw 0.36 mW, of which a
+downsizing might save a tenth, at the cost of the lane's setup margin.
+The new gates and their enable logic use RVT and LVT cells.
+
+18.6 Effects on timing, scan, area and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every enable is launched by registers of the gate's own level and
+clock, and its gating check at the gate is timed at 941 ps like every
+core path. The depth of each enable is given in the following table, in
+logic levels from the launching registers.
+
+==========  ================================================  ======
+Gates       Enable path                                       Levels
+==========  ================================================  ======
+L1          read phase and epoch operand registers            2
+L2          write group register                              1
+L3          command valid, satellite and bits registers       3
+L4          strobe, epoch, armed command registers            3
+L5, T3      handshake registers                               2
+L6          sample step, run state, sample index (apply)      5
+L7          stage strobe register                             1
+L8, L9      busy and step registers (clk_half, 1,882 ps)      2
+L10         bias valid and byte index registers (clk_half)    3
+L11         read phase and run operand registers              4
+T1          the SRAM's chip enable logic                      as now
+T2 to T8    stage valid and strobe registers                  1 to 3
+==========  ================================================  ======
+
+At about 30 ps a level at SS, the deepest enable arrives about 200 ps
+after its launch, against a check that ends one period later less the
+gate's earlier clock. The gates' checks thus keep several hundred ps of
+slack, while the lane's worst setup slack (+75.1 ps in L6) is on data
+paths that the gates leave as they are. T1's gate samples the chip
+enable one gate stage before the macro's clock edge, so that path loses
+the gate's delay from its margin. Its timing rests on the SRAM's
+typical-only view.
+
+The effects on the clock, hold, scan, area and IR drop are given in the
+following table, against the measured figures of release 1.1 and the
+limits.
+
+=============================  ==========================  ==========================================  =============
+Figure                         Release 1.1                 Release 1.2, expected                       Limit
+=============================  ==========================  ==========================================  =============
+insertion, clk_core (SS)       450.8 ps                    same stage count, about 450 ps; at most     595 ps
+                                                           one gate stage (60 ps) more where a gate
+                                                           can't replace a leaf buffer
+insertion, divided (SS)        455.6 ps                    unchanged                                   714 ps
+skew in a lane (FF)            14.1 ps                     balanced as today, under 30 ps              80 ps
+skew across the block (FF)     44.2 ps                     balanced as today                           100 ps
+core-to-divided offset         within the skew above       gated core sinks balanced with the          40 ps
+                                                           divided sinks, as the bank gates are now
+hold (FF), lane and top        +8.4 ps, +9.1 ps            repaired by the flow, about 0.05 mW of      0 ps
+                                                           hold buffers counted against the saving
+scan                           35 chains, 100 MHz shift    test enable of every new gate on scan_en,   full scan
+                                                           the few new strobe registers in the lane
+                                                           chains
+lane cell area, utilization    4,386 um2, 57.8%            about +14 um2, about 58.0%                  58%, outline
+                                                                                                       kept
+top cells in the strip         about 2,100 um2             about +12 um2                               strip kept
+static IR drop, lane           0.10%                       lower with the lane's current               1.0%
+static IR drop, top            1.82% (VDD), at the bias    lower, the SRAM's clock power gated         2.0%
+                               accumulator SRAM
+=============================  ==========================  ==========================================  =============
+
+Every new gate has its test enable on ``scan_en``, like the bank and
+satellite gates, so shift clocks every flop at 100 MHz, and the case
+value of ``scan_en`` stays off the gates' test enables in shift timing
+(section 13). The new registers that delay the START_L1 capture are
+scan flops. The gated registers switch together when their gate opens,
+which the static IR check does not see.
+
+18.7 Building the releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` stays release 1.0 and ``eco/`` holds release 1.1's patches, so
+that make rebuilds T14 and E10 as today. Release 1.2's RTL changes are
+patches in a folder of their own, which make applies after release
+1.1's patches to a copy of the tree. No bench change is made. From that
+copy, make builds a new lane layout and a new top layout in a build
+folder of their own, with the same flow scripts and floorplan, since
+the new gates change the clock tree of both levels, which an ECO on E10
+can't rebuild. New sign-off configurations of both levels include the
+same limits files, add a ``[frozen]`` table against release 1.1's
+layouts for the ports, pins, pin order and outline, and carry the power
+targets of section 18.8 as goals. ``make signoff`` keeps judging release
+1.1 until release 1.2 replaces it, and ``make power-breakdown`` measures
+release 1.2 on the same workload run when its layouts are given. Each
+changed unit is proven equal to release 1.1's by equivalence, as the
+bias receiver's change was ("Bias receiver bytes at constant offsets",
+section 3), except L11, T4, T5 and T6, whose registers hold other values
+in idle cycles and are judged at the ports by the bench.
+
+18.8 Targets
+~~~~~~~~~~~~
+
+The power targets of release 1.2 on the workload run, at TT and mode
+func, are given in the following table.
+
+============================  ===========  ============  ========  ======
+Figure                        Release 1.1  Estimate 1.2  Target    Margin
+============================  ===========  ============  ========  ======
+lane (lane 0, sign-off run)   7.62 mW      2.7 mW        3.2 mW    0.5 mW
+block (sign-off's counting)   80.87 mW     36 mW         42 mW     6 mW
+============================  ===========  ============  ========  ======
+
+The lane's estimate is 7.61 mW less the gates' 4.75 mW and the tree's
+0.25 mW, plus 0.1 mW for the enable logic, the new registers and hold
+repair. The block's is eight such lanes (21.6 mW), the top's cells at
+1.55 mW, the SRAMs' Liberty power at 0.71 mW and the stated 12.0 mW.
+The lane's margin covers an error of a tenth in its saving, and the
+block's adds 2 mW for the SRAM gates' reliance on the SRAM's view. A
+lane that tracks on all four band-channels is expected at about 3.8 mW
+(run P2 less the same measures, L11 aside). The requirements set no power or battery target,
+so these targets are the specification's own.
+
 -------------
-18 References
+19 References
 -------------
 
 The documents cited are listed in the following table, by title and section.
