@@ -722,7 +722,8 @@ table.
 |                                  | the lane's bit set. The next epoch is accepted once    |
 |                                  | the completion has ended and the report window has     |
 |                                  | passed, which at FILL_TIMEOUT = 896 and one lane       |
-|                                  | missing is 928 cycles after the delivery.              |
+|                                  | missing is 929 cycles after the delivery (the          |
+|                                  | completion's end, 896 + 9 + 24).                       |
 +----------------------------------+--------------------------------------------------------+
 | A lane stops in the middle of    | The words it sent are written and the rest are marked  |
 | its slot.                        | missing. A word cut short is not taken.                |

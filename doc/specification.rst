@@ -222,7 +222,9 @@ register (cycle 1), a register in the middle of the central channel (cycle
 3) and the lane's port register (cycle 4). Every lane therefore registers
 each sample on the same core cycle, the fourth after the pin.
 ``sample_strobe`` marks a sample for one core cycle, and strobes are at
-least eight core cycles apart. The sample registers load only on a strobe.
+least eight core cycles apart. The top's pipeline registers take the sample
+pins at every core edge, and the lane's port registers load only on a
+strobe.
 
 The epoch strobe is captured by a ``clk_qtr`` register at the west edge, at
 the ``clk_qtr`` edge Q. The epoch is accepted unless the collector is busy
