@@ -268,3 +268,195 @@ timeout, late words against the next fill, a timeout behind a stalled
 stream, mid-fill writes of the limit, each reset alone in each state, and
 bias frames for late satellite reports, which reach the lane before its
 next boundary in every case worked.
+
+Review of the release 1.2 power plan
+------------------------------------
+
+The plan of release 1.2 (the Cicely-TRK tracking array specification,
+section 18) was reviewed before any of its RTL was written, by one
+reviewer who had only the requirements, the specification and the plan.
+The reviewer worked a satellite stopped while the other runs, bias frames
+and report slots followed by idle links, each reset alone with a group
+gated, the start loads of START_L1 and START_L2, the first report after
+a core reset, ring writes in flight, scan, and the enables' timing, and
+recomputed the plan's budgets and figures. Each finding was then checked
+against the RTL of release 1.1, since the reviewer could not see it. The
+findings are listed in the following table (G for gating), each with its
+fix, which is now part of the plan, and the run that is to cover it. No
+finding is closed yet, because the covering runs are runs of release
+1.2.
+
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| ID       | Failing case                       | Severity      | Fix                              | Test or run              |
++==========+====================================+===============+==================================+==========================+
+| G1       | Satellite B is stopped at boundary | high          | CG-L11 has a read-stage gate,    | New test of release 1.2: |
+|          | n while A runs. CG-L11 was to open |               | open in a read cycle of a        | a STOP of one satellite  |
+|          | only in the read cycles of a       |               | running channel or of an epoch   | while the other runs,    |
+|          | running channel, so in B's reads   |               | sample, and a sum-stage gate,    | with the stopped         |
+|          | of the epoch sample the tap units  |               | open in the following sum cycle  | band-channels' words     |
+|          | kept A's sums and B's banks were   |               | (8 gates, 290 uW). CG-L2 is      | zero in the next two     |
+|          | not cleared. The packet of         |               | unchanged.                       | packets. Equivalence of  |
+|          | boundary n + 1 carried nonzero     |               |                                  | CG-L2.                   |
+|          | words for B. Held for CG-L11,      |               |                                  |                          |
+|          | whose base and operand registers   |               |                                  |                          |
+|          | form a stopped channel's zero in   |               |                                  |                          |
+|          | the RTL. Did not hold for CG-L2,   |               |                                  |                          |
+|          | whose registered write group is    |               |                                  |                          |
+|          | set for every read of an epoch     |               |                                  |                          |
+|          | sample. The result register loads  |               |                                  |                          |
+|          | one cycle after the read, so a     |               |                                  |                          |
+|          | gate on read cycles alone would    |               |                                  |                          |
+|          | also have lost the last sum before |               |                                  |                          |
+|          | a stopped channel.                 |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G2       | The valid bits of the top's bias   | high          | An enable covers every edge at   | New test: a single bias  |
+|          | link registers (CG-T4) and report  |               | which a register returns to its  | frame followed by idle,  |
+|          | link registers (CG-T5) stayed at 1 |               | idle value. CG-T4 also opens     | two frames with a gap,   |
+|          | behind gates that closed with the  |               | while a valid bit is set, CG-T8  | and two consecutive      |
+|          | transfer, so a lane framed copies  |               | while a beat count is not 0 or a | epochs with all lanes,   |
+|          | of the last byte and the collector |               | word is complete, and CG-L10     | checking packet words    |
+|          | counted a stale beat. Held. Both   |               | while the byte index is not 0.   | and the bias             |
+|          | groups load on every core cycle in |               | CG-T5 stays ungated (G5), and    | accumulator.             |
+|          | the RTL and clear their valid bits |               | the top's saving drops by 198    |                          |
+|          | on the edge after the last byte or |               | uW.                              |                          |
+|          | beat. The collector's beat counts  |               |                                  |                          |
+|          | and word-complete flags (CG-T8)    |               |                                  |                          |
+|          | and the lane's byte index (CG-L10) |               |                                  |                          |
+|          | return to idle in the same way.    |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G3       | TBL_RDATA's core copy is a         | high          | CG-T2 opens on the take, the     | New test: a table read   |
+|          | clk_core register cleared by the   |               | read's return and the ring reset | of a nonzero entry, a    |
+|          | ring reset alone. It loads when    |               | as seen on clk_core. CG-L5 and   | ring reset alone, then   |
+|          | the engine's done meets a read     |               | CG-T3 add the ring reset. The    | TBL_RDATA as the first   |
+|          | request, which can be several half |               | savings are unchanged.           | access, and a host read  |
+|          | cycles after the take. With CG-T2  |               |                                  | while the engine delays  |
+|          | open only on the take and core     |               |                                  | the grant.               |
+|          | reset, a ring reset alone left the |               |                                  |                          |
+|          | old read data. Held. The status    |               |                                  |                          |
+|          | snapshots of the lane and the top  |               |                                  |                          |
+|          | (CG-L5, CG-T3) are also cleared by |               |                                  |                          |
+|          | the ring reset alone.              |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G4       | The start loads of START_L1 and    | high (did not | No change to the enable. The     | Equivalence of the loop  |
+|          | START_L2 at the boundary would be  | hold)         | plan states that the start       | engine. New test:        |
+|          | lost with CG-L8 open only while    |               | values are applied in the        | START_L1 on a satellite  |
+|          | the engine works on the satellite. |               | engine's pass.                   | that tracked before with |
+|          | Did not hold. The RTL applies the  |               |                                  | another Doppler, with    |
+|          | start values (Doppler state, loop  |               |                                  | L1_WORD checked after    |
+|          | output, code adjustment, residual  |               |                                  | sample 32.               |
+|          | and lock counts) in the engine's   |               |                                  |                          |
+|          | pass after the boundary, from the  |               |                                  |                          |
+|          | started flags that the boundary    |               |                                  |                          |
+|          | sets, and these registers load     |               |                                  |                          |
+|          | nowhere else.                      |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G5       | First receiving stages. The bias   | medium        | CG-T7's queue opens on the       | New test: the first      |
+|          | engine's queue (CG-T7) opened only |               | satellite toggle, a qtr-to-half  | report after a core      |
+|          | while a stage held a report, so a  |               | crossing. CG-T5 stays ungated.   | reset gets its bias      |
+|          | satellite word that found the      |               | CG-L10 takes its enable from the | frame, and epoch strobes |
+|          | queue empty, such as the first     |               | port register. The plan's enable | at all four core phases, |
+|          | after a reset, was never taken.    |               | table names every crossing term. | so that lanes start at D |
+|          | Held, since the queue loads on the |               |                                  | and D + 1, with no fill  |
+|          | collector's clk_qtr toggle. The    |               |                                  | timeout.                 |
+|          | top's report link registers        |               |                                  |                          |
+|          | (CG-T5) have no earlier register   |               |                                  |                          |
+|          | on the top's side. Held. For the   |               |                                  |                          |
+|          | lane's bias receiver (CG-L10) the  |               |                                  |                          |
+|          | case did not hold, because its     |               |                                  |                          |
+|          | data come from the lane's clk_core |               |                                  |                          |
+|          | bias port register, which can also |               |                                  |                          |
+|          | open its gate as a core-to-half    |               |                                  |                          |
+|          | crossing.                          |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G6       | Every clk_core group has more than | medium        | The tree above the gates, which  | The clock table of the   |
+|          | 24 sinks per gate, so 4,700 of     |               | serves 37 gates and 145 sinks,   | release 1.2 layouts at   |
+|          | 4,845 clk_core sinks gained the    |               | is built one buffer level        | both corners, and the    |
+|          | gate's stage and the budget of     |               | shallower. The lane's 250 ps are | core-to-divided offset   |
+|          | section 11.3 became 640 ps against |               | split as 130 ps above the gates, | in sign-off timing.      |
+|          | 595 ps. Held for the budget. The   |               | 60 ps for the gate and 60 ps     |                          |
+|          | measured 450.8 ps plus a stage     |               | below it, and the divided        |                          |
+|          | would still fit.                   |               | clocks' 130 ps as 30, 60 and 40  |                          |
+|          |                                    |               | ps. Ungated sinks, in the lane   |                          |
+|          |                                    |               | and in the top, get a buffer at  |                          |
+|          |                                    |               | the gates' level.                |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G7       | At 58% the lane core leaves 12.6   | low           | The table gives the floorplan    | Floorplan utilization    |
+|          | um2 above 4,385.8 um2, the plan's  |               | budget (about +23 um2, 58.1%,    | check of the release 1.2 |
+|          | +14 um2 gives 58.02%, and no area  |               | against 58.5%) and the routed    | lane, and its sign-off.  |
+|          | was counted for hold buffers. The  |               | area with a hold buffer on each  |                          |
+|          | case as stated does not arise. The |               | of the 1,152                     |                          |
+|          | floorplan check accepts 57.5 to    |               | accumulator-to-shadow paths at   |                          |
+|          | 58.5% for the scan netlist before  |               | most (about +90 um2, 60.4%),     |                          |
+|          | tree and hold buffers, and release |               | within the kept outline. CG-L1   |                          |
+|          | 1.1's routed lane already stands   |               | and CG-L2 of a bank hang from    |                          |
+|          | at 59.2%. The plan's table gave    |               | one buffer.                      |                          |
+|          | the wrong limit and left the       |               |                                  |                          |
+|          | routed area out.                   |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G8       | No bench change was allowed, yet   | medium        | The existing runs and the        | The cases of G1 to G5.   |
+|          | CG-L11, CG-T4 and CG-T6 are judged |               | workload run stay as they are. A |                          |
+|          | by the bench alone, and the        |               | new test of release 1.2 adds     |                          |
+|          | workload run holds no stop         |               | directed cases written from the  |                          |
+|          | followed by two boundaries and no  |               | specification, listed in the     |                          |
+|          | link left idle after a single      |               | plan.                            |                          |
+|          | transfer. Held.                    |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G9       | The top's IR drop was expected to  | low           | The expected top drop is about   | IR analysis of the       |
+|          | fall with the SRAM clocks gated,   |               | 1.8%, set by the stated SRAM     | release 1.2 top.         |
+|          | but the analysis counts the stated |               | power.                           |                          |
+|          | 3 mW per SRAM, which the plan      |               |                                  |                          |
+|          | keeps. Held.                       |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G10      | 2.69 pJ a cycle gives 4.29 mW at   | low           | The Liberty power is split into  | Power breakdown of       |
+|          | the SRAMs' clock pins, while the   |               | 4.29 mW at the clock pins and    | release 1.2.             |
+|          | plan called all 4.81 mW of their   |               | 0.52 mW of leakage. CG-T1's      |                          |
+|          | Liberty power clock power. Held.   |               | saving of 4,100 uW and the 0.71  |                          |
+|          | The other 0.52 mW is the macros'   |               | mW that remains stand.           |                          |
+|          | leakage (Power breakdown of        |               |                                  |                          |
+|          | release 1.1, section 2).           |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G11      | CG-L6's enable sources were given  | low           | These sources are added, and the | Equivalence of the NCO   |
+|          | as sample step, run state and      |               | path is counted at 6 levels.     | units. New test,         |
+|          | sample index, but the start load   |               |                                  | START_L1 case.           |
+|          | acts at the boundary while the run |               |                                  |                          |
+|          | state is still 0. Held. In the RTL |               |                                  |                          |
+|          | it needs the strobe and epoch port |               |                                  |                          |
+|          | registers and the armed start and  |               |                                  |                          |
+|          | stop registers.                    |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G12      | The plan said that every enable    | low           | The paragraph and the enable     | Timing reports of the    |
+|          | comes from the gate's own clock    |               | table give each gate's check     | gating checks in func    |
+|          | and is checked at 941 ps. Held.    |               | period and name the crossing     | mode.                    |
+|          | The clk_half and clk_qtr gates get |               | terms and the pin.               |                          |
+|          | 1,882 and 3,765 ps, the terms of   |               |                                  |                          |
+|          | CG-T2, CG-T4, CG-T7, CG-T8, CG-L10 |               |                                  |                          |
+|          | and every divided gate's core      |               |                                  |                          |
+|          | reset are crossings, and CG-T6's   |               |                                  |                          |
+|          | west stage is enabled by the       |               |                                  |                          |
+|          | sample_strobe pin.                 |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+| G13      | Gate IDs L6 and T1 to T8 clashed   | low           | The gates are CG-L1 to CG-L11    | Document only.           |
+|          | with layout names, two sentences   |               | and CG-T1 to CG-T8, release 1.1  |                          |
+|          | named different layouts as release |               | is named as L6, T14 as the ECO's |                          |
+|          | 1.1, "fewer than 0.05%" read as    |               | start and E10, the share is      |                          |
+|          | covering the snapshot's 1.6%, and  |               | stated for new values, and run   |                          |
+|          | the targets used the sign-off's    |               | P1 is the one baseline.          |                          |
+|          | 7.62 and 80.87 mW beside run P1's  |               |                                  |                          |
+|          | 7.61 and 80.66 mW. Held.           |               |                                  |                          |
++----------+------------------------------------+---------------+----------------------------------+--------------------------+
+
+The reviewer also worked cases that held. A ring write in flight ends
+before the next ring write can land, even with the START_L1 capture
+delayed by a cycle. A core reset opens every gate at the edge at which
+its flops reset, provided that each gate takes the same registered copy
+of the reset as its flops, which the plan now states. The first sample
+after a start or a boundary is correlated and loaded as before. Scan
+shift clocks every flop through the gates' test enables, and the
+divided-clock enables keep several hundred ps in time. Hold beside the
+ungated flops is repaired by the flow, the gate stage fits the divided
+clocks' 714 ps, and CG-T1 passes exactly the edges at which the macros
+sample their chip enable. The power figures were recomputed after the
+fixes: the lane's gates save 4,745 uW, the top's 1,342 uW besides
+CG-T1's 4,100 uW, and the estimates are 2.72 mW a lane against the 3.2
+mW target, 36.2 mW for the block against 42 mW, and about 3.8 mW for a
+lane that tracks on all four band-channels.

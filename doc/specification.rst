@@ -1415,7 +1415,9 @@ value. This section is its plan. Its figures come from the power
 breakdown of release 1.1 ("Power breakdown of release 1.1", runs P1 and
 P2), which measured the signed-off layouts L6 and E10 at TT, mode func,
 over the workload run of the testbench, and counts the SRAMs as the
-sign-off does. Every saving below is an estimate for that run.
+sign-off does. Every saving below is an estimate for that run. The gates
+are named CG-L1 to CG-L11 in the lane and CG-T1 to CG-T8 in the top, so
+that L6, T14 and E10 remain the names of layouts.
 
 18.1 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1434,22 +1436,27 @@ lane, leakage                       0.01          0.15% of lane
 lane, total (lane 0)                7.61
 eight lanes                         60.71         75% of block
 SRAMs, stated 3.0 mW each           12.00         15% of block
-SRAMs, Liberty view                 4.81          6% of block
+SRAMs, Liberty view, clock pins     4.29          5.3% of block
+SRAMs, Liberty view, leakage        0.52          0.6% of block
 top's own cells                     3.14          4% of block
 block                               80.66
 ==================================  ============  ===========
 
 Clocking takes 87% of a lane. Of the lane's 4,845 clk_core flops, 2,354
 load at an epoch, on a configuration write or on the status handshake,
-in fewer than 0.05% of the core cycles. Of these, 1,202 take every core
-edge and the 1,152 shadow registers every edge of their bank gate. Only
+and take a new value in fewer than 0.05% of the core cycles, although
+the status snapshot is loaded on every take of its handshake (1.6%). Of
+these, 1,202 take every core edge and the 1,152 shadow registers every
+edge of their bank gate. Only
 the accumulator banks and the loop engine's satellites are behind clock
 gates (section 16), and these gates are open far longer than their
 registers load. A bank gate is open in the bank's two read and two
 write cycles of every running sample, for its accumulators and its
 shadow registers alike. A satellite gate is open on every clk_half edge
-while the satellite's L1 runs. The SRAMs' Liberty power is clock power,
-drawn on every edge whether the macro is accessed or not.
+while the satellite's L1 runs. The SRAMs' Liberty view charges 2.69 pJ
+at the clock pin on every cycle, whether the macro is accessed or not.
+This gives 4.29 mW for the two dump buffers on clk_qtr and the two bias
+SRAMs on clk_half, and the remaining 0.52 mW is leakage.
 
 A lane that tracks two satellites on both bands draws 9.24 mW (run P2),
 21% more than the workload's average, because the workload's channels
@@ -1467,7 +1474,8 @@ Release 1.2 keeps the following, and the bench judges it unchanged:
 - every target of the requirements, the sign-off limits and the
   specification's budgets, among them the insertion, skew and offset
   limits of section 11,
-- the testbench and its workload run, which give the release's power,
+- the testbench's existing runs, among them the workload run, which
+  gives the release's power,
 - the SRAMs' stated 3.0 mW each.
 
 18.3 Clock gates on register groups
@@ -1479,69 +1487,122 @@ its clock pin and 0.33 uW of its leaf net, and a gate with its enable
 logic about 2 uW (the bank gates draw 1.5 to 1.9 uW). A group of n flops
 that is clocked in a share d of the cycles therefore saves about
 n x 1.56 x (1 - d) - 2 uW, so a gate pays for every group of four or
-more flops that idles in more than half the cycles. Every group below
-has at least 16 flops and idles in more than 85% of the cycles, except
-L11, which idles in 45%. One gate
-serves the registers of a unit that load on the same condition, and a
-gate is split only where its sinks lie apart (section 18.4).
+more flops that idles in more than half the cycles. Every gated group
+below has at least 16 flops and idles in more than 85% of the cycles, except
+the tap units of CG-L11, which idle in 45%. One gate serves the
+registers of a unit that load on the same condition, and a gate is
+split only where its sinks lie apart (section 18.4).
+
+An enable covers every cycle in which a register of its group would take
+a value other than the one it holds. This includes the edge at which a
+valid bit, a byte index, a beat count or a completion flag returns to
+its idle value. A register that receives data from another clock or
+level is gated only where a register before it can open the gate in
+time, and such terms are crossings (section 18.6). Each gate takes the
+same registered copy of the core reset as its flops, so that the gate
+opens at the edge at which they reset and at no later one.
 
 The lane's gates are given in the following table. The saving of each
 is its flops' clock pin and leaf net power in run P1, less their power
 at the new enable's share and the gates' own, per lane.
 
-===  ======================================  =====  ===================================  =======  =====  ===========
-ID   Registers                               Flops  Enable (with core reset)             Clocked  Gates  Saving (uW)
-===  ======================================  =====  ===================================  =======  =====  ===========
-L1   bank shadows, one gate per bank         1,152  the bank's read cycles of an         0.03%    4      499
-                                                    epoch sample
-L2   bank accumulators, taps 0 to 3 and 4    1,152  the bank's write cycle of each       5 to 8%  8      362
-     and 5 of each bank                             tap pair
-L3   channel configuration per satellite     556    the START_L1 capture and the two     0.03%    2      866
-     (armed configuration, start words)             cycles after it
-L4   channel boundary loads per satellite    368    the boundary, an armed or written    0.03%    2      582
-     (active configuration, biases, flags)          command, the ring reset
-L5   status snapshot                         232    the handshake's take                 1.6%     1      350
-L6   carrier NCO per band-channel, code      546    the running channel's sample step,   5 to 8%  6      752
-     NCO, history and P-code per satellite          start load and word load
-L7   sample pipeline stages (mixer, table,   254    the stage's strobe                   12.5%    4      326
-     windows, counters, operands)
-L8   loop engine satellites (existing        554    the engine working on the            0.5%     0      290
-     gates, clk_half)                               satellite
-L9   loop engine datapath (clk_half)         353    the engine busy                      1.0%     1      283
-L10  bias receiver (clk_half)                185    a bias byte arriving                 0.6%     1      145
-L11  correlator tap units                    440    a read cycle of a running channel    55%      4      299
-===  ======================================  =====  ===================================  =======  =====  ===========
+======  ======================================  =====  ===================================  =======  =====  ===========
+ID      Registers                               Flops  Enable (with core reset)             Clocked  Gates  Saving (uW)
+======  ======================================  =====  ===================================  =======  =====  ===========
+CG-L1   bank shadows, one gate per bank         1,152  the bank's read cycles of an         0.03%    4      499
+                                                       epoch sample
+CG-L2   bank accumulators, taps 0 to 3 and 4    1,152  the registered write group of the    5 to 8%  8      362
+        and 5 of each bank                             tap pair
+CG-L3   channel configuration per satellite     556    the START_L1 capture and the two     0.03%    2      866
+        (armed configuration, start words)             cycles after it
+CG-L4   channel boundary loads per satellite    368    the boundary, an armed or written    0.03%    2      582
+        (active configuration, biases, flags)          command, the ring reset
+CG-L5   status snapshot                         232    the handshake's take, the ring       1.6%     1      350
+                                                       reset
+CG-L6   carrier NCO per band-channel, code      546    the running channel's sample step,   5 to 8%  6      752
+        NCO, history and P-code per satellite          the start load of an armed
+                                                       START_L1 at the boundary, the word
+                                                       load
+CG-L7   sample pipeline stages (mixer, table,   254    the stage's strobe                   12.5%    4      326
+        windows, counters, operands)
+CG-L8   loop engine satellites (existing        554    the engine working on the            0.5%     0      290
+        gates, clk_half)                               satellite
+CG-L9   loop engine datapath (clk_half)         353    the engine busy                      1.0%     1      283
+CG-L10  bias receiver (clk_half)                185    a valid byte at the bias port        0.6%     1      145
+                                                       register, a byte index other than 0
+CG-L11  correlator tap units, read stage (base  440    read stage: a read cycle of a        55%      8      290
+        and operand) and sum stage (result)            running channel or of an epoch
+                                                       sample; sum stage: the sum cycle
+                                                       after such a read
+======  ======================================  =====  ===================================  =======  =====  ===========
 
-L1 and L2 replace the four bank gates, so the lane gains 29 clock gates,
-and the gates save 4.75 mW of its 7.61 mW.
-L11 saves only while channels are stopped, and nothing in a lane that
-tracks on all four band-channels. L8 changes the enable of the existing
-satellite gates, whose registers load only while the engine works on
-their satellite.
+CG-L1 and CG-L2 replace the four bank gates, so the lane gains 33 clock
+gates, and the gates save 4,745 uW of its 7.61 mW.
+
+CG-L11 has two gates per tap unit, because the read stage loads in the
+read cycle and the result register in the following sum cycle. Both open
+at an epoch sample for every channel, running or not, because the zero
+of a stopped channel is formed in these registers. The read stage takes
+a base of 0 and a contribution of 0, and the write of that sum clears
+the bank for the new epoch. CG-L2 follows the registered write group,
+which is set for that write as for every write of a running channel.
+CG-L11 saves only while channels are stopped, and nothing in a lane that
+tracks on all four band-channels.
+
+CG-L8 changes the enable of the existing satellite gates. Their
+registers load only while the engine works on their satellite. The
+start values of section 6.2 are applied in that pass too, from the
+started flags that the boundary sets, so no load of these registers
+falls on the boundary itself. CG-L10 takes its enable from the lane's
+bias port register on clk_core, which also feeds its data, and stays
+open while the byte index is not 0, so that a gap in ``bias_valid``
+restarts the framing as before.
 
 The top's gates are given in the following table, in the same terms.
 
-===  ======================================  =====  ===================================  =======  =====  ===========
-ID   Registers                               Flops  Enable (with core reset)             Clocked  Gates  Saving (uW)
-===  ======================================  =====  ===================================  =======  =====  ===========
-T1   the four SRAMs' clock pins              -      the macro's chip enable              0.5 to   4      4,100
-                                                                                         15%
-T2   table registers, core side              138    the table handshake's take           0.1%     1      223
-T3   status snapshot                         81     the handshake's take                 1.6%     1      136
-T4   bias link bytes                         72     a bias frame being sent              5%       1      113
-T5   report link registers                   136    the link's report beat, per link     7%       8      198
-T6   sample pipeline (west, central,         96     the sample strobe of the stage       12.5%    3      349
-     column registers)
-T7   bias engine words and frame queue       423    the stage holding a report           1%       6      339
-     (clk_half)
-T8   collector word registers (clk_qtr)      512    the link's word being assembled      7%       8      182
-===  ======================================  =====  ===================================  =======  =====  ===========
+======  ======================================  =====  ===================================  =======  =====  ===========
+ID      Registers                               Flops  Enable (with core reset)             Clocked  Gates  Saving (uW)
+======  ======================================  =====  ===================================  =======  =====  ===========
+CG-T1   the four SRAMs' clock pins              -      the macro's chip enable              0.5 to   4      4,100
+                                                                                            15%
+CG-T2   table registers, core side (access      138    the table handshake's take, the      0.1%     1      223
+        fields and TBL_RDATA's core copy)              read's return, the ring reset
+CG-T3   status snapshot                         81     the handshake's take, the ring       1.6%     1      136
+                                                       reset
+CG-T4   bias link bytes                         72     a bias byte on the link, a link      5%       1      113
+                                                       valid bit still set
+CG-T5   report link registers                   136    none, kept ungated                   100%     0      0
+CG-T6   sample pipeline (west, central,         96     the sample strobe of the stage       12.5%    3      349
+        column registers)
+CG-T7   bias engine words and frame queue       423    a satellite word arriving from the   1%       6      339
+        (clk_half)                                     collector, a stage holding a
+                                                       report, a host read's capture
+CG-T8   collector word registers (clk_qtr)      512    the link's valid bit, a beat count   7%       8      182
+                                                       other than 0, a completed word
+======  ======================================  =====  ===================================  =======  =====  ===========
 
-T1 rests on the SRAM's Liberty view, which charges 2.69 pJ on every
-clock cycle. The chip enable is high in 15% and 8% of the dump buffers'
-cycles and below 1% of the bias SRAMs' (run P1), and read data is
-captured in the cycle after an access, so a gated clock changes no read.
-T6 holds the sample pipeline's data between strobes. The lanes' port
+Besides CG-T1, the top's gates save 1,342 uW. CG-T1 rests on the SRAM's
+Liberty view (section 18.1). The chip enable is high in 15% and 8% of
+the dump buffers' cycles and below 1% of the bias SRAMs' (run P1), so
+0.19 mW of the 4.29 mW at the clock pins remains, and the 0.52 mW of
+leakage stays. Read data is captured in the cycle after an access, so a
+gated clock changes no read.
+
+CG-T2 also opens on the read's return, when the engine's done meets the
+request, because a host read may be granted several half cycles after
+the take. It opens on the ring reset as seen on clk_core too, which
+alone clears TBL_RDATA's core copy. CG-L5 and CG-T3 take the ring reset
+for the same reason, since it clears the status snapshots. CG-T4 closes
+one core edge after the last byte, on the edge that loads the valid
+bits and bytes with 0. The report link's registers (CG-T5) are the
+top's first stage of that link, and no register on the top's side of
+the lane boundary can open a gate before a lane's first beat, so they
+stay ungated and CG-T8 takes its enable from them. CG-T7's queue opens
+on the collector's satellite toggle, a clk_qtr register, so that a word
+that finds the queue empty is taken, and the engine's table read data
+loads on the host's capture as before.
+
+CG-T6 holds the sample pipeline's data between strobes. The lanes' port
 registers load only on the strobe, so the lanes see the same samples.
 Its saving counts the pipeline's data nets, which the bench switches on
 every cycle, and would be smaller with a front end that changes its
@@ -1550,18 +1611,42 @@ samples once per sample.
 18.4 Gated clock tree
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each new gate is placed among its sinks and takes the place of a leaf
-buffer, so that a sink sees the same number of stages from the lane's
-clock pin as today. A gate of up to about 24 sinks drives them directly,
-and a larger group gets one level of leaf buffers below its gate, sized
-for slew alone, since they switch only when the gate is open. The tree
-above the gates then serves about 30 gates and 300 ungated sinks on a
-lane's clk_core instead of 4,845 sinks. The lane's clock stays on M4 to M6 with
-double spacing, where wires are a third of the clk_core clock
-capacitance (1,113 of 3,357 fF in run P1). The shared part of the lane's
-tree draws 0.99 mW and the top's 0.54 mW today, and a quarter of each,
-0.25 mW a lane and 0.11 mW in the top, is taken as the saving of the
-smaller tree.
+Each new gate is placed among its sinks and drives them through one
+level of leaf buffers, sized for slew alone, since they switch only when
+the gate is open. Every clk_core group has more than 24 sinks per gate,
+from 48 at a sum-stage gate of CG-L11 to 288 at CG-L1, so 4,700 of a
+lane's 4,845 clk_core sinks sit below a gate and gain its stage. The
+tree above the gates then serves 37 gates (35 register gates and the
+two divider gates) and 145 ungated sinks on a lane's clk_core instead of
+4,845 sinks, and is built one buffer level
+shallower, so that the gate takes the place of that level. The ungated
+sinks get a buffer at the gates' level, and every sink of a clock sees
+the same number of stages from the lane's clock pin. The lane's
+clk_half, where the satellite gates already stand, and the top's strip
+(CG-T2 to CG-T4 and CG-T6) are built the same way, so that the
+core-to-divided offset and the skew across the block stay balanced as
+today. The insertion budget of section 11.3 is split as given in the
+following table.
+
+==========================================  =============  ======================
+Segment                                     clk_core (ps)  clk_half, clk_qtr (ps)
+==========================================  =============  ======================
+pin to lane clock pin (trunk and H-tree)    330            330
+lane entry to the divider gates             -              60
+divider clock gate                          -              60
+tree above the register gates               130            30
+register clock gate                         60             60
+leaf buffers below the gate                 60             40
+insertion delay                             580            580
+limit                                       595            714
+margin                                      15             134
+==========================================  =============  ======================
+
+The lane's clock stays on M4 to M6 with double spacing, where wires are
+a third of the clk_core clock capacitance (1,113 of 3,357 fF in run
+P1). The shared part of the lane's tree draws 0.99 mW and the top's
+0.54 mW today, and a quarter of the lane's, 0.25 mW, and 0.11 mW in the
+top are taken as the saving of the smaller tree.
 
 18.5 Sizing and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1577,64 +1662,94 @@ The new gates and their enable logic use RVT and LVT cells.
 18.6 Effects on timing, scan, area and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every enable is launched by registers of the gate's own level and
-clock, and its gating check at the gate is timed at 941 ps like every
-core path. The depth of each enable is given in the following table, in
-logic levels from the launching registers.
+Most enables are launched by registers of the gate's own clock, and
+their gating check at the gate gets that clock's period: 941 ps on
+clk_core, 1,882 ps on clk_half and 3,765 ps on clk_qtr. The others are
+crossings and are timed like the data that they accompany. These are
+the half-to-core terms of CG-T2 and CG-T4, the core-to-half term of
+CG-L10, the core-to-qtr term of CG-T8 and the core-reset term of every
+divided-clock gate, each with one core period, and the qtr-to-half term
+of CG-T7 with 1,882 ps. CG-T6's west stage is enabled by the
+``sample_strobe`` pin, so its check starts from the 425 ps input delay.
+The enable paths are given in the following table, in logic levels from
+the launching registers.
 
-==========  ================================================  ======
-Gates       Enable path                                       Levels
-==========  ================================================  ======
-L1          read phase and epoch operand registers            2
-L2          write group register                              1
-L3          command valid, satellite and bits registers       3
-L4          strobe, epoch, armed command registers            3
-L5, T3      handshake registers                               2
-L6          sample step, run state, sample index (apply)      5
-L7          stage strobe register                             1
-L8, L9      busy and step registers (clk_half, 1,882 ps)      2
-L10         bias valid and byte index registers (clk_half)    3
-L11         read phase and run operand registers              4
-T1          the SRAM's chip enable logic                      as now
-T2 to T8    stage valid and strobe registers                  1 to 3
-==========  ================================================  ======
+===============  ========================================================  ======  ==============
+Gates            Enable path                                               Levels  Check (ps)
+===============  ========================================================  ======  ==============
+CG-L1            read phase and epoch operand registers                    2       941
+CG-L2            write group register                                      1       941
+CG-L3            command valid, satellite and bits registers               3       941
+CG-L4            strobe, epoch, armed command and ring reset registers     3       941
+CG-L5, CG-T3     handshake registers, ring reset synchronizer              2       941
+CG-L6            sample step, run state, sample index (step and word       6       941
+                 load), strobe and epoch port registers, armed start and
+                 stop registers (start load)
+CG-L7            stage strobe register                                     1       941
+CG-L8, CG-L9     busy and step registers (clk_half)                        2       1,882
+CG-L10           bias valid port register (clk_core), byte index           3       941
+                 (clk_half)
+CG-L11           read phase, run operand and epoch operand registers,      4       941
+                 sum group register
+CG-T1            the SRAM's chip enable logic                              as now  1,882 or 3,765
+CG-T2            take and request registers, engine's done (clk_half),     2       941
+                 ring reset synchronizer
+CG-T4            link valid register (clk_half), valid bits of the links   2       941
+CG-T6            ``sample_strobe`` pin (west), strobe registers (central   1       941, less 425
+                 and column)                                                       at the pin
+CG-T7            satellite toggle (clk_qtr) and seen registers, stage      3       1,882
+                 valid registers
+CG-T8            link valid registers (clk_core), beat count and word      2       941
+                 complete registers (clk_qtr)
+divided gates    core reset register (clk_core), in every divided-clock    1       941
+                 gate
+===============  ========================================================  ======  ==============
 
 At about 30 ps a level at SS, the deepest enable arrives about 200 ps
-after its launch, against a check that ends one period later less the
-gate's earlier clock. The gates' checks thus keep several hundred ps of
-slack, while the lane's worst setup slack (+75.1 ps in L6) is on data
-paths that the gates leave as they are. T1's gate samples the chip
-enable one gate stage before the macro's clock edge, so that path loses
-the gate's delay from its margin. Its timing rests on the SRAM's
+after its launch. A core-period check leaves 941.17 - 28.3 - 40 - 60 =
+813 ps after the uncertainty, the core-to-divided offset and the gate's
+earlier clock, and CG-T6's west stage about 428 ps after its input
+delay. The gates' checks thus keep several hundred ps of slack, while
+the lane's worst setup slack (+75.1 ps in layout L6) is on data paths
+that the gates leave as they are. CG-T1's gate samples the chip enable
+one gate stage before the macro's clock edge, so that path loses the
+gate's delay from its margin. Its timing rests on the SRAM's
 typical-only view.
 
 The effects on the clock, hold, scan, area and IR drop are given in the
 following table, against the measured figures of release 1.1 and the
 limits.
 
-=============================  ==========================  ==========================================  =============
+=============================  ==========================  ==========================================  ==================
 Figure                         Release 1.1                 Release 1.2, expected                       Limit
-=============================  ==========================  ==========================================  =============
-insertion, clk_core (SS)       450.8 ps                    same stage count, about 450 ps; at most     595 ps
-                                                           one gate stage (60 ps) more where a gate
-                                                           can't replace a leaf buffer
-insertion, divided (SS)        455.6 ps                    unchanged                                   714 ps
+=============================  ==========================  ==========================================  ==================
+insertion, clk_core (SS)       450.8 ps                    same stage count, the register gate in      595 ps
+                                                           place of a tree level (section 18.4),
+                                                           about 450 ps
+insertion, divided (SS)        455.6 ps                    same stage count, about 455 ps              714 ps
 skew in a lane (FF)            14.1 ps                     balanced as today, under 30 ps              80 ps
 skew across the block (FF)     44.2 ps                     balanced as today                           100 ps
 core-to-divided offset         within the skew above       gated core sinks balanced with the          40 ps
                                                            divided sinks, as the bank gates are now
-hold (FF), lane and top        +8.4 ps, +9.1 ps            repaired by the flow, about 0.05 mW of      0 ps
-                                                           hold buffers counted against the saving
+hold (FF), lane and top        +8.4 ps, +9.1 ps            repaired by the flow, with 0.05 mW of       0 ps
+                                                           hold buffers counted against the saving;
+                                                           CG-L1 and CG-L2 of a bank hang from one
+                                                           buffer, to keep the 1,152
+                                                           accumulator-to-shadow paths free of them
 scan                           35 chains, 100 MHz shift    test enable of every new gate on scan_en,   full scan
                                                            the few new strobe registers in the lane
                                                            chains
-lane cell area, utilization    4,386 um2, 57.8%            about +14 um2, about 58.0%                  58%, outline
-                                                                                                       kept
-top cells in the strip         about 2,100 um2             about +12 um2                               strip kept
+lane cells at the floorplan    4,385.8 um2, 57.8%          about +23 um2 (gates 9, enable logic 10,    57.5 to 58.5% of
+                                                           about ten scan flops 4), about 58.1%        the 7,583.5 um2
+                                                                                                       core
+lane cells, routed             59.2%                       at most about +90 um2 with a hold buffer    outline kept
+                                                           on each accumulator-to-shadow path (67
+                                                           um2), about 60.4%
+top cells in the strip         about 2,100 um2             about +10 um2                               strip kept
 static IR drop, lane           0.10%                       lower with the lane's current               1.0%
-static IR drop, top            1.82% (VDD), at the bias    lower, the SRAM's clock power gated         2.0%
-                               accumulator SRAM
-=============================  ==========================  ==========================================  =============
+static IR drop, top            1.82% (VDD), at the bias    about 1.8%, set by the stated 3 mW per      2.0%
+                               accumulator SRAM            SRAM, which the analysis keeps
+=============================  ==========================  ==========================================  ==================
 
 Every new gate has its test enable on ``scan_en``, like the bank and
 satellite gates, so shift clocks every flop at 100 MHz, and the case
@@ -1647,22 +1762,53 @@ which the static IR check does not see.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rtl/`` stays release 1.0 and ``eco/`` holds release 1.1's patches, so
-that make rebuilds T14 and E10 as today. Release 1.2's RTL changes are
-patches in a folder of their own, which make applies after release
-1.1's patches to a copy of the tree. No bench change is made. From that
-copy, make builds a new lane layout and a new top layout in a build
-folder of their own, with the same flow scripts and floorplan, since
-the new gates change the clock tree of both levels, which an ECO on E10
-can't rebuild. New sign-off configurations of both levels include the
-same limits files, add a ``[frozen]`` table against release 1.1's
-layouts for the ports, pins, pin order and outline, and carry the power
-targets of section 18.8 as goals. ``make signoff`` keeps judging release
-1.1 until release 1.2 replaces it, and ``make power-breakdown`` measures
-release 1.2 on the same workload run when its layouts are given. Each
-changed unit is proven equal to release 1.1's by equivalence, as the
-bias receiver's change was ("Bias receiver bytes at constant offsets",
-section 3), except L11, T4, T5 and T6, whose registers hold other values
-in idle cycles and are judged at the ports by the bench.
+that make rebuilds release 1.1 as today: the lane L6, release 1.0's top
+T14 as the ECO's start, and the ECO top E10. Release 1.2's RTL changes
+are patches in a folder of their own, which make applies after release
+1.1's patches to a copy of the tree. From that copy, make builds a new
+lane layout and a new top layout in a build folder of their own, with
+the same flow scripts and floorplan, since the new gates change the
+clock tree of both levels, which an ECO on E10 can't rebuild. New
+sign-off configurations of both levels include the same limits files,
+add a ``[frozen]`` table against release 1.1's layouts for the ports,
+pins, pin order and outline, and carry the power targets of section
+18.8 as goals. ``make signoff`` keeps judging release 1.1 until release
+1.2 replaces it, and ``make power-breakdown`` measures release 1.2 on
+the same workload run when its layouts are given.
+
+Each changed unit is proven equal to release 1.1's by equivalence, as
+the bias receiver's change was ("Bias receiver bytes at constant
+offsets", section 3). The exceptions are CG-L11 and CG-T6, whose
+registers hold other values in idle cycles, and CG-T4, whose registers
+differ only in states that no run from reset reaches. These are judged
+at the ports by the bench and by a new test of release 1.2.
+
+The testbench and its existing runs stay as they are, and the workload
+run gives the release's power. The new test adds directed cases written
+from the specification, which are listed in the following table with
+the gates that each one exercises.
+
+====================  ==============================================================
+Gates                 Case
+====================  ==============================================================
+CG-L2, CG-L11         a STOP of one satellite while the other runs, with the stopped
+                      band-channels' words zero in the packets of the next two
+                      boundaries
+CG-T4, CG-L10         a single bias frame followed by idle, and two frames with a
+                      gap, each checked at the next boundary
+CG-T4, CG-T7, CG-T8   two consecutive epochs with all lanes, checking the packet
+                      words and the bias accumulator's contents
+CG-T2                 a table read of a nonzero entry, a ring reset alone, then
+                      TBL_RDATA read as the first access after it, and a host read
+                      while the engine delays the grant
+CG-T7, CG-T8          the first report after a core reset, which must get its bias
+                      frame
+CG-T8                 epoch strobes at all four core phases against clk_qtr, so that
+                      lanes start at D and at D + 1, with no fill timeout
+CG-L6, CG-L8          START_L1 on a satellite that tracked before with another
+                      Doppler, with L1_WORD checked after sample 32 of the next
+                      epoch
+====================  ==============================================================
 
 18.8 Targets
 ~~~~~~~~~~~~
@@ -1670,22 +1816,27 @@ in idle cycles and are judged at the ports by the bench.
 The power targets of release 1.2 on the workload run, at TT and mode
 func, are given in the following table.
 
-============================  ===========  ============  ========  ======
-Figure                        Release 1.1  Estimate 1.2  Target    Margin
-============================  ===========  ============  ========  ======
-lane (lane 0, sign-off run)   7.62 mW      2.7 mW        3.2 mW    0.5 mW
-block (sign-off's counting)   80.87 mW     36 mW         42 mW     6 mW
-============================  ===========  ============  ========  ======
+==============================  =============  ============  ========  ======
+Figure                          Release 1.1    Estimate 1.2  Target    Margin
+                                (run P1)
+==============================  =============  ============  ========  ======
+lane (lane 0)                   7.61 mW        2.72 mW       3.2 mW    0.48 mW
+block (sign-off's counting)     80.66 mW       36.2 mW       42 mW     5.8 mW
+==============================  =============  ============  ========  ======
 
-The lane's estimate is 7.61 mW less the gates' 4.75 mW and the tree's
+The lane's estimate is 7.61 mW less the gates' 4.745 mW and the tree's
 0.25 mW, plus 0.1 mW for the enable logic, the new registers and hold
-repair. The block's is eight such lanes (21.6 mW), the top's cells at
-1.55 mW, the SRAMs' Liberty power at 0.71 mW and the stated 12.0 mW.
-The lane's margin covers an error of a tenth in its saving, and the
-block's adds 2 mW for the SRAM gates' reliance on the SRAM's view. A
-lane that tracks on all four band-channels is expected at about 3.8 mW
-(run P2 less the same measures, L11 aside). The requirements set no power or battery target,
-so these targets are the specification's own.
+repair. The block's is eight such lanes (21.76 mW), the top's cells at
+1.75 mW (3.14 mW less the gates' 1.342 mW and the tree's 0.11 mW, plus
+0.06 mW of new logic), the SRAMs' Liberty power at 0.71 mW and the
+stated 12.0 mW. The lane's margin covers an error of a tenth in its
+saving, and the block's adds 2 mW for the SRAM gates' reliance on the
+SRAM's view. The targets are judged on the sign-off's power of release
+1.2. For release 1.1 the sign-off's figures lie within 0.3% of run P1. A lane
+that tracks on all four band-channels is expected at about 3.8 mW (run
+P2 less the same measures, with no saving from CG-L11). The
+requirements set no power or battery target, so these targets are the
+specification's own.
 
 -------------
 19 References
@@ -1705,4 +1856,9 @@ The documents cited are listed in the following table, by title and section.
 +------------------------------------------+----------------------------------------------+
 | TAPS selection from the first synthesis  | the synthesized cell counts at TAPS = 6 to 8 |
 |                                          | and the choice of 6                          |
++------------------------------------------+----------------------------------------------+
+| Power breakdown of release 1.1           | 2 to 8 (power by unit, clock and register    |
+|                                          | group, runs P1 and P2)                       |
++------------------------------------------+----------------------------------------------+
+| Bias receiver bytes at constant offsets  | 3 (the proof by equivalence)                 |
 +------------------------------------------+----------------------------------------------+
