@@ -47,14 +47,35 @@ module cicely_trk_tb;
   assign bench_if.clk_core = clk_core;
   assign bench_if.clk_ring = clk_ring;
 
+  // ===================================================================
+  // Sample port, one core cycle late on request
+  // ===================================================================
+
+  logic [7:0] delayed_l1;
+  logic [7:0] delayed_l2;
+  logic       delayed_strobe = 1'b0;
+  logic [7:0] port_l1;
+  logic [7:0] port_l2;
+  logic       port_strobe;
+
+  always @(negedge clk_core) begin
+    delayed_l1     <= bench_if.sample_l1;
+    delayed_l2     <= bench_if.sample_l2;
+    delayed_strobe <= bench_if.sample_strobe;
+  end
+
+  assign port_l1     = bench_if.sample_late ? delayed_l1 : bench_if.sample_l1;
+  assign port_l2     = bench_if.sample_late ? delayed_l2 : bench_if.sample_l2;
+  assign port_strobe = bench_if.sample_late ? delayed_strobe : bench_if.sample_strobe;
+
   cicely_trk dut (
     .clk_core       (clk_core),
     .rst_core_n     (bench_if.rst_core_n),
     .clk_ring       (clk_ring),
     .rst_ring_n     (bench_if.rst_ring_n),
-    .sample_l1      (bench_if.sample_l1),
-    .sample_l2      (bench_if.sample_l2),
-    .sample_strobe  (bench_if.sample_strobe),
+    .sample_l1      (port_l1),
+    .sample_l2      (port_l2),
+    .sample_strobe  (port_strobe),
     .epoch_strobe   (bench_if.epoch_strobe),
     .dump_tdata     (bench_if.dump_tdata),
     .dump_tvalid    (bench_if.dump_tvalid),

@@ -15,6 +15,7 @@ interface trk_bench_if;
   logic [7:0]  sample_l2;
   logic        sample_strobe;
   logic        epoch_strobe;
+  logic        sample_late = 1'b0;
   logic [63:0] dump_tdata;
   logic        dump_tvalid;
   logic        dump_tlast;

@@ -114,10 +114,13 @@ package trk_bench_pkg;
     bit          on_l1;
     bit          on_l2;
     int          restart_chips;
+    bit [22:0]   mark_count;
+    int          start_chip;
     bit          code_edge;
     bit [15:0]   l1_code_bias;
     bit [15:0]   l1_carrier_bias;
     bit [15:0]   l2_carrier_bias;
+    bit [31:0]   carrier_turn;
     bit [31:0]   l1_phase;
     bit [31:0]   l2_phase;
     pcode_state  code;
@@ -127,10 +130,13 @@ package trk_bench_pkg;
       doppler         = doppler_word;
       amplitude       = signal_amplitude;
       restart_chips   = 0;
+      mark_count      = PCODE_LENGTH;
+      start_chip      = -1;
       code_edge       = 1'b0;
       l1_code_bias    = '0;
       l1_carrier_bias = '0;
       l2_carrier_bias = '0;
+      carrier_turn    = '0;
       code            = new();
     endfunction
 
@@ -166,7 +172,8 @@ package trk_bench_pkg;
     // prompt chip lags its own generator by WINDOW_BASE + PROMPT samples,
     // so the lane starts from the state this signal has that many samples
     // after the start sample. A signal with restart_chips set is first moved
-    // to that many chips before the end of the sequence at the start.
+    // to that many chips before its count reaches mark_count at the start.
+    // The mark is the end of the sequence unless a test sets it above.
     //
     // With code_edge set, the signal's code phase is moved so that the lane
     // starts at 2^32 less its code word. The first step then carries with
@@ -174,31 +181,51 @@ package trk_bench_pkg;
     // first chip edge. With a word of floor((2^32 - 1) / N), the next N steps
     // stop short of a carry by less than N, so a larger word moves the edge
     // after them.
+    //
+    // With start_chip set, the signal is moved so that the lane starts at
+    // exactly that chip count.
     function pcode_state receiver_state(longint samples_ahead);
       pcode_state future;
       longint     chips_ahead;
       longint     lag;
       if (restart_chips > 0) begin
         chips_ahead     = (samples_ahead * longint'(code.code_word)) >>> 32;
-        code.chip_count = PCODE_LENGTH - 23'(restart_chips) - 23'(chips_ahead);
+        code.chip_count = mark_count - 23'(restart_chips) - 23'(chips_ahead);
       end
       lag = samples_ahead + WINDOW_BASE + PROMPT + longint'($signed(l1_code_bias));
       if (code_edge)
         code.code_phase = 32'd0 - code.code_word - code.code_word * lag[31:0];
+      if (start_chip >= 0)
+        code.chip_count = 23'(start_chip) - 23'(chip_steps(lag));
       future = code.copy();
       repeat (lag)
         future.step();
       return future;
     endfunction
 
+    // Chip advances of this signal in the given number of samples
+    function longint chip_steps(longint samples);
+      longint    chips;
+      bit [32:0] sum;
+      bit [31:0] phase;
+      chips = 0;
+      phase = code.code_phase;
+      repeat (samples) begin
+        sum   = {1'b0, phase} + {1'b0, code.code_word};
+        phase = sum[31:0];
+        chips += sum[32];
+      end
+      return chips;
+    endfunction
+
     // Carrier phases that the lane's NCOs, with their carrier biases, will
-    // match at the start sample
+    // match at the start sample, turned on by carrier_turn
     function void align_l1(longint samples_ahead, bit [31:0] offset);
-      l1_phase = offset + {l1_carrier_bias, 16'd0} - l1_word() * samples_ahead[31:0];
+      l1_phase = offset + carrier_turn + {l1_carrier_bias, 16'd0} - l1_word() * samples_ahead[31:0];
     endfunction
 
     function void align_l2(longint samples_ahead, bit [31:0] offset);
-      l2_phase = offset + {l2_carrier_bias, 16'd0} - l2_word() * samples_ahead[31:0];
+      l2_phase = offset + carrier_turn + {l2_carrier_bias, 16'd0} - l2_word() * samples_ahead[31:0];
     endfunction
   endclass
 

@@ -130,6 +130,39 @@ package trk_bench_tests_pkg;
     endtask
 
     // =================================================================
+    // Sample phase skew
+    // =================================================================
+
+    // Sample 0 of one epoch can come a core cycle late, 9 cycles after the
+    // sample before it, and the strobe after it 11 cycles later, back on
+    // the usual phase. The lanes take a strobe on any core cycle, but the
+    // correlator schedule then meets clk_half and clk_qtr one edge off, so
+    // the loop request and the dump words are taken at the other edge. The
+    // held epoch strobe still falls before the next clk_qtr edge.
+    bit skew_armed;
+    bit skew_settle;
+
+    task idle_core_cycles(input int cycles);
+      repeat (cycles) begin
+        @(negedge vif.clk_core);
+        drive_idle_inputs();
+      end
+    endtask
+
+    // Runs after the source has driven frame 1 to 7 of a sample
+    task skew_frame(input int frame);
+      if (frame == 3 && skew_settle) begin
+        idle_core_cycles(3);
+        skew_settle = 1'b0;
+      end
+      else if (frame == 7 && skew_armed && vif.epoch_strobe === 1'b1) begin
+        idle_core_cycles(1);
+        skew_settle = 1'b1;
+        skew_armed  = 1'b0;
+      end
+    endtask
+
+    // =================================================================
     // Sample and epoch source
     // =================================================================
 
@@ -209,6 +242,7 @@ package trk_bench_tests_pkg;
           for (int frame = 1; frame < 8; frame++) begin
             @(negedge vif.clk_core);
             drive_idle_inputs();
+            skew_frame(frame);
             if (frame == 4) begin
               if (vif.div_phase !== PHASE_AFTER_QTR && source_on)
                 fail($sformatf("div_phase %0d where the sample source expected a clk_qtr edge", vif.div_phase));
@@ -739,6 +773,30 @@ package trk_bench_tests_pkg;
         fail("commands finished inside the guard time before the boundary");
     endtask
 
+    // Commands in the epoch under way, once the guard time after its
+    // boundary has passed, for sequences that cannot spare an epoch
+    task command_in_epoch(input int ids[$], input bit [2:0] bits, input bit configure = 1'b0);
+      ring_packet_t requests[$];
+      longint       boundary;
+      real          needed_ns;
+      hold_epochs();
+      while (samples_sent < last_epoch_sample + samples_for_ns(COMMAND_GUARD_NS))
+        @(negedge vif.clk_core);
+      needed_ns = real'(ids.size() * (configure ? 7 : 1)) * 8.0 * RING_PERIOD_NS + 600.0;
+      boundary  = release_epochs(needed_ns + COMMAND_GUARD_NS);
+      if (configure)
+        foreach (ids[i])
+          start_config(ids[i], boundary, requests);
+      foreach (ids[i])
+        requests.push_back(make_packet(1'b1, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_CTRL, 32'(bits)));
+      if (bits[1] && !configure)
+        foreach (ids[i])
+          satellites[ids[i]].align_l2(boundary - samples_sent, CARRIER_OFFSET);
+      write_batch(requests);
+      if (samples_sent + samples_for_ns(COMMAND_GUARD_NS) > boundary)
+        fail("commands finished inside the guard time before the boundary");
+    endtask
+
     // Reads every satellite's STATUS and words in the middle of an epoch
     task check_lane_status(input int ids[$]);
       ring_packet_t requests[$];
@@ -854,6 +912,69 @@ package trk_bench_tests_pkg;
       void'(release_epochs(200.0));
     endtask
 
+    // Accumulator read command, sent alone
+    task start_accumulator_read(input bit [7:0] address);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      requests.push_back(make_packet(1'b1, 0, TBL_ADDR, {23'd0, 1'b1, address}));
+      requests.push_back(make_packet(1'b1, 0, TBL_CMD, 32'd1));
+      ring_batch(requests, responses);
+      foreach (responses[i])
+        if (responses[i].status != STATUS_DONE)
+          fail($sformatf("%s: status %02h", describe(requests[i]), responses[i].status));
+    endtask
+
+    // Accumulator entries against the model. Each batch reads one entry
+    // and starts the read of the next. An access still pending at the
+    // status read is waited out and the entry read again, because the
+    // writes behind it may or may not have been taken.
+    task check_accumulators(input bit [7:0] addresses[$]);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      bit [63:0]    data;
+      bit [63:0]    expected;
+      bit           next;
+      int           polls;
+      int           k;
+      start_accumulator_read(addresses[0]);
+      polls = 0;
+      k     = 0;
+      while (k < addresses.size()) begin
+        next = (k + 1 < addresses.size());
+        requests.delete();
+        requests.push_back(make_packet(1'b0, 0, TBL_STATUS));
+        requests.push_back(make_packet(1'b0, 0, TBL_RDATA_LO));
+        requests.push_back(make_packet(1'b0, 0, TBL_RDATA_HI));
+        if (next) begin
+          requests.push_back(make_packet(1'b1, 0, TBL_ADDR, {23'd0, 1'b1, addresses[k + 1]}));
+          requests.push_back(make_packet(1'b1, 0, TBL_CMD, 32'd1));
+        end
+        ring_batch(requests, responses);
+        if (responses[0].status != STATUS_DONE)
+          fail($sformatf("TBL_STATUS: status %02h", responses[0].status));
+        if (responses[0].data[0]) begin
+          polls++;
+          if (polls > 400)
+            fail("table access still pending after 400 polls");
+          wait_table_idle();
+          start_accumulator_read(addresses[k]);
+          continue;
+        end
+        foreach (responses[i])
+          if (responses[i].status != STATUS_DONE)
+            fail($sformatf("%s: status %02h", describe(requests[i]), responses[i].status));
+        model.write_register(0, TBL_ADDR, {23'd0, 1'b1, addresses[k]});
+        model.write_register(0, TBL_CMD, 32'd1);
+        data     = {responses[2].data, responses[1].data};
+        expected = model.table_read(1'b1, addresses[k]);
+        if (verbose)
+          $display("accumulator entry 0x%02h 0x%016h, %0d polls so far", addresses[k], data, polls);
+        if (data != expected)
+          fail($sformatf("accumulator entry 0x%02h: 0x%016h, model 0x%016h", addresses[k], data, expected));
+        k++;
+      end
+    endtask
+
     // Prompt magnitude of a band-channel in the model's last dump
     function int prompt_magnitude(int id, int band);
       int b;
@@ -863,6 +984,173 @@ package trk_bench_tests_pkg;
       return (value < 0) ? -value : value;
     endfunction
 
+    // Every satellite's STATUS right after a command, before its boundary
+    task check_status_now(input int ids[$]);
+      host.idle(16);
+      foreach (ids[i])
+        check_register(lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_STATUS);
+    endtask
+
+    // EPOCH_SAMPLES of every lane in the middle of the next epoch. After a
+    // core reset the first value counts every strobe since the reset.
+    task check_epoch_samples();
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      bit [31:0]    expected;
+      wait_epoch();
+      hold_epochs();
+      wait_samples(40);
+      for (int lane = 0; lane < 8; lane++)
+        requests.push_back(make_packet(1'b0, lane + 1, LANE_EPOCH_SAMPLES));
+      ring_batch(requests, responses);
+      foreach (responses[i]) begin
+        expected = model.read_register(requests[i].node, requests[i].address);
+        if (responses[i].status != STATUS_DONE || responses[i].data != expected)
+          fail($sformatf("%s: status %02h data 0x%08h, model 0x%08h", describe(requests[i]),
+                         responses[i].status, responses[i].data, expected));
+      end
+      void'(release_epochs(200.0));
+    endtask
+
+    // The sample port moves one core cycle later between two strobes. That
+    // gap is nine cycles, and the strobes that follow meet clk_half in the
+    // other phase.
+    task delay_sample_port();
+      if (vif.sample_late)
+        fail("sample port delayed twice");
+      while (vif.sample_strobe !== 1'b1)
+        @(negedge vif.clk_core);
+      wait_core(3);
+      vif.sample_late = 1'b1;
+    endtask
+
+    // Count marks of the P-code generators. Besides the sequence end, a
+    // count loaded above the sequence passes PCODE_LENGTH + 2^b for each
+    // bit b that is 0 in PCODE_LENGTH - 1, where a restart compare that
+    // misses bit b would restart the generator too early. Satellite id
+    // takes zero bit number id modulo their count, from the lowest.
+    function bit [22:0] mark_above_sequence(int id);
+      bit [22:0] last;
+      int        zero_bits[$];
+      last = PCODE_LENGTH - 23'd1;
+      for (int b = 0; b < 23; b++)
+        if (!last[b])
+          zero_bits.push_back(b);
+      return PCODE_LENGTH + (23'd1 << zero_bits[id % zero_bits.size()]);
+    endfunction
+
+    // Fails unless every satellite's generator in the model has passed the
+    // mark that the satellite's restart_chips count toward. The lane starts
+    // a chip or so later than restart_chips before the mark.
+    task check_marks_passed(input int ids[$]);
+      foreach (ids[i]) begin
+        int count;
+        int mark;
+        count = model.lanes[lane_of(ids[i])].pcode_count[ids[i] % 2];
+        mark  = int'(satellites[ids[i]].mark_count);
+        if (count < mark && count >= mark - satellites[ids[i]].restart_chips - 16)
+          fail($sformatf("satellite %0d chip count %0d has not passed %0d", ids[i], count, mark));
+      end
+    endtask
+
+    // =================================================================
+    // Known prompt
+    // =================================================================
+
+    // One noise-free signal at slot 7 with no Doppler keeps its carrier
+    // phase, so every sample mixes to the same value and the prompt sums of
+    // an epoch are known before the start. Its carrier is turned so that
+    // prompt I is negative and Q a third of it. That error moves the NCOs
+    // forward by a few LSB only, and they stay on table entry 0.
+    // LOCK_MIN is |IP| of a whole epoch, so L1 locks exactly at it, and an
+    // L2 epoch that misses one sample of signal falls just below it. One
+    // satellite of every lane tracks the signal, so every channel must be
+    // stopped before.
+    task check_known_prompt();
+      satellite_signal probe;
+      int              ids[$];
+      int              level_i;
+      int              level_q;
+      int              mixed_i;
+      int              mixed_q;
+      int              prompt_i;
+      real             angle;
+      bit [3:0]        temp_bin;
+      bit              valid;
+      ring_packet_t    requests[$];
+
+      probe                    = new(7, 32'd0, 3.0);
+      probe.carrier_turn       = 32'h9000_0000;
+      probe.on_l1              = 1'b1;
+      probe.on_l2              = 1'b1;
+      probe.code.register_bits = 25'($urandom_range(25'h1FFFFFE, 1));
+      probe.code.chip_count    = 23'($urandom_range(PCODE_LENGTH - 200000, 0));
+      probe.code.code_phase    = $urandom();
+      probe.code.code_word     = CODE_RATE_NOMINAL;
+      foreach (source.satellites[id])
+        source.satellites[id] = null;
+      source.satellites[0] = probe;
+      source.noise_sigma   = 0.0;
+      for (int lane = 0; lane < 8; lane++) begin
+        ids.push_back(sat_id(lane, lane % 2));
+        satellites[sat_id(lane, lane % 2)] = probe;
+      end
+
+      // Prompt sums of one epoch
+      angle   = TWO_PI * real'(CARRIER_OFFSET + probe.carrier_turn) / PHASE_UNIT;
+      level_i = quantize4(probe.amplitude * $cos(angle));
+      level_q = quantize4(probe.amplitude * $sin(angle));
+      trk_model_pkg::mix(4'(level_i), 4'(level_q), 0, mixed_i, mixed_q);
+      prompt_i = EPOCH_SAMPLES_MIN * mixed_i;
+      if (mixed_i >= 2 * mixed_q || mixed_q >= 0)
+        fail($sformatf("known prompt mixes to I %0d Q %0d", mixed_i, mixed_q));
+
+      temp_bin = model.temp_bin;
+      load_bias_table('{7}, temp_bin);
+      for (int lane = 0; lane < 8; lane++) begin
+        requests.push_back(make_packet(1'b1, lane + 1, LANE_LOCK_MIN, 32'(-prompt_i)));
+        requests.push_back(make_packet(1'b1, lane + 1, LANE_LOCK_EPOCHS, 32'd0));
+      end
+      write_batch(requests);
+
+      // No lock at the start, lock after the first whole epoch
+      command_in_epoch(ids, CMD_START_L1, 1'b1);
+      check_lock_epochs(ids, 1);
+      check_lock_epochs(ids, 1);
+      foreach (ids[i])
+        if (model.lanes[lane_of(ids[i])].dump_i(2 * (ids[i] % 2), PROMPT) != prompt_i)
+          fail($sformatf("satellite %0d prompt I %0d, expected %0d", ids[i],
+                         model.lanes[lane_of(ids[i])].dump_i(2 * (ids[i] % 2), PROMPT), prompt_i));
+      if (!all_locked(ids, 0))
+        fail("L1 not locked at a prompt equal to LOCK_MIN");
+
+      // L2 from the next boundary and valid estimates two updates later
+      command_in_epoch(ids, CMD_START_L2);
+      wait_epochs(3);
+      foreach (ids[i]) begin
+        void'(estimate_of(ids[i], valid));
+        if (!valid)
+          fail($sformatf("satellite %0d gave no valid estimate on the known prompt", ids[i]));
+      end
+
+      // One sample without L2 signal loses the L2 lock alone
+      probe.on_l2 = 1'b0;
+      wait_samples(1);
+      probe.on_l2 = 1'b1;
+      check_lock_epochs(ids, 1);
+      foreach (ids[i])
+        if (!model.lanes[lane_of(ids[i])].locked(2 * (ids[i] % 2))
+            || model.lanes[lane_of(ids[i])].locked(2 * (ids[i] % 2) + 1))
+          fail($sformatf("satellite %0d locks after the L2 epoch one sample short", ids[i]));
+
+      // No lock left after STOP, and only the valid estimates added. The
+      // stop update adds nothing, so the entry is read without waiting.
+      command_in_epoch(ids, CMD_STOP);
+      check_lock_epochs(ids, 1);
+      hold_epochs();
+      check_accumulators('{{4'd7, temp_bin}});
+    endtask
+
     // =================================================================
     // Test: workload
     // =================================================================
@@ -870,6 +1158,7 @@ package trk_bench_tests_pkg;
     task test_workload();
       int        ids[$];
       int        slots[$];
+      bit [7:0]  entries[$];
       bit [31:0] samples;
       real       worst;
       real       ratio;
@@ -885,6 +1174,12 @@ package trk_bench_tests_pkg;
           signal                = add_satellite(lane, sat, slot, $urandom_range(8000) - 4000);
           signal.code.code_word = 32'(64'hFFFF_FFFF / (25 + (2 * lane + sat) % 3));
           signal.code_edge      = 1'b1;
+          // Every generator passes a count mark about five epochs after the
+          // start, satellite A the sequence end and satellite B a mark above
+          // it
+          signal.restart_chips  = 100;
+          if (sat == 1)
+            signal.mark_count = mark_above_sequence(sat_id(lane, sat));
           ids.push_back(sat_id(lane, sat));
         end
       for (int slot = 0; slot < 14; slot++)
@@ -893,10 +1188,11 @@ package trk_bench_tests_pkg;
       power_up();
       load_small_biases(slots, 4'd0);
       // Sixteen signals in a short epoch leave a noisy prompt, so lock is
-      // taken from one epoch with a lower threshold
+      // taken from one epoch with a lower threshold. LOCK_EPOCHS is 0, which
+      // counts as 1, so a lock bit set at a count of 0 shows in STATUS.
       for (int lane = 0; lane < 8; lane++) begin
         write_register(lane + 1, LANE_LOCK_MIN, 32'd400);
-        write_register(lane + 1, LANE_LOCK_EPOCHS, 32'd1);
+        write_register(lane + 1, LANE_LOCK_EPOCHS, 32'd0);
       end
       set_loop_gains(GAINS_SHORT_A, GAINS_SHORT_B);
       epochs_on         = 1'b1;
@@ -906,6 +1202,7 @@ package trk_bench_tests_pkg;
       wait_epochs(2);
       check_lane_status(ids);
       start_l2(ids, 8);
+      delay_sample_port();
       check_lane_status(ids);
       check_word_before_apply(sat_id(0, 0));
       check_word_before_apply(sat_id(0, 1));
@@ -928,6 +1225,7 @@ package trk_bench_tests_pkg;
       end
 
       wait_epochs(1);
+      check_marks_passed(ids);
       epochs_on = 1'b0;
       drain_packets();
       check_register(0, TOP_OVERRUN);
@@ -935,6 +1233,14 @@ package trk_bench_tests_pkg;
       check_value(0, TOP_DIV_MISMATCH, 32'd0);
       if (nonzero_words < PACKET_WORDS)
         fail($sformatf("only %0d dump words carried a correlation", nonzero_words));
+
+      // Estimates of every lane reach the accumulator only where valid.
+      // The entries are read once the last reports have been added.
+      while (samples_sent < last_epoch_sample + EPOCH_SAMPLES_MIN - 30)
+        @(negedge vif.clk_core);
+      foreach (slots[i])
+        entries.push_back({4'(slots[i]), 4'd0});
+      check_accumulators(entries);
       $display("FIGURE core_cycles_per_sample %0.3f", worst);
     endtask
 
@@ -963,18 +1269,33 @@ package trk_bench_tests_pkg;
       int latency[$];
       int slots[$];
 
+      // The restart from the kept configuration passes a count mark in its
+      // second epoch, the sequence end in odd lanes (satellite B) and a mark
+      // above it in even lanes (satellite A)
       for (int lane = 0; lane < 8; lane++) begin
-        void'(add_satellite(lane, lane % 2, lane + 3, 1000 * lane - 3000));
+        satellite_signal signal;
+        signal               = add_satellite(lane, lane % 2, lane + 3, 1000 * lane - 3000);
+        signal.restart_chips = 20;
+        if (lane % 2 == 0)
+          signal.mark_count = mark_above_sequence(sat_id(lane, 0));
         ids.push_back(sat_id(lane, lane % 2));
         slots.push_back(lane + 3);
       end
       slots.push_back(0);
       power_up();
       load_bias_table(slots, 4'd0);
+
+      // Lock after two epochs, seen in the third read
+      begin
+        ring_packet_t requests[$];
+        for (int lane = 0; lane < 8; lane++)
+          requests.push_back(make_packet(1'b1, lane + 1, LANE_LOCK_EPOCHS, 32'd2));
+        write_batch(requests);
+      end
       epochs_on         = 1'b1;
       next_epoch_sample = samples_sent + 16;
       command_satellites(ids, CMD_START_L1, 1'b1);
-      wait_epochs(2);
+      check_lock_epochs(ids, 3);
 
       for (int round = 0; round < 5; round++) begin
         int held;
@@ -992,6 +1313,18 @@ package trk_bench_tests_pkg;
           @(negedge vif.clk_core);
           if (vif.div_phase !== 2'd0)
             fail($sformatf("div_phase %0d during core reset", vif.div_phase));
+        end
+
+        // Round 0 reads lane 0's STATUS across the release
+        if (round == 0) begin
+          status_reads_done = 1'b0;
+          fork
+            begin
+              cut_status_reads(10);
+              status_reads_done = 1'b1;
+            end
+          join_none
+          host.idle(10);
         end
 
         @(negedge vif.clk_core);
@@ -1020,6 +1353,7 @@ package trk_bench_tests_pkg;
           epochs_on         = 1'b1;
           next_epoch_sample = samples_sent + 1;
         end
+        wait (status_reads_done);
         host.idle(40);
         check_value(0, TOP_DIV_MISMATCH, 32'd0);
         read_register(0, TOP_STATUS, value);
@@ -1034,9 +1368,11 @@ package trk_bench_tests_pkg;
         if (round == 4) begin
           command_satellites(ids, CMD_START_L1);
           wait_epochs(3);
+          check_marks_passed(ids);
         end
         else begin
-          wait_epochs(2);
+          check_epoch_samples();
+          wait_epochs(1);
         end
         if (phase_errors != 0)
           fail($sformatf("div_phase skipped a count %0d times", phase_errors));
@@ -1050,8 +1386,157 @@ package trk_bench_tests_pkg;
     endtask
 
     // =================================================================
+    // Reset releases
+    // =================================================================
+
+    bit status_reads_done;
+
+    // Three-byte reads of lane 0's STATUS, one every fourth ring cycle, so
+    // that one passes the node in every stretch of four cycles after a core
+    // reset. A read takes its value and status as the first data byte
+    // passes, so a cut read still carries that byte. Busy reads carry 0, and
+    // so does the first copy after the reset of a stopped satellite, while a
+    // copy left from before the reset would carry the running flags.
+    task cut_status_reads(input int reads);
+      bit [7:0] cut_read[$];
+      bit [7:0] expected[$];
+      int       waited;
+      cut_read    = '{{OP_READ, 2'b00, 4'd1}, LANE_STATUS, 8'h00};
+      expected    = cut_read;
+      expected[2] = 8'(model.read_register(1, LANE_STATUS));
+      host.odd_bursts.delete();
+      repeat (reads)
+        host.send_bytes(cut_read);
+      waited = 0;
+      while (host.odd_bursts.size() < reads && waited < RETURN_TIMEOUT) begin
+        host.idle(1);
+        waited++;
+      end
+      if (host.odd_bursts.size() != reads)
+        fail($sformatf("%0d of %0d cut STATUS reads came back", host.odd_bursts.size(), reads));
+      foreach (host.odd_bursts[k])
+        if (host.odd_bursts[k].bytes != expected)
+          fail($sformatf("cut STATUS read %0d of lane 0 across core reset came back as %p, expected %p", k,
+                         host.odd_bursts[k].bytes, expected));
+    endtask
+
+    // Holds epoch_strobe high from the reset pin's release through the
+    // clk_qtr edge R + 16, the last before the logic leaves reset at R + 17.
+    // div_phase reads 3 for the fourth time after the clear right after it.
+    task epoch_strobe_through_reset();
+      int phase_threes;
+      vif.epoch_strobe <= 1'b1;
+      phase_threes = 0;
+      while (phase_threes < 4) begin
+        @(negedge vif.clk_core);
+        if (vif.div_phase === PHASE_AFTER_QTR)
+          phase_threes++;
+      end
+      vif.epoch_strobe <= 1'b0;
+    endtask
+
+    // A short ring reset, then a read of lane 7's LANE_ID whose first byte
+    // reaches the top node in its first cycle out of reset. The top node
+    // leaves reset on the third ring edge after rst_ring_n rises (two-flop
+    // synchronizer and distribution register) and lane 7 one edge later,
+    // so both had an idle input in their last reset cycle and must pass and
+    // serve the read.
+    task ring_reset_first_packet();
+      ring_packet_t answer;
+      bit           arrived;
+      @(negedge vif.clk_ring);
+      vif.rst_ring_n = 1'b0;
+      model.ring_reset();
+      host.idle(6);
+      #(0.7);
+      vif.rst_ring_n = 1'b1;
+      host.idle(2);
+      host.send(make_packet(1'b0, 8, LANE_ID));
+      host.receive(answer, arrived);
+      if (!arrived)
+        fail("read sent into the first ring cycle after a ring reset was dropped");
+      if (answer.node != 8 || answer.address != LANE_ID || answer.status != STATUS_DONE || answer.data != 32'd7)
+        fail($sformatf("read sent into the first ring cycle after a ring reset came back as %s status %02h data 0x%08h",
+                       describe(answer), answer.status, answer.data));
+    endtask
+
+    // The table data registers hold what was written while the other one
+    // is written and while both are read, each twice in a row
+    task check_table_data_registers();
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      bit [31:0]    expected;
+      requests.push_back(make_packet(1'b1, 0, TBL_WDATA_HI, 32'h5A0F_C3E1));
+      requests.push_back(make_packet(1'b1, 0, TBL_WDATA_LO, 32'hA5F0_3C1E));
+      write_batch(requests);
+      requests.delete();
+      repeat (2) begin
+        requests.push_back(make_packet(1'b0, 0, TBL_WDATA_HI));
+        requests.push_back(make_packet(1'b0, 0, TBL_WDATA_LO));
+      end
+      ring_batch(requests, responses);
+      foreach (responses[i]) begin
+        expected = model.read_register(0, requests[i].address);
+        if (responses[i].status != STATUS_DONE || responses[i].data != expected)
+          fail($sformatf("%s: status %02h data 0x%08h, model 0x%08h", describe(requests[i]), responses[i].status,
+                         responses[i].data, expected));
+      end
+    endtask
+
+    // Entries one temperature bin bit away from {slot 5, temp_bin} are
+    // written after the accumulator was cleared, so the entry itself must
+    // still read 0 if each address bit selects its own entry.
+    task check_accumulator_bins(input bit [3:0] temp_bin);
+      for (int b = 0; b < 4; b++)
+        table_write(1'b1, {4'd5, temp_bin ^ 4'(1 << b)}, {32'hACC0_0000 + 32'(b), 32'h0000_0101 << b});
+      check_table(1'b1, {4'd5, temp_bin});
+    endtask
+
+    // =================================================================
     // Test: core reset
     // =================================================================
+
+    // A START_L1 sent as a core reset begins is taken as soon as the ring
+    // node sees the core leave reset, and acts at the sixth sample after the
+    // first accepted one. Its loop update comes about 63 core cycles after
+    // the reset ends, while an update started by a dump request left over
+    // from the reset would still run (32 clk_half cycles). One sample
+    // earlier, such an extra update reaches satellite B after the boundary
+    // and does the same work. One sample later, the update follows it.
+    task start_after_core_reset(input int id, input int ids[$]);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      int           count;
+      enter_core_reset();
+      requests.push_back(make_packet(1'b1, lane_of(id) + 1, sat_base(id) | LANE_CTRL, 32'(CMD_START_L1)));
+      model.write_register(lane_of(id) + 1, sat_base(id) | LANE_CTRL, 32'(CMD_START_L1));
+      fork
+        ring_batch(requests, responses);
+        begin
+          wait_core(40);
+          @(negedge vif.clk_ring);
+          #(1.3);
+          vif.rst_core_n = 1'b1;
+          count = 0;
+          while (vif.div_phase === 2'd0) begin
+            @(negedge vif.clk_core);
+            count++;
+            if (count > 64)
+              fail("div_phase stays 0 after core reset");
+          end
+
+          // First sample at R + 17, the first that the lanes accept
+          wait_core(11);
+          resume_after_core_reset();
+          epochs_on         = 1'b1;
+          next_epoch_sample = samples_sent + 6;
+        end
+      join
+      if (responses[0].status != STATUS_DONE)
+        fail($sformatf("START_L1 sent with the core reset: status %02h", responses[0].status));
+      wait_epochs(3);
+      check_lane_status(ids);
+    endtask
 
     task test_core_reset();
       int        ids[$];
@@ -1151,9 +1636,7 @@ package trk_bench_tests_pkg;
         end
         begin
           @(negedge vif.clk_core);
-          vif.epoch_strobe <= 1'b1;
-          wait_core(4);
-          vif.epoch_strobe <= 1'b0;
+          epoch_strobe_through_reset();
         end
       join
 
@@ -1187,6 +1670,7 @@ package trk_bench_tests_pkg;
       command_satellites(ids, CMD_START_L1);
       check_lane_status(ids);
       wait_epochs(2);
+      start_after_core_reset(sat_id(7, 1), ids);
       epochs_on = 1'b0;
       drain_packets();
       if (packets_checked < 4)
@@ -1257,6 +1741,8 @@ package trk_bench_tests_pkg;
                        describe(answer), answer.status, answer.data));
       if (host.fragments != fragments)
         fail("a partial packet left the ring after the ring reset");
+      ring_reset_first_packet();
+      check_table_data_registers();
       void'(release_epochs(COMMAND_GUARD_NS));
 
       // Unknown registers, other nodes and other operations
@@ -1333,6 +1819,7 @@ package trk_bench_tests_pkg;
       wait_epochs(2);
       check_lane_status(ids);
       check_register(0, TOP_EPOCH_COUNT);
+      check_known_prompt();
       epochs_on = 1'b0;
       drain_packets();
       if (packets_checked < 6)
@@ -1542,6 +2029,14 @@ package trk_bench_tests_pkg;
       if (value != 0)
         fail("an L1-only satellite changed its accumulator entry");
       check_table(1'b0, {4'd5, temp_bin});
+
+      // Running L2 channels moved past both ends of the history, lane 5's
+      // satellite A below it and lane 6's satellite B above it, from the
+      // dumps two epochs on
+      entries[9][47:32]  = 16'hFFF0;
+      entries[11][47:32] = 16'h0020;
+      table_write(1'b0, {4'd9, temp_bin}, entries[9]);
+      table_write(1'b0, {4'd11, temp_bin}, entries[11]);
       void'(release_epochs(200.0));
 
       // Host writes hammered over the pair's read-modify-writes
@@ -1599,11 +2094,30 @@ package trk_bench_tests_pkg;
       if (value != 0)
         fail($sformatf("accumulator entry 0xFF reads 0x%016h after core reset", value));
       check_table(1'b0, {4'd5, temp_bin});
+      check_accumulator_bins(temp_bin);
     endtask
 
     // =================================================================
     // Test: handover
     // =================================================================
+
+    // Waits for a channel's P-code to pass the end of its sequence in the
+    // model, then for the dump of the epoch after it
+    task check_sequence_restart(input int id);
+      int epochs;
+      epochs = 0;
+      while (model.lanes[lane_of(id)].pcode_count[id % 2] >= 5000) begin
+        if (epochs == 4) begin
+          fail($sformatf("lane %0d satellite %0d did not reach the P-code restart", lane_of(id), id % 2));
+          return;
+        end
+        wait_epoch();
+        epochs++;
+      end
+      wait_epoch();
+      if (prompt_magnitude(id, 0) < 800)
+        fail($sformatf("lane %0d prompt |I| %0d after the P-code restart", lane_of(id), prompt_magnitude(id, 0)));
+    endtask
 
     task test_handover();
       int        ids[$];
@@ -1612,6 +2126,7 @@ package trk_bench_tests_pkg;
       int        restart_sat;
       int        stop_sat;
       int        sequence_end;
+      int        stop_end;
       bit [31:0] value;
 
       main_sat    = sat_id(0, 0);
@@ -1635,8 +2150,10 @@ package trk_bench_tests_pkg;
         signal.on_l2   = 1'b0;
       end
 
-      // This signal's code reaches the end of the sequence two epochs after the start
+      // This signal's code reaches the end of the sequence two epochs after
+      // the start, and the stopped satellite starts on the last chip
       satellites[restart_sat].restart_chips = 50;
+      satellites[stop_sat].start_chip       = PCODE_LENGTH - 1;
       power_up();
       load_bias_table(slots, 4'd0);
       set_loop_gains(GAINS_SHORT_B, GAINS_SHORT_A);
@@ -1651,6 +2168,10 @@ package trk_bench_tests_pkg;
       if (!value[7] || value[1])
         fail($sformatf("L2 start before L1 lock not refused, STATUS 0x%02h", value[7:0]));
 
+      // START_L2 for satellite B leaves satellite A refused
+      command_satellites('{restart_sat}, CMD_START_L2);
+      check_status_now('{main_sat, restart_sat});
+
       // Accepted after lock
       wait_lock('{main_sat, restart_sat}, 0, 8);
       start_l2('{main_sat, restart_sat}, 4);
@@ -1661,12 +2182,20 @@ package trk_bench_tests_pkg;
 
       // Lock counts hold at 3
       wait_lock('{main_sat, restart_sat}, 1, 6);
+
+      // One boundary a core cycle off the usual strobe phase, with both
+      // satellites of lane 0 on L2
+      skew_armed = 1'b1;
       check_lock_epochs(ids, 3);
 
-      // START_L1 on a running L1 is dropped, with another SLOT captured
+      // START_L1 on a running L1 is dropped, with another SLOT or other
+      // loop gains captured
       wait_lock('{main_sat}, 1, 6);
       write_register(1, sat_base(main_sat) | LANE_SLOT, 32'(slots[3]));
-      command_satellites('{main_sat}, CMD_START_L1);
+      write_register(1, sat_base(restart_sat) | LANE_SLOT, 32'(slots[4]));
+      write_register(lane_of(stop_sat) + 1, LANE_LOOP_GAINS, 32'(GAINS_SHORT_B));
+      command_satellites('{main_sat, restart_sat, stop_sat}, CMD_START_L1);
+      write_register(lane_of(stop_sat) + 1, LANE_LOOP_GAINS, 32'(GAINS_SHORT_A));
       check_lane_status(ids);
 
       // START_L2 on a running L2 restarts it from a residual and lock count
@@ -1688,20 +2217,28 @@ package trk_bench_tests_pkg;
       command_satellites('{stop_sat}, CMD_STOP);
       check_lane_status(ids);
       wait_epoch();
+      satellites[stop_sat].start_chip    = -1;
+      satellites[stop_sat].restart_chips = 50;
       command_satellites('{stop_sat}, CMD_START_L1, 1'b1);
       check_lane_status(ids);
 
-      // Sequence restart keeps the correlation
+      // Sequence restart keeps the correlation. The restarted lane 3
+      // channel starts 50 chips before the end of the sequence, where the
+      // chip count has bit 13 set.
       sequence_end = 0;
+      stop_end     = 0;
       for (int epoch = 0; epoch < 3; epoch++) begin
         wait_epoch();
         if (model.lanes[0].pcode_count[1] < 5000)
           sequence_end++;
+        if (model.lanes[lane_of(stop_sat)].pcode_count[0] < 5000)
+          stop_end++;
         if (sequence_end != 0 && prompt_magnitude(restart_sat, 0) < 800)
           fail($sformatf("prompt |I| %0d after the P-code restart", prompt_magnitude(restart_sat, 0)));
       end
-      if (sequence_end == 0)
+      if (sequence_end == 0 || stop_end == 0)
         fail("the P-code restart was not reached");
+      check_sequence_restart(stop_sat);
 
       // L2 stops with L1
       command_satellites('{main_sat}, CMD_STOP);
