@@ -460,3 +460,41 @@ fixes: the lane's gates save 4,745 uW, the top's 1,342 uW besides
 CG-T1's 4,100 uW, and the estimates are 2.72 mW a lane against the 3.2
 mW target, 36.2 mW for the block against 42 mW, and about 3.8 mW for a
 lane that tracks on all four band-channels.
+
+Findings after release 1.1
+--------------------------
+
+The work on further mutant draws, on the open cases of the fill timeout and
+on the power breakdown of release 1.1 found the points in the following
+table (V for verification). V1 and V2 changed what the specifications say.
+V3 is a fault of release 1.1's RTL, which stays as it was signed off.
+
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| ID     | Failing case                     | Severity    | Fix                            | Test or run            |
++========+==================================+=============+================================+========================+
+| V1     | With one lane missing at the     | low         | The interface specification,   | ``make collector-unit``|
+|        | reset limit, the interface       |             | section 10.2, now gives 929    | (lane 3 withheld: busy |
+|        | specification gave the next      |             | cycles, the end of the         | until D + 929).        |
+|        | epoch 928 cycles after the       |             | completion.                    |                        |
+|        | delivery, but the completion     |             |                                |                        |
+|        | ends at D + 896 + 9 + 24 =       |             |                                |                        |
+|        | D + 929.                         |             |                                |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| V2     | The specification, section 3.1,  | low         | Section 3.1 now says that the  | Document only. The     |
+|        | said that the sample registers   |             | top's pipeline registers take  | power breakdown counts |
+|        | load only on a strobe. The top's |             | the pins at every core edge    | their power (runs P1   |
+|        | west, central and column         |             | and the lane's port registers  | and P2).               |
+|        | registers take the pins at every |             | load only on a strobe.         |                        |
+|        | core edge. Only the lane's port  |             |                                |                        |
+|        | registers load on the strobe.    |             |                                |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| V3     | A delivery at Q + 896, where Q   | low         | None in release 1.1. The       | ``timeout_edge`` fails |
+|        | captures the epoch strobe, meets |             | specification is kept (A is    | on release 1.1 and is  |
+|        | an age of 895 in the collector,  |             | the capture edge, sections 3.1,| listed in              |
+|        | which starts the age one edge    |             | 9.4 and 12.1). The collector's | ``signoff/pending``;   |
+|        | after the capture, so the fill   |             | fault is listed as open, and a | ``make                 |
+|        | is saved where the specification |             | fix belongs to a later release | collector-unit``       |
+|        | times it out. A fill with no     |             | of the top's RTL.              | passes with A taken as |
+|        | sample closes FILL_TIMEOUT + 1   |             |                                | the collector's edge.  |
+|        | cycles after the capture.        |             |                                |                        |
++--------+----------------------------------+-------------+--------------------------------+------------------------+

@@ -493,8 +493,9 @@ is driven.
 ~~~~~~~~
 
 The runs are given in the following table. The first four are plusargs of
-the main testbench, and ``link_fault`` runs in the link testbench of section
-8.3. ``STATUS`` bits 0 to 2, 6 and 7 are compared in every read of it, and
+the main testbench, ``timeout_edge`` is a run of the main testbench that
+stays out of the sign-off bench while it fails (section 8.6), and
+``link_fault`` runs in the link testbench of section 8.3. ``STATUS`` bits 0 to 2, 6 and 7 are compared in every read of it, and
 bit 3 where the stream stands still. The model's ``STATUS`` is taken as the
 request leaves the host, because the answer returns about 50 ``clk_qtr``
 cycles later.
@@ -544,6 +545,14 @@ cycles later.
 |                 | the counters, which are read again right after it. A                |
 |                 | ``FILL_TIMEOUT`` write in the first ring cycle after a ring reset   |
 |                 | is served whole or dropped whole.                                   |
++-----------------+---------------------------------------------------------------------+
+| timeout_edge    | The sample strobes pause after an accepted epoch and resume so that |
+|                 | the delivery falls one edge before the edge at which the age        |
+|                 | reaches ``FILL_TIMEOUT`` (896), on that edge and one edge after it, |
+|                 | with the age counted from the capture edge as the model counts it.  |
+|                 | The first fill closes whole, and the other two time out with every  |
+|                 | word marked and every lane in ``MISSING_LANES``. A normal fill      |
+|                 | follows each, and ``STATUS`` is read before and after each pause.   |
 +-----------------+---------------------------------------------------------------------+
 | link_fault      | Lane 3 withheld for its whole slot, so that its words are marked    |
 |                 | and it keeps its old biases. Words cut short in four lanes at once  |
@@ -663,8 +672,9 @@ with that mutant at ``read node 0 address 0x14: 0x89abcdef, model
 0x00000000``. With that check the second draw catches 23 of 30 and 17 of
 20 on release 1.1 (run ``new_rtl_final_seed2``).
 
-The points of the changed units that the runs do not reach are given in
-the following table.
+The points of the changed units that the main testbench does not reach
+are given in the following table. Both are reached by the collector unit
+testbench of section 8.7.
 
 +------------------------------------+---------------------------------------------------+
 | Place                              | Reason                                            |
@@ -677,20 +687,27 @@ the following table.
 +------------------------------------+---------------------------------------------------+
 
 The runs named in this section are sign-off command runs and testbench
-runs of the development tree, on the RTL and testbench of commit
-``ba2dad7``. They are given in the following table.
+runs of the development tree. The first seven are on the RTL and testbench
+of commit ``ba2dad7``, and the last six, of sections 8.6 and 8.7, on those
+of commit ``b18403d``. They are given in the following table.
 
-===========================  ===========================================================
-Run                          Content
-===========================  ===========================================================
-``new_rtl_final``            release 1.1, sign-off design, bench, coverage and mutants
-``new_rtl_link_coverage``    release 1.1, coverage check with the link testbench added
-``new_rtl_final_seed2``      release 1.1, mutants of the second draw
-``rtl_1_0_final``            release 1.0 RTL, sign-off design and bench
-``rtl_1_0_link``             release 1.0 RTL, link testbench by hand
-``rtl_1_0_behaviour``        release 1.0 RTL, copy without the new registers' accesses
-``rtl_1_0_mutants_seed2``    release 1.0 with its own testbench, second draw
-===========================  ===========================================================
+================================  ============================================================================
+Run                               Content
+================================  ============================================================================
+``new_rtl_final``                 release 1.1, sign-off design, bench, coverage and mutants
+``new_rtl_link_coverage``         release 1.1, coverage check with the link testbench added
+``new_rtl_final_seed2``           release 1.1, mutants of the second draw
+``rtl_1_0_final``                 release 1.0 RTL, sign-off design and bench
+``rtl_1_0_link``                  release 1.0 RTL, link testbench by hand
+``rtl_1_0_behaviour``             release 1.0 RTL, copy without the new registers' accesses
+``rtl_1_0_mutants_seed2``         release 1.0 with its own testbench, second draw
+``timeout_edge_1_1``              release 1.1, ``+test=timeout_edge``, simulator and Verilator
+``timeout_edge_steps``            release 1.1, copy of ``timeout_edge`` with the middle delivery one edge late
+``rtl_1_0_timeout_edge``          release 1.0 RTL, ``+test=timeout_edge``
+``collector_unit``                release 1.1, ``make collector-unit``
+``collector_unit_verilator``      release 1.1, the unit testbench in Verilator
+``collector_unit_no_saturation``  release 1.1 with ``collector_no_saturation.patch``
+================================  ============================================================================
 
 8.5 Limits
 ~~~~~~~~~~
@@ -704,17 +721,22 @@ The checks that are weak or left out are listed in the following table.
 |                              | cuts are placed so that any arrival up to the              |
 |                              | specification's bound gives the same packet.               |
 +------------------------------+------------------------------------------------------------+
-| Delivery on the timeout edge | Not driven. The model decides on the age before the edge,  |
-|                              | but the delivery edge is fixed only inside the collector,  |
-|                              | so no run places a delivery on the timeout edge.           |
+| Delivery on the timeout edge | Driven at the ports by ``timeout_edge``, which fails on    |
+|                              | release 1.1 because the model and the collector place A    |
+|                              | one edge apart (section 8.6). At the unit it passes.       |
 +------------------------------+------------------------------------------------------------+
 | ``MISSING_LANES`` after a    | The bit of the lane whose satellite words meet the write   |
 | write in mid-fill            | (lane 3, then lane 2) is not judged, because those words   |
 |                              | may be counted or not.                                     |
 +------------------------------+------------------------------------------------------------+
-| Completion length            | The model takes 9 cycles plus one per marker. Strobes stay |
-|                              | at least 40 cycles from the end of a busy period, so the   |
-|                              | length itself is not measured.                             |
+| Completion length            | Measured at the unit only, for 0, 24, 42, 72 and 192       |
+|                              | markers. At the ports the close edge is known only through |
+|                              | A, which is the open point of section 8.6.                 |
++------------------------------+------------------------------------------------------------+
+| Completion without markers   | Where only satellite words are missing, the model ends the |
+|                              | completion at once, while the specification and the        |
+|                              | collector spend its 9 cycles. ``STATUS`` bit 2 differs for |
+|                              | those cycles, which no run reads.                          |
 +------------------------------+------------------------------------------------------------+
 | ``STATUS`` bit 3             | Compared only while the stream stands still.               |
 +------------------------------+------------------------------------------------------------+
@@ -722,8 +744,188 @@ The checks that are weak or left out are listed in the following table.
 |                              | data 0 or 01 with the model's value, since the first       |
 |                              | status copy after a reset is not given to the cycle.       |
 +------------------------------+------------------------------------------------------------+
-| Counter saturation           | The fill age and ``TIMEOUT_COUNT`` never saturate.         |
+| Counter saturation           | ``TIMEOUT_COUNT`` is driven to 65,535 and holds at the     |
+|                              | unit. The fill age reaches 65,535 and a fill closes on     |
+|                              | that edge. Its hold at 65,535 shows at no port, because    |
+|                              | every fill closes by the edge at which its age reaches the |
+|                              | limit, at most 65,535, and the report window closes at an  |
+|                              | age of 928.                                                |
++------------------------------+------------------------------------------------------------+
+| Collector unit testbench     | Runs among the project's checks only, not in the sign-off  |
+|                              | command's bench, coverage or mutant checks. Its lanes send |
+|                              | at the latest time only, and the limit's copy latency of   |
+|                              | three edges is taken from the synchronizer's depth.        |
 +------------------------------+------------------------------------------------------------+
 | Link testbench               | RTL only. It runs neither at gate level nor in the mutant  |
 |                              | check, since it reaches inside the design.                 |
 +------------------------------+------------------------------------------------------------+
+
+8.6 Delivery on the timeout edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's sample source sends its first sample after a pause just after
+a ``clk_qtr`` edge, so the delivery edge D of the model and that of the
+collector are the same edge, and ``timeout_edge`` places it to the cycle.
+The acceptance edge A is not the same in both. The model takes the edge
+that captures the epoch strobe (Q) as A, as the Cicely-TRK integration
+guide, section 3.1, does for R + 20. The collector sets its age to 1 one
+edge later, at the edge at which it takes ``epoch_accepted`` from the epoch
+port, so a fill that waits for its sample times out one edge after
+Q + ``FILL_TIMEOUT``. A delivery at Q + 896 therefore meets an age of 895
+and saves the fill, which the model times out. The run fails there on
+release 1.1, in Verilator and in the simulator, with the lines below (run
+``timeout_edge_1_1``).
+
+::
+
+    BENCH FAIL: timeout_edge at 25653.3 ns: read node 0 address 0x08: 0x00000000, expected 0x00000001
+    BENCH FAIL: timeout_edge at 25683.3 ns: read node 0 address 0x08: 0x00000000, expected 0x00000001
+
+A copy of the run whose middle delivery is one edge late instead of on the
+edge passed, with 7 packets checked, 4604 samples and 47,689 core cycles
+(run ``timeout_edge_steps``). The delivery one edge early therefore closes
+whole in both, and a delivery on the collector's own timeout edge times
+out, as the specification requires. The copy took 1.0 s in Verilator, about
+as long as ``sample_pause``, so the twelve runs would take about 23.4 s of
+the 40 s. On release 1.0's RTL the run fails in the simulator at its first
+read of ``STATUS`` (run ``rtl_1_0_timeout_edge``).
+
+::
+
+    BENCH FAIL: timeout_edge at 8023.3 ns: STATUS 0x04, model 0x44 (mask 0xc7)
+
+The fill age restarts correctly at the delivery. The open point is where A
+lies against the epoch strobe. The specification, sections 3.1 and 12.1,
+accepts an epoch at the edge that captures its strobe, so A is Q, and the
+collector's age is one edge late against section 9.4 and against the
+interface specification, section 10.2 (a fill with no sample closes
+``FILL_TIMEOUT`` cycles after acceptance). This is taken as a fault of
+release 1.1's collector, which is not fixed in this release. The run stays
+in the testbench and fails. Because the gate-level and mutant checks need
+every sign-off run to pass, it runs among the project's checks as ``make
+timeout-edge``, on the ECO's source, and is listed in ``signoff/pending``
+with its failing line, so that ``make checks`` reports it as open.
+
+8.7 Collector unit testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench ``dump_collector_tb`` drives the release 1.1
+``dump_collector`` alone and compares it at every ``clk_qtr`` edge with a
+reference written from the specification, section 9.4. At the unit, A is
+the edge at which the collector takes ``epoch_accepted``, and D the first
+edge at which it takes ``epoch_delivered`` while the epoch waits. The
+bench's lanes send every beat at the latest time that section 8.1 allows,
+so word w of lane k is counted at D + 108 k + 4 w + 10 and a full fill
+closes at D + 867. The stream takes a full buffer 195 cycles after its
+flag, except where a case keeps both buffers full. A new limit is copied at
+the third edge after its change flag flips, behind the two synchronizer
+flops. The checks are given in the following table.
+
++---------------------+-----------------------------------------------------------------+
+| Check               | Rule                                                            |
++=====================+=================================================================+
+| Status and counters | At every edge: ``fill_active`` (``STATUS`` bit 2),              |
+|                     | ``epoch_waiting`` (bit 6), ``window_open`` (bit 7),             |
+|                     | ``collector_busy``, ``TIMEOUT_COUNT``, ``MISSING_LANES``,       |
+|                     | ``EPOCH_COUNT``, ``OVERRUN`` and the buffer chosen.             |
++---------------------+-----------------------------------------------------------------+
+| Dump words          | A word counted while the fill is open, at its closing edge too, |
+|                     | is written at the next edge. No other word is written.          |
++---------------------+-----------------------------------------------------------------+
+| Markers             | Written after the close and by the end of the completion, in    |
+|                     | index order and one a cycle within a lane. The completion ends  |
+|                     | 9 cycles and one per marker after the close.                    |
++---------------------+-----------------------------------------------------------------+
+| Full flag           | With the 192nd write of a packet only, and on the last cycle of |
+|                     | the completion where lane 7 has markers.                        |
++---------------------+-----------------------------------------------------------------+
+| Packets             | When the stream takes a buffer, each of the 192 indexes has     |
+|                     | been written exactly once, with its word or its marker.         |
++---------------------+-----------------------------------------------------------------+
+| Satellite words     | Each word a lane sends is served at the edge after it is        |
+|                     | counted, late or not, and no other word is served.              |
++---------------------+-----------------------------------------------------------------+
+| Watchdog            | 70 million ``clk_qtr`` cycles.                                  |
++---------------------+-----------------------------------------------------------------+
+
+The cases are given in the following table with what each expects beyond
+these checks. A normal fill (closed whole at D + 867, window until D + 928)
+follows each delivery case.
+
++-----------------------------+-----------------------------------------------------------+
+| Case                        | Expected                                                  |
++=============================+===========================================================+
+| Delivery at A + 895         | The age restarts and the fill closes whole at D + 867.    |
++-----------------------------+-----------------------------------------------------------+
+| Delivery at A + 896, the    | Timeout at A + 896 with every word marked,                |
+| timeout edge, and at        | ``MISSING_LANES`` 0xFF and a completion of 201 cycles.    |
+| A + 897                     | The lanes' words are late, and the collector is busy      |
+|                             | until D + 928.                                            |
++-----------------------------+-----------------------------------------------------------+
+| Limits 867 and 866          | 867 closes whole. 866 times out at D + 866, the edge that |
+|                             | counts lane 7's satellite word B, which is served.        |
+|                             | ``MISSING_LANES`` is 0x80, no marker is written, and the  |
+|                             | full flag stays as the last dump word set it at D + 859,  |
+|                             | although the stream has taken the packet before the close.|
+|                             | The completion takes 9 cycles.                            |
++-----------------------------+-----------------------------------------------------------+
+| Lane 3 withheld             | 24 markers, completion 33 cycles.                         |
++-----------------------------+-----------------------------------------------------------+
+| Lane 0 withheld, lane 6     | ``MISSING_LANES`` 0xC1, 42 markers, completion 51 cycles, |
+| cut 2 beats into word 10,   | the word cut short not taken.                             |
+| lane 7 after 20 words       |                                                           |
++-----------------------------+-----------------------------------------------------------+
+| Limit 547                   | Lanes 5 to 7 late, 72 markers, completion 81 cycles.      |
++-----------------------------+-----------------------------------------------------------+
+| New limit on the timeout    | At a limit of 300 with the epoch waiting, a raise to 1000 |
+| edge T = A + 300            | copied at T comes too late and the fill times out at T.   |
+|                             | Copied at T - 1 it saves the fill. A limit lowered below  |
+|                             | the age closes the fill at the edge after its copy.       |
++-----------------------------+-----------------------------------------------------------+
+| No buffer                   | Both buffers full. Lane 5 withheld, timeout at D + 896    |
+|                             | with no completion, ``OVERRUN`` 1.                        |
++-----------------------------+-----------------------------------------------------------+
+| Fill age at 65,535          | Limit 65,535. A delivery at A + 65,534 restarts the age   |
+|                             | and the fill closes whole. A waiting epoch times out at   |
+|                             | A + 65,535 and waits 100 more edges with the age held.    |
++-----------------------------+-----------------------------------------------------------+
+| ``TIMEOUT_COUNT`` at 65,535 | 65,537 timeouts of fills without a buffer. The count holds|
+|                             | at 65,535, and ``MISSING_LANES`` is still written (0xF0   |
+|                             | by the last).                                             |
++-----------------------------+-----------------------------------------------------------+
+
+``make collector-unit`` runs the testbench on the ECO's source. It passed on
+release 1.1 with the closing lines below (run ``collector_unit``). It
+simulates 61,161,111 ``clk_qtr`` cycles, which took 26 s in the simulator
+alone, 40 s in ``make collector-unit`` on a loaded machine and 50 to 54 s
+in Verilator (run ``collector_unit_verilator``), which also passed.
+
+::
+
+    delivery at A + 895: TIMEOUT_COUNT 0, MISSING_LANES 0x00, whole at A + 1762, fill end A + 1762, busy end A + 1823, 0 markers
+    delivery at A + 896: TIMEOUT_COUNT 1, MISSING_LANES 0xff, timeout at A + 896, fill end A + 1097, busy end A + 1824, 192 markers
+    delivery at A + 897: TIMEOUT_COUNT 2, MISSING_LANES 0xff, timeout at A + 896, fill end A + 1097, busy end A + 1825, 192 markers
+    limit 866: TIMEOUT_COUNT 3, MISSING_LANES 0x80, timeout at D + 866, fill end D + 875, busy end D + 928, 0 markers
+    lane 3 withheld: TIMEOUT_COUNT 4, MISSING_LANES 0x08, timeout at D + 896, fill end D + 929, busy end D + 929, 24 markers
+    lanes 0, 6 and 7 cut: TIMEOUT_COUNT 5, MISSING_LANES 0xc1, timeout at D + 896, fill end D + 947, busy end D + 947, 42 markers
+    limit 547: TIMEOUT_COUNT 6, MISSING_LANES 0xe0, timeout at D + 547, fill end D + 628, busy end D + 928, 72 markers
+    delivery at A + 65635: TIMEOUT_COUNT 10, MISSING_LANES 0xff, timeout at A + 65535, fill end A + 65736, busy end A + 66563, 192 markers
+    TIMEOUT_COUNT saturation: TIMEOUT_COUNT 65535, MISSING_LANES 0xf0, timeout at D + 439, fill end D + 439, busy end D + 928, 0 markers
+    65537 timeouts in all, TIMEOUT_COUNT 65535
+    19 packets checked, 390 satellite words served, 61161111 clk_qtr edges, 0 errors
+    PASS  collector unit
+
+With ``COLLECTOR_PATCH=tests/cases/collector_no_saturation.patch``, which
+lets ``TIMEOUT_COUNT`` wrap, the check failed in the simulator and in
+Verilator (run ``collector_unit_no_saturation``) with the line below. On
+release 1.0's collector the testbench does not build, because the ports of
+the timeout are missing.
+
+::
+
+    FAIL  collector unit: BENCH FAIL: TIMEOUT_COUNT 0, expected 65535 at edge 61159690
+
+With lane 3 withheld at the reset limit, the completion ends at D + 929,
+as the specification's sum 896 + 9 + 24 gives, and the collector is busy
+until then. The interface specification, section 10.2, gave 928 cycles
+after the delivery for this case, and now gives 929.
