@@ -912,6 +912,50 @@ package trk_bench_tests_pkg;
       void'(release_epochs(200.0));
     endtask
 
+    // An epoch that ends on sample APPLY_SAMPLE leaves the staged words
+    // unused, and the boundary sample must not load them. The stream pauses
+    // within that epoch so that the next strobe keeps the minimum interval
+    // in time, and again after the boundary sample so that every word can
+    // be read before the next APPLY_SAMPLE.
+    task check_epoch_on_apply_sample(input int ids[$]);
+      ring_packet_t requests[$];
+      ring_packet_t responses[$];
+      bit [31:0]    expected;
+      longint       boundary;
+
+      wait_epoch();
+      hold_epochs();
+      boundary = last_epoch_sample + APPLY_SAMPLE;
+      wait_samples(APPLY_SAMPLE - 8);
+      source_on = 1'b0;
+      wait_core(4 * MIN_EPOCH_QTR);
+      if (samples_sent >= boundary)
+        fail($sformatf("stream paused at sample %0d, after the short boundary %0d", samples_sent, boundary));
+
+      next_epoch_sample = boundary;
+      source_on         = 1'b1;
+      wait_epoch();
+      source_on = 1'b0;
+      hold_epochs();
+      if (last_epoch_sample != boundary)
+        fail($sformatf("short epoch tagged sample %0d, expected %0d", last_epoch_sample, boundary));
+
+      wait_core(100);
+      foreach (ids[i]) begin
+        requests.push_back(make_packet(1'b0, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_L1_WORD));
+        requests.push_back(make_packet(1'b0, lane_of(ids[i]) + 1, sat_base(ids[i]) | LANE_L2_WORD));
+      end
+      ring_batch(requests, responses);
+      foreach (responses[i]) begin
+        expected = model.read_register(requests[i].node, requests[i].address);
+        if (responses[i].status != STATUS_DONE || responses[i].data != expected)
+          fail($sformatf("%s after a boundary on APPLY_SAMPLE: status %02h data 0x%08h, model 0x%08h",
+                         describe(requests[i]), responses[i].status, responses[i].data, expected));
+      end
+      source_on = 1'b1;
+      void'(release_epochs(200.0));
+    endtask
+
     // Accumulator read command, sent alone
     task start_accumulator_read(input bit [7:0] address);
       ring_packet_t requests[$];
@@ -1155,6 +1199,22 @@ package trk_bench_tests_pkg;
     // Test: workload
     // =================================================================
 
+    // Flips PCODE_STATE bit 24 between a START_L1 and its boundary. The start
+    // must fill the chip history from the value captured with the command.
+    task flip_start_chip(input int ids[$], input bit restore);
+      ring_packet_t requests[$];
+      foreach (ids[i]) begin
+        int        node;
+        bit [31:0] state;
+        node  = lane_of(ids[i]) + 1;
+        state = model.read_register(node, sat_base(ids[i]) | LANE_PCODE_STATE);
+        requests.push_back(make_packet(1'b1, node, sat_base(ids[i]) | LANE_PCODE_STATE, state ^ 32'h0100_0000));
+      end
+      write_batch(requests);
+      if (!restore && samples_sent + 8 > next_epoch_sample)
+        fail("PCODE_STATE flips finished after the start boundary");
+    endtask
+
     task test_workload();
       int        ids[$];
       int        slots[$];
@@ -1163,6 +1223,7 @@ package trk_bench_tests_pkg;
       real       worst;
       real       ratio;
       int        lengths;
+      int        flipped[$];
 
       // Code words of floor((2^32 - 1) / N) with edge starts, so that a
       // code NCO that adds a wrong word moves a chip edge within N samples
@@ -1199,7 +1260,11 @@ package trk_bench_tests_pkg;
       next_epoch_sample = samples_sent + 16;
 
       command_satellites(ids, CMD_START_L1, 1'b1);
+      for (int lane = 0; lane < 8; lane++)
+        flipped.push_back(sat_id(lane, lane % 2));
+      flip_start_chip(flipped, 1'b0);
       wait_epochs(2);
+      flip_start_chip(flipped, 1'b1);
       check_lane_status(ids);
       start_l2(ids, 8);
       delay_sample_port();
@@ -1224,6 +1289,7 @@ package trk_bench_tests_pkg;
           worst = ratio;
       end
 
+      check_epoch_on_apply_sample(ids);
       wait_epochs(1);
       check_marks_passed(ids);
       epochs_on = 1'b0;
