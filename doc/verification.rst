@@ -55,6 +55,7 @@ the run.
 
 The seven runs are selected with ``+test=``, each from seed 1. They are
 listed in the following table with what each checks beyond section 1.
+The checks added for further mutant draws are listed in section 9.1.
 
 +--------------+--------------------------------------------------------------------+
 | Run          | Checks                                                             |
@@ -333,7 +334,8 @@ The checks that are skipped or weak are listed in the following table.
 |                              | pending, so that case of status 02 is not checked.         |
 +------------------------------+------------------------------------------------------------+
 | Short ring packets           | One write that lacks its status byte and one burst of nine |
-|                              | bytes are checked. Shorter cuts and cut reads are not.     |
+|                              | bytes are checked. Shorter cuts are not, and cut reads     |
+|                              | only across the release of a core reset (section 9.1).     |
 +------------------------------+------------------------------------------------------------+
 | Scan mode                    | ``scan_en`` and ``scan_mode`` are held at 0. No run uses   |
 |                              | shift mode or the chains.                                  |
@@ -929,3 +931,504 @@ With lane 3 withheld at the reset limit, the completion ends at D + 929,
 as the specification's sum 896 + 9 + 24 gives, and the collector is busy
 until then. The interface specification, section 10.2, gave 928 cycles
 after the delivery for this case, and now gives 929.
+
+----------------------
+9 Further mutant draws
+----------------------
+
+The sign-off command draws its mutants from each expression's own text,
+and ``--seed N`` gives another draw of the same size. Draws 2, 3 and 4 were
+run at both levels, the lane's configuration and release 1.1's top
+configuration, on the testbench of release 1.1 (commit ``22080c6``), and
+again on the testbench with the checks of this section (commit
+``6a1af36``). A mutant of the lane's configuration is in every lane
+instance, and one of the top's in one instance only. The figures are
+given in the following table, as caught of 30 over all modules and of 20
+in control logic. The bars are 26 of 30 and 14 of 20.
+
+==================  ======================  =====================  =======================
+Level and draw      Before (all / control)  After (all / control)  Note
+==================  ======================  =====================  =======================
+Lane, draw 2        24 / 18                 25 / 19                first bar missed by one
+Lane, draw 3        28 / 19                 29 / 20
+Lane, draw 4        22 / 17                 28 / 19
+Top, draw 2         23 / 17                 29 / 20
+Top, draw 3         26 / 16                 26 / 19
+Top, draw 4         26 / 14                 29 / 16
+Lane, default draw  27 / 19                 27 / 19
+Top, default draw   28 / 18                 28 / 18
+==================  ======================  =====================  =======================
+
+Draw 5 was run once on commit ``6a1af36``, after the checks were written,
+and no check was written for it beforehand. It gave 27 of 30 and 18 of 20
+at the lane, above the bars, and 25 of 30 and 18 of 20 at the top, one
+mutant below the first bar. Its survivors, as they came, are given in the
+following table.
+
++------------------+------------------------------------------------------------------------------------------------------+
+| Level, draw, no. | Place and change                                                                                     |
++==================+======================================================================================================+
+| lane 5, 7        | ``chip_history.sv:72``, g_code[1].u_chip_history.history[8] stuck at 0 in 'history >> offset_l2', in |
+|                  | the logic of g_code[1].u_chip_history.window_l2                                                      |
++------------------+------------------------------------------------------------------------------------------------------+
+| lane 5, 14       | ``pcode_gen.sv:30``, g_code[0].u_pcode_gen.next_count[7] stuck at 1                                  |
++------------------+------------------------------------------------------------------------------------------------------+
+| lane 5, 25       | ``correlator.sv:179``, bit 0 of a constant inverted in 'base_q[23] ? ACC_MIN : ACC_MAX', in the      |
+|                  | logic of u_correlator.g_unit[1].result_q                                                             |
++------------------+------------------------------------------------------------------------------------------------------+
+| lane 5, 100 (c)  | ``loop_engine.sv:418``, the case match for 'PHASE_OUTPUT: begin' inverted, in the logic of           |
+|                  | u_loop_engine.g_satellite[1].sat_output                                                              |
++------------------+------------------------------------------------------------------------------------------------------+
+| lane 5, 106 (c)  | ``chip_history.sv:70``, u_channel_control.operand_load stuck at 1 as the condition of 'end else if   |
+|                  | (operand_load) begin', in the logic of g_code[0].u_chip_history.window_l1                            |
++------------------+------------------------------------------------------------------------------------------------------+
+| top 5, 7         | ``command_handshake.sv:77``, '!acknowledge' stuck at 1, in the logic of                              |
+|                  | u_lane2.u_lane_ring_node.u_command_handshake.take                                                    |
++------------------+------------------------------------------------------------------------------------------------------+
+| top 5, 13        | ``bias_sender.sv:111``, 'link_lane == 3'(k)' stuck at 1, in the logic of                             |
+|                  | u_bias_engine.u_bias_sender.bias_data                                                                |
++------------------+------------------------------------------------------------------------------------------------------+
+| top 5, 17        | ``chip_history.sv:47``, bit 26 of the value after 'history <= '0;' stuck at 1, in the logic of       |
+|                  | u_lane0.g_code[1].u_chip_history.history                                                             |
++------------------+------------------------------------------------------------------------------------------------------+
+| top 5, 18        | ``pcode_gen.sv:40``, u_lane3.g_code[0].u_pcode_gen.period_end stuck at 0 as the condition of 'if     |
+|                  | (period_end) begin', in the logic of u_lane3.g_code[0].u_pcode_gen.next_count                        |
++------------------+------------------------------------------------------------------------------------------------------+
+| top 5, 26        | ``epoch_fanout.sv:38``, u_epoch_fanout.ignored_count[8] stuck at 0                                   |
++------------------+------------------------------------------------------------------------------------------------------+
+| top 5, 93 (c)    | ``channel_control.sv:78``, '~epoch' stuck at 1, in the logic of                                      |
+|                  | u_lane3.u_channel_control.apply_sample                                                               |
++------------------+------------------------------------------------------------------------------------------------------+
+| top 5, 99 (c)    | ``channel_control.sv:214``, 'command_here & command_bits[0]' inverted as the condition of 'if        |
+|                  | (command_here & command_bits[0]) begin', in the logic of u_lane5.g_code[1].u_chip_history.start_chip |
++------------------+------------------------------------------------------------------------------------------------------+
+
+The top's survivors of draw 5 were then worked as those of draws 2 to 4,
+on the testbench of commit ``6b04eae``. The outcome of each is given in the
+following table.
+
++------------------+----------------------------------------------------------------------------+
+| Level, draw, no. | Check or reason                                                            |
++==================+============================================================================+
+| top 5, 7         | Not answered. A port can show it, and no check was written. With           |
+|                  | ``!acknowledge`` stuck at 1, lane 2's command handshake takes the same     |
+|                  | command in every core cycle for about 30 to 40 core cycles, until the      |
+|                  | request falls. The repeats are identical, and only a START_L2 whose        |
+|                  | boundary falls inside that window is armed twice. The bench keeps every    |
+|                  | command 2 us from a boundary, as the interface specification allows        |
+|                  | either order closer than that. A check needs the resume of the samples     |
+|                  | placed within about 10 core cycles of the take in lane 2, and a model that |
+|                  | arms the command at the take.                                              |
++------------------+----------------------------------------------------------------------------+
+| top 5, 13        | No port. Only the data of the lane's bias link loses its lane compare,     |
+|                  | and its valid keeps it, so the byte differs only while valid is low, when  |
+|                  | the lane's receiver reads no data.                                         |
++------------------+----------------------------------------------------------------------------+
+| top 5, 17        | No port. The history is reloaded from the start chip at the edge that      |
+|                  | sets the channel running, so its reset value never reaches a correlation   |
+|                  | (the correlator adds nothing for a channel that does not run).             |
++------------------+----------------------------------------------------------------------------+
+| top 5, 18        | Long counter. The generator's state and its first restart stay right, and  |
+|                  | only the next count after the restart is wrong (5,110,001 instead of 1),   |
+|                  | which shows at the next restart, 5,110,000 chips later, 38.5 ms of         |
+|                  | simulated time or about 1,050 s at the bench's speed.                      |
++------------------+----------------------------------------------------------------------------+
+| top 5, 26        | Caught, sample_pause of release 1.1 (260 strobes while the collector is    |
+|                  | busy): ``read node 0 address 0x04: 0x00000007, expected 0x00000107``.      |
+|                  | Release 1.0's testbench has no run that keeps the collector busy for 256   |
+|                  | strobes, so the check is in release 1.1's testbench patch.                 |
++------------------+----------------------------------------------------------------------------+
+| top 5, 93 (c)    | Caught, workload (boundary on ``APPLY_SAMPLE``, staged words read back):   |
+|                  | ``read node 4 address 0x09 after a boundary on APPLY_SAMPLE: status 01     |
+|                  | data 0xfee9d8ba, model 0xfee9d8a5``.                                       |
++------------------+----------------------------------------------------------------------------+
+| top 5, 99 (c)    | Caught, workload (``PCODE_STATE`` written while a start is pending, which  |
+|                  | the start must not see): ``packet tag 2 word 132 (lane 5 band-channel 2    |
+|                  | tap 0): got ... I 2140 Q -318, expected ... I 2352 Q -306``.               |
++------------------+----------------------------------------------------------------------------+
+
+With these checks, draw 5 of the top catches 26 of 30 and 20 of 20 (run D5
+after, on commit ``6b04eae``), and meets both bars. Draw 6 was then run
+once at both levels on commit ``6b04eae``, with no check written for it.
+It gave 29 of 30 and 19 of 20 at the lane (survivors 1, a reset value of a
+bank shadow, and 102 in control logic, a start load of satellite A) and
+26 of 30 and 19 of 20 at the top (survivors 11, 13, 15 and 33, and 96 in
+control logic), both above the bars (runs D6). The default draw on the
+same commit stayed at 27 of 30 and 19 of 20 at the lane and 28 of 30 and
+18 of 20 at the top, and coverage at 99.1% of lines and 97.1% of branches
+at the lane and 99.5% and 97.9% at the top (runs D1).
+
+9.1 Checks added
+~~~~~~~~~~~~~~~~
+
+The checks added for the survivors are given in the following table, by
+run. Every run still passes with no mutant on in the lane configuration,
+release 1.0's top configuration and release 1.1's top configuration, and
+``eco/02_fill_timeout_bench.patch`` was regenerated on the new testbench.
+
++--------------+--------------------------------------------------------------------+
+| Run          | Added checks                                                       |
++==============+====================================================================+
+| workload     | Every P-code generator passes a chip-count mark in a checked       |
+|              | epoch: satellite A reaches the end of the sequence, and satellite  |
+|              | B is loaded above the sequence and passes PCODE_LENGTH + 2^b for   |
+|              | each bit b that is 0 in PCODE_LENGTH - 1. ``LOCK_EPOCHS`` is 0,    |
+|              | which counts as 1, so that a lock set at a count of 0 shows in     |
+|              | ``STATUS``. The sample port moves one core cycle later once the L2 |
+|              | channels have started, so that later strobes meet ``clk_half`` in  |
+|              | the other phase. At the end the accumulator entries of all 14      |
+|              | slots are compared with the model.                                 |
++--------------+--------------------------------------------------------------------+
+| dividers     | ``LOCK_EPOCHS`` of 2 in every lane, with every satellite's         |
+|              | ``STATUS`` compared in the three epochs after the start. The       |
+|              | ``EPOCH_SAMPLES`` of all eight lanes after each reset. Ten cut     |
+|              | three-byte reads of lane 0's ``STATUS`` across the release of a    |
+|              | core reset, each of which must return data byte 0. The restart     |
+|              | from the kept configuration passes chip-count marks as in          |
+|              | workload.                                                          |
++--------------+--------------------------------------------------------------------+
+| core_reset   | ``epoch_strobe`` held from the pin release through the ``clk_qtr`` |
+|              | edge R + 16, which must not be taken. A second core reset with a   |
+|              | ``START_L1`` sent as it begins, taken once the ring sees the core  |
+|              | out of reset, whose start acts at the sixth sample of the first    |
+|              | epoch, and the lanes' ``STATUS`` over the next three epochs.       |
++--------------+--------------------------------------------------------------------+
+| ring_reset   | A read timed into the top node's first ring cycle after a short    |
+|              | ring reset must be served. ``TBL_WDATA_HI`` and ``TBL_WDATA_LO``   |
+|              | read back twice. A noise-free signal with no Doppler, tracked by   |
+|              | one satellite of every lane, gives known prompt sums (I = -5952,   |
+|              | Q = -1984), against which the lock is checked at the start, at     |
+|              | exactly the threshold, after an L2 epoch one sample short (L2 lock |
+|              | dropped only) and after STOP, and the accumulator must count       |
+|              | exactly 8 estimates.                                               |
++--------------+--------------------------------------------------------------------+
+| bias         | The four accumulator entries one bin bit away from an entry are    |
+|              | written, and the entry must still read 0. L2 code biases of -16    |
+|              | and +32 reach running L2 channels in lanes 5 and 6.                |
++--------------+--------------------------------------------------------------------+
+| handover     | Once, sample 0 of an epoch comes one core cycle late (9 and 11     |
+|              | cycles from its neighbours). A ``START_L2`` to satellite B after   |
+|              | A's refused start, with both ``STATUS`` registers read before the  |
+|              | boundary. The dropped ``START_L1`` on a running L1 also goes to    |
+|              | lane 0 B and to lane 3 A with its loop gains changed around the    |
+|              | command. Lane 3 A starts on the last chip of the sequence, and is  |
+|              | restarted 50 chips before the end, which the run must reach.       |
++--------------+--------------------------------------------------------------------+
+
+The bench's sample port can be delayed by one core cycle (``sample_late``
+in the testbench module), which leaves one gap of 9 cycles. The interface
+allows any strobe spacing of at least eight core cycles.
+
+The checks for draw 5 (commit ``6b04eae``) came after the others. The
+workload run writes ``PCODE_STATE`` with bit 24 flipped on eight
+satellites while their ``START_L1`` is pending, and writes it back two
+epochs later, since a start must use the value captured with its command.
+It also places one boundary exactly on sample ``APPLY_SAMPLE`` = 32 and
+reads the L1 and L2 words of all 16 satellites, which must not load on a
+boundary sample. Release 1.1's ``sample_pause`` run sends 260 strobes,
+one on every other ``clk_qtr`` edge, while the collector is busy after a
+timeout, and compares ``EPOCH_IGNORED`` with their count.
+
+9.2 Survivors
+~~~~~~~~~~~~~
+
+The survivors of the draws on the testbench of commit ``22080c6`` are
+given in the following table with the check that now catches each, from
+the run of that draw on commit ``6a1af36``, or with the reason why no port
+shows it. A reason gives the cycle count that a test would need or the
+structural argument.
+
++------------------+--------------------------------------+----------------------------------------------------------------+
+| Level, draw, no. | Place and change                     | Check or reason                                                |
++==================+======================================+================================================================+
+| lane 2, 8        | ``sync_2ff.sv:20``, reset of the     | No port. The ring-side core reset flag rises one ring cycle    |
+|                  | status handshake's acknowledge       | late, in the first cycle of a ring reset only. A ring reset of |
+|                  | synchronizer stuck at 0 (ring-side   | two ring cycles or more resets every reader again, and after a |
+|                  | reset flag of the lane)              | one-cycle ring reset the first status copy may come one or two |
+|                  |                                      | ring cycles earlier, which the specification does not fix to   |
+|                  |                                      | the cycle.                                                     |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 2, 19       | ``correlator.sv:223``, bit 4 of bank | No port. Bank 3's gate opens in exactly two read and two write |
+|                  | 3's accumulator write inverted       | cycles of each sample, so the bit flips twice and every read   |
+|                  |                                      | and shadow capture sees the true sum. Only ``scan_en`` high    |
+|                  |                                      | breaks the pairing (a copy with ``scan_en`` raised fails at    |
+|                  |                                      | ``packet tag 1 word 20``).                                     |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 2, 24       | ``channel_control.sv:206``, bit 11   | Caught, handover (start on the last chip): ``packet tag 26     |
+|                  | of the start's next chip count after | word 72 (lane 3 band-channel 0 tap 0): got ... I -37 Q 211,    |
+|                  | reset inverted                       | expected ... I 2825 Q 365``. First failing run in the mutant   |
+|                  |                                      | check: dividers.                                               |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 2, 26       | ``loop_engine.sv:393``, bit 10 of    | No port. The stored output is read only in an update in which  |
+|                  | satellite B's stored loop output     | L1 neither started nor ran, whose staged words are never       |
+|                  | stuck at 0                           | applied (``apply_l1`` and ``apply_l2`` need the satellite to   |
+|                  |                                      | have run), and a START_L2 needs L1 running at the next         |
+|                  |                                      | boundary.                                                      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 2, 28       | ``channel_control.sv:105``, the      | Long counter. The count saturates after 16,777,216 strobes in  |
+|                  | sample counter's full flag held at 0 | one epoch, 126.3 ms of simulated time, 48 to 117 minutes at    |
+|                  |                                      | the bench's speed.                                             |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 2, 29       | ``correlator.sv:164``, the           | Long counter. An accumulator saturates after at least          |
+|                  | accumulator overflow compare stuck   | 8,388,608 / 48 = 174,763 samples in one epoch, 1.316 ms, 26 to |
+|                  | at 0                                 | 53 s for that epoch alone.                                     |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 2, 93 (c)   | ``channel_control.sv:83``,           | No legal input. The register inverts itself in the one hold    |
+|                  | ``operand_epoch`` inverted           | cycle between the sample step and the operand load two cycles  |
+|                  |                                      | later, and the load reads it inverted again. Only strobes in   |
+|                  |                                      | adjacent core cycles, which the interface forbids, show it.    |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 2, 97 (c)   | ``loop_engine.sv:147``, ``count !=   | Caught, ring_reset (known prompt) and workload: ``read node 1  |
+|                  | 0`` stuck at 1 in the lock status    | address 0x08: status 01 data 0x00000005, model 0x00000001``.   |
+|                  |                                      | First failing run in the mutant check: ring_reset.             |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 3, 20       | ``correlator.sv:73``, ``dump_ready`` | Caught, handover (skewed boundary): ``packet tag 13 word 12    |
+|                  | stuck at 0 in the dump request       | (lane 0 band-channel 2 tap 0): got ... I 2739 Q 313, expected  |
+|                  |                                      | ... I 2743 Q 317``. First failing run in the mutant check:     |
+|                  |                                      | workload.                                                      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 3, 29       | ``lane_ring_node.sv:319``,           | No port. The same reset clears the command bits to 000, and    |
+|                  | ``command_valid`` set during core    | channel control, in the same reset, acts only on set bits. It  |
+|                  | reset                                | is equivalent, but the proof was undecided.                    |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 3, 103 (c)  | ``ring_port.sv:69``, ``in_valid``    | Caught, ring_reset: ``read sent into the first ring cycle      |
+|                  | stuck at 1 in the framing            | after a ring reset was dropped``. First failing run in the     |
+|                  |                                      | mutant check: ring_reset.                                      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 1        | ``correlator.sv:215``, bit 13 of     | Caught, handover (skewed boundary): ``packet tag 10 word 18    |
+|                  | bank 3's shadow inverted             | (lane 0 band-channel 3 tap 0): got ... I 10159 Q -33, expected |
+|                  |                                      | ... I 1967 Q -33``. First failing run in the mutant check:     |
+|                  |                                      | handover.                                                      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 8        | ``pcode_gen.sv:40``, bit 21 of the   | Caught, workload (sequence end): ``packet tag 5 word 0 (lane 0 |
+|                  | chip count after an advance inverted | band-channel 0 tap 0): got ... I 2413 Q -167, expected ... I   |
+|                  |                                      | 2631 Q -49``. First failing run in the mutant check: workload. |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 10       | ``chip_history.sv:34``, ``position < | Caught, bias (negative L2 code bias): ``packet tag 15 word 126 |
+|                  | 0`` stuck at 0 in the L2 offset      | (lane 5 band-channel 1 tap 0): got ... I 930 Q 286, expected   |
+|                  |                                      | ... I -38 Q -62``. First failing run in the mutant check:      |
+|                  |                                      | bias.                                                          |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 12       | ``dump_readout.sv:136``, ``ran_l1``  | No port. That is bit 60 of the satellite word, which the top's |
+|                  | of satellite A stuck at 1 in the     | collector does not take (it takes head bits 4 and 2, the slot  |
+|                  | satellite word                       | and the estimate). It reaches only the word index, whose write |
+|                  |                                      | is disabled for satellite words.                               |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 15       | ``lane_ports.sv:48``, reset value of | Caught, dividers (``EPOCH_SAMPLES`` after reset): ``read node  |
+|                  | the sample strobe register inverted  | 1 address 0x24: status 01 data 0x0000007b, model 0x0000007a``. |
+|                  |                                      | First failing run in the mutant check: dividers.               |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 20       | ``channel_control.sv:104``, bit 20   | Long counter. Bit 20 rises after 1,048,576 strobes in one      |
+|                  | of the sample count stuck at 0       | epoch, 7.9 ms, 179 to 439 s against the 40 s of all runs.      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 21       | ``channel_control.sv:206``, the      | Caught, handover (start on the last chip): ``read node 4       |
+|                  | start's period-end compare stuck at  | address 0x09: status 01 data 0x056b9f86, model 0x056b9f53``.   |
+|                  | 0                                    | First failing run in the mutant check: handover.               |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 30       | ``channel_control.sv:298``, bit 0 of | Caught, workload (late sample port): ``packet tag 10 word 18   |
+|                  | satellite B's L2 code bias inverted  | (lane 0 band-channel 3 tap 0): got ... I 3162 Q -686, expected |
+|                  | on its hold path                     | ... I 3210 Q -714``. First failing run in the mutant check:    |
+|                  |                                      | workload.                                                      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 94 (c)   | ``channel_control.sv:105``, reset    | Caught, dividers: ``read node 1 address 0x24: status 01 data   |
+|                  | value of the full flag inverted      | 0x00000000, model 0x0000007a``. First failing run in the       |
+|                  |                                      | mutant check: dividers.                                        |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 97 (c)   | ``loop_engine.sv:429``, satellite    | No port. The last write of B's turn uses B's own values, so    |
+|                  | B's L2 start word written in every   | the register is right at the boundary, the only time it is     |
+|                  | phase but ``PHASE_WORDS``            | read. Wrong values stand only in samples 5 to 9 after a        |
+|                  |                                      | boundary, and boundaries are at least 496 samples apart.       |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| lane 4, 107 (c)  | ``channel_control.sv:189``,          | Caught, handover (dropped START_L1 to lane 0 B): ``read node 1 |
+|                  | ``command_sat`` stuck at 0 in        | address 0x08: 0x00000001, model 0x00000081``. First failing    |
+|                  | satellite A's command decode         | run in the mutant check: handover.                             |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 0         | ``correlator.sv:179``, bit 16 of the | Long counter, as lane 2, 29: it needs an accumulator to        |
+|                  | saturated sum inverted (lane 6)      | saturate, 1.316 ms in one epoch.                               |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 2         | ``loop_engine.sv:147``,              | Caught, ring_reset and workload (accumulator counts):          |
+|                  | ``estimate_ok`` stuck at 1 (lane 4   | ``accumulator entry 0x70: 0x0000000000000009, model            |
+|                  | A)                                   | 0x0000000000000008``. First failing run in the mutant check:   |
+|                  |                                      | ring_reset.                                                    |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 8         | ``status_snapshot.sv:78``,           | Caught, dividers (cut reads): ``cut STATUS read 2 of lane 0    |
+|                  | ``copy_valid`` not cleared at core   | across core reset came back as '{'h81, 'h8, 'h1}, expected     |
+|                  | reset (lane 0)                       | '{'h81, 'h8, 'h0}``. First failing run in the mutant check:    |
+|                  |                                      | dividers.                                                      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 13        | ``channel_control.sv:205``, lane     | Caught, dividers (lock with ``LOCK_EPOCHS`` 2): ``read node 8  |
+|                  | configuration bit of lane 7 B stuck  | address 0x18: status 01 data 0x00000001, model 0x00000005``.   |
+|                  | at 1                                 | First failing run in the mutant check: dividers.               |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 17        | ``pcode_gen.sv:47``, bit 8 of the    | Caught, workload (chip-count mark 5,110,256): ``packet tag 5   |
+|                  | count in the period-end compare      | word 180 (lane 7 band-channel 2 tap 0): got ... I 2414 Q 894,  |
+|                  | stuck at 0 (lane 7 B)                | expected ... I 3574 Q 230``. First failing run in the mutant   |
+|                  |                                      | check: workload.                                               |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 19        | ``reset_control.sv:73``, the hold-   | Caught, core_reset (epoch strobe through the release):         |
+|                  | count term of the core reset stuck   | ``dump_tvalid asserted before any buffer could have been       |
+|                  | at 0                                 | filled``. First failing run in the mutant check: core_reset.   |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 30        | ``sram_256x64.sv:17``, address bit 1 | Caught, bias (neighbouring bins): ``accumulator entry 0x53:    |
+|                  | of the bias accumulator stuck at 1   | 0xacc0000100000202, model 0x0000000000000000``. First failing  |
+|                  |                                      | run in the mutant check: bias.                                 |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 90 (c)    | ``loop_engine.sv:474``, the Doppler- | Caught, ring_reset and workload (accumulator counts):          |
+|                  | phase condition of                   | ``accumulator entry 0x70: 0x0000000000000007, model            |
+|                  | ``lock_before_l1`` stuck at 0 (lane  | 0x0000000000000008``. First failing run in the mutant check:   |
+|                  | 4)                                   | ring_reset.                                                    |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 91 (c)    | ``channel_control.sv:243``,          | Caught, workload (late sample port): ``read node 1 address     |
+|                  | ``sat_started_l1`` of lane 0 B       | 0x18: status 01 data 0x00000003, model 0x0000000b``. First     |
+|                  | inverted on its hold path            | failing run in the mutant check: workload.                     |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 2, 107 (c)   | ``channel_control.sv:286``, lane 3   | Caught, handover (gains changed around a dropped START_L1):    |
+|                  | A's gains loaded at every edge       | ``read node 4 address 0x0b: status 01 data 0x09d984cb, model   |
+|                  |                                      | 0x09d98431``. First failing run in the mutant check: handover. |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 3, 1         | ``sync_2ff.sv:20``, reset value of   | No port. The flag rises one core cycle early and the ring's    |
+|                  | the first flop of lane 3's reset-    | reset status may end one ring cycle sooner, an edge the        |
+|                  | seen synchronizer inverted           | specification does not give. The flag still stays up 18 core   |
+|                  |                                      | cycles, longer than a ring period.                             |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 3, 7         | ``loop_engine.sv:379``, bit 26 of    | No port, as lane 2, 26.                                        |
+|                  | lane 5 B's stored loop output        |                                                                |
+|                  | inverted at reset                    |                                                                |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 3, 19        | ``chip_history.sv:70``, lane 7 A's   | No legal input. The window follows a bias loaded in cycle 0    |
+|                  | L2 window loaded at every edge       | and is read in cycles 6 and 7, and the next history shift      |
+|                  |                                      | comes at the next strobe, so a difference needs strobes at     |
+|                  |                                      | most 4 core cycles apart.                                      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 3, 25        | ``status_snapshot.sv:52``, bit 71 of | Long counter. It needs 64 timeouts without a core reset, at    |
+|                  | the top's status copy stuck at 0     | most one per epoch of 992 ``clk_qtr`` cycles, 239 us of        |
+|                  | (``TIMEOUT_COUNT`` bit 6)            | simulated time, 5.7 to 13 s.                                   |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 3, 90 (c)    | ``pcode_gen.sv:40``, lane 7 A's      | Caught, workload (sequence end): ``packet tag 6 word 168 (lane |
+|                  | period end stuck at 0                | 7 band-channel 0 tap 0): got ... I 945 Q 261, expected ... I   |
+|                  |                                      | 4199 Q 1239``. First failing run in the mutant check:          |
+|                  |                                      | workload.                                                      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 3, 94 (c)    | ``loop_engine.sv:412``, lane 5 B's   | Caught, ring_reset (``STATUS`` after STOP): ``read node 6      |
+|                  | L1 lock count not cleared at stop or | address 0x18: status 01 data 0x00000004, model 0x00000000``.   |
+|                  | start                                | First failing run in the mutant check: ring_reset.             |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 3, 97 (c)    | ``channel_control.sv:194``,          | Caught, handover (dropped START_L1 to lane 0 B): ``read node 1 |
+|                  | ``~sat_run_l1`` stuck at 1 in lane 0 | address 0x18: status 01 data 0x00000003, model 0x0000000f``.   |
+|                  | B's start                            | First failing run in the mutant check: handover.               |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 3, 103 (c)   | ``command_handshake.sv:69``, lane    | No port. In every core reset that the ring sees, the ring-side |
+|                  | 6's status handshake ``armed`` stuck | reset has withdrawn the request before the stale acknowledge,  |
+|                  | at 1                                 | so no copy is made. Only a core reset shorter than the ring's  |
+|                  |                                      | sampling differs, whose outcome is not specified.              |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 19        | ``top_ring_node.sv:291``, write      | Caught, ring_reset (table data read back): ``read node 0       |
+|                  | enable of ``TBL_WDATA_HI`` inverted  | address 0x12: status 01 data 0xa5f03c1e, model 0x5a0fc3e1``.   |
+|                  |                                      | First failing run in the mutant check: ring_reset.             |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 20        | ``status_snapshot.sv:66``, reset     | Caught, workload: ``read node 5 address 0x1a: status 01 data   |
+|                  | value of bit 83 of lane 4's status   | 0x09aff716, model 0x01aff716``. First failing run in the       |
+|                  | copy inverted                        | mutant check: workload.                                        |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 22        | ``clock_gate.sv:13``, lane 3's bank  | No port in a zero-delay simulation. The bank's registers take  |
+|                  | 0 gate clocked on the inverted clock | the same data half a cycle early, and no reader samples them   |
+|                  |                                      | at the edge where they change (the next read comes at least 7  |
+|                  |                                      | core cycles later). It is a timing fault.                      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 31        | ``loop_engine.sv:125``, bit 7 of the | Caught, ring_reset (L2 epoch one sample short): ``read node 2  |
+|                  | magnitude of a negative IP inverted  | address 0x18: status 01 data 0x0000000f, model 0x00000007``.   |
+|                  | (lane 1)                             | First failing run in the mutant check: ring_reset.             |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 90 (c)    | ``bias_engine.sv:194``, reset value  | No port. The write-back in the first ``clk_half`` cycle meets  |
+|                  | of the write-back valid inverted     | the clear sweep, which wins the accumulator port and holds it  |
+|                  |                                      | for 256 cycles.                                                |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 95 (c)    | ``channel_control.sv:84``, reset     | No port. The extra step loads values that every consumer       |
+|                  | value of lane 4's sample step        | ignores while the channel is stopped, and the first real       |
+|                  | inverted                             | sample loads them again. Only the design's assertion           |
+|                  |                                      | ``a_no_overlap``, which the mutant check drops, fails with it. |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 101 (c)   | ``dump_readout.sv:91``, lane 5's     | No port. Lane 5's report starts one ``clk_qtr`` cycle early    |
+|                  | report starts when its wait count is | and still ends before lane 6's. The packet and the fill's      |
+|                  | 1                                    | close do not change, and a lane's cycle 0 may fall one cycle   |
+|                  |                                      | after D, so only a fill timeout placed on that cycle could     |
+|                  |                                      | tell, within the tolerance that the specification allows.      |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 103 (c)   | ``loop_engine.sv:400``, the          | Redundant. ``started_l1`` needs L1 stopped before the          |
+|                  | ``started_l1`` term of lane 6 B's L2 | boundary, so L2 was stopped too and cannot start at that       |
+|                  | lock-count clear stuck at 0          | boundary, and the run-state term already clears the count.     |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 105 (c)   | ``correlator.sv:51``, reset value of | Caught, core_reset (START_L1 during a reset): ``packet tag 2   |
+|                  | lane 7's ``dump_ready`` inverted     | word 180 (lane 7 band-channel 2 tap 0): got ... I 93 Q -357,   |
+|                  |                                      | expected ... I 42 Q -320``. First failing run in the mutant    |
+|                  |                                      | check: core_reset.                                             |
++------------------+--------------------------------------+----------------------------------------------------------------+
+| top 4, 108 (c)   | ``pcode_gen.sv:30``, bit 13 of lane  | Caught, handover (restart 50 chips before the end): ``packet   |
+|                  | 3 A's chip count stuck at 0          | tag 25 word 72 (lane 3 band-channel 0 tap 0): got ... I 1486 Q |
+|                  |                                      | 374, expected ... I 2210 Q 274``. First failing run in the     |
+|                  |                                      | mutant check: workload.                                        |
++------------------+--------------------------------------+----------------------------------------------------------------+
+
+Lane draw 2 stays one mutant below the first bar. Its five survivors over
+all modules are two long counters, a mutant that shows only while a clock
+gate's test pin is high, one that no legal input reaches and a ring-reset
+race that the specification does not fix to the cycle. Mutant 19 of that
+draw changes only what the bank's clock gate passes while ``scan_en`` is
+high, which the sign-off command sets aside by rule, but its proof was
+undecided after 8 frames, so the command counts it as a survivor.
+
+9.3 Time
+~~~~~~~~
+
+The simulated time of each run, and the sum of the simulator's wall
+time in the sign-off command's bench check, are given in the following
+table for release 1.1's testbench (commit ``22080c6``, clean sign-off run
+of release 1.1) and the testbench of commit ``6b04eae`` (bench checks of
+the three configurations side by side on a loaded machine, so the wall
+times are high). The lane's seven runs are the first seven of the top's.
+
+==============  ================  ================
+Run             22080c6 (us)      6b04eae (us)
+==============  ================  ================
+workload        95                104
+dividers        60                67
+core_reset      50                65
+ring_reset      53                92
+backpressure    47                47
+bias            103               109
+handover        122               135
+sample_pause    49                51
+timeout_limit   60                60
+timeout_stall   51                51
+timeout_resets  74                74
+==============  ================  ================
+
+=================================  ===============  ===============
+Bench check, sum of wall times     22080c6          6b04eae
+=================================  ===============  ===============
+lane (7 runs)                      11.0 s           18.8 s
+release 1.0 top (7 runs)           13.8 s           17.0 s
+release 1.1 top (11 runs)          22.4 s           25.6 s
+=================================  ===============  ===============
+
+All stay under the 40 s of the design description. The 7 runs take 619 us
+of simulated time against 530 us before (17% more), and the 11 runs 855
+us against 764 us (12% more).
+
+9.4 Runs
+~~~~~~~~
+
+The runs named in this section are sign-off command runs with ``--only
+mutants`` (and ``coverage`` for D1), each in a clone of its commit and a
+folder of its own. They are given in the following table, and their record
+is "Mutant draws 2 to 6".
+
+=======  ==================================  =====================================
+Run      Commit                              Draws
+=======  ==================================  =====================================
+before   ``22080c6``                         2, 3 and 4 at both levels
+after    ``6a1af36``                         2, 3 and 4 at both levels
+D1       ``6a1af36`` and ``6b04eae``         default draw and coverage, both levels
+D5       ``6a1af36``; top also ``6b04eae``   5 at both levels
+D6       ``6a1af36`` and ``6b04eae``         6 at both levels
+=======  ==================================  =====================================
