@@ -105,6 +105,7 @@ Lane draw 2 stays at 25 of 30, below the first bar, with every survivor
 answered by a reason. Survivor 7 of the top's draw 5 is not answered: a
 port can show it, and no check was written (verification document,
 section 9). The lane's draw-5 survivors were not worked, since that draw
-met the bars. Gate-level
-runs of the new checks ran only in the clean sign-off run (its gatesim
-check). The wall times above come from a loaded machine.
+met the bars. The gate-level runs of the new checks are those of the
+sign-off command's gatesim check, in the clean sign-off run of commit
+``6a1af36`` and in the runs of commit ``6b04eae`` (``runs/bench_signoff.rst``).
+The wall times above come from a loaded machine.
