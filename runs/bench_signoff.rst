@@ -50,8 +50,9 @@ T14      ``b13553c1d81a04c2``  ``b13553c1d81a04c2``
 E10      ``cef296ab098411a4``  ``cef296ab098411a4``
 =======  ====================  ====================
 
-The GDS files differ byte for byte, since the GDS merge writes the time
-of the run into the library header. Slack, IR drop, clock and flat timing
+The GDS files have the same size and differ in 2,296 bytes (the lane's),
+since the GDS merge writes the time of the run into the library and cell
+headers. Slack, IR drop, clock and flat timing
 figures are those of release 1.1 to the 0.1 ps (lane setup +75.1 ps, hold
 +8.4 ps at FF; top setup +138.7 ps, hold +9.1 ps at FF; flat setup +88.9
 ps, hold +9.2 ps).
