@@ -797,6 +797,101 @@ package trk_bench_tests_pkg;
         fail("commands finished inside the guard time before the boundary");
     endtask
 
+    // =================================================================
+    // A command close to its boundary
+    // =================================================================
+
+    // Time from handing the ring server a job at a rising clk_ring edge to
+    // the ring edge at which lane k takes the packet's status byte. The
+    // host drives byte 0 at the second falling edge, so ring_in takes it
+    // 20 ns after the job, and the status byte six ring cycles later. The
+    // top node and then the lanes in the ring's order (interface
+    // specification, section 7.1) each register the bytes through.
+    function real status_edge_ns(int lane);
+      int order[8];
+      order = '{7, 6, 5, 4, 0, 1, 2, 3};
+      foreach (order[i])
+        if (order[i] == lane)
+          return 20.0 + 6.0 * RING_PERIOD_NS + real'(i + 1) * RING_PERIOD_NS;
+      fail($sformatf("no lane %0d on the ring", lane));
+      return 0.0;
+    endfunction
+
+    // A START_L1 for a stopped satellite, sent so that lane k takes its
+    // status byte 10 to 21 core cycles before cycle 0 of the boundary. By
+    // the specification, section 6.1, command_valid then comes 2 to 4 core
+    // cycles after that ring edge, at least four core cycles before cycle
+    // 0, so the command acts at this boundary, once. From the pins the
+    // order is free inside 2 us of the strobe (interface specification,
+    // section 10.3), so the outcome is judged by STATUS and not by the
+    // model, which is not told of the command: the run must end at this
+    // boundary, and no packet with the satellite's words is checked.
+    // A command taken again after the boundary would show as START_L1
+    // still armed on a running L1.
+    task start_at_boundary_edge(input int id);
+      ring_job   job;
+      longint    boundary;
+      real       drive_ns;
+      real       cycle0_ns;
+      real       latest_ns;
+      real       edge_ns;
+      real       cycle_ns;
+      bit [31:0] value;
+      int        lane;
+      lane = lane_of(id);
+
+      // the core clock's period as simulated, rounded to the time precision
+      @(negedge vif.clk_core);
+      cycle_ns = $realtime;
+      @(negedge vif.clk_core);
+      cycle_ns = $realtime - cycle_ns;
+      wait_epoch();
+      hold_epochs();
+      wait_samples(samples_for_ns(COMMAND_GUARD_NS));
+      boundary = release_epochs(500.0);
+
+      // Sample 0 comes 30 samples after the one driven now. The lane's
+      // port register holds it from the fourth core edge after the pins
+      // (specification, section 3.1), 3.5 core cycles after the bench
+      // drives it on a falling edge.
+      wait (samples_sent == boundary - 29);
+      drive_ns  = $realtime + 30.0 * 8.0 * cycle_ns;
+      cycle0_ns = drive_ns + 3.5 * cycle_ns;
+      latest_ns = cycle0_ns - 10.0 * cycle_ns - status_edge_ns(lane);
+      @(posedge vif.clk_ring);
+      while ($realtime + RING_PERIOD_NS <= latest_ns)
+        @(posedge vif.clk_ring);
+      if ($realtime > latest_ns)
+        fail("the command near the boundary could not be placed");
+      edge_ns = $realtime + status_edge_ns(lane);
+      job     = new();
+      job.requests.push_back(make_packet(1'b1, lane + 1, sat_base(id) | LANE_CTRL, 32'(CMD_START_L1)));
+      ring_jobs.push_back(job);
+
+      wait_epoch();
+      if (last_epoch_sample != boundary || $realtime > drive_ns + 0.001 || $realtime < drive_ns - 0.001)
+        fail($sformatf("sample 0 of the boundary came at %0.3f ns, sample %0d; planned %0.3f ns, sample %0d",
+                       $realtime, last_epoch_sample, drive_ns, boundary));
+      hold_epochs();
+      while (!job.done)
+        @(negedge vif.clk_ring);
+      if (!job.complete || job.responses[0].status != STATUS_DONE)
+        fail($sformatf("%s near the boundary: status %02h", describe(job.requests[0]),
+                       job.complete ? job.responses[0].status : 8'hFF));
+
+      wait_samples(APPLY_SAMPLE + 40);
+      read_register(lane + 1, sat_base(id) | LANE_STATUS, value);
+      if (verbose)
+        $display("satellite %0d STATUS 0x%02h after a START_L1 whose status byte lane %0d took %0.1f core cycles before cycle 0",
+                 id, value[7:0], lane, (cycle0_ns - edge_ns) / cycle_ns);
+      if (value[0] && value[4])
+        fail($sformatf("lane %0d satellite %0d: START_L1 acted at the boundary and is armed again, STATUS 0x%02h",
+                       lane, id % 2, value[7:0]));
+      if (!value[0] || value[4])
+        fail($sformatf("lane %0d satellite %0d: START_L1 taken before the boundary did not act there, STATUS 0x%02h",
+                       lane, id % 2, value[7:0]));
+    endtask
+
     // Reads every satellite's STATUS and words in the middle of an epoch
     task check_lane_status(input int ids[$]);
       ring_packet_t requests[$];
@@ -1945,6 +2040,9 @@ package trk_bench_tests_pkg;
       wait_epochs(3);
       check_register(0, TOP_OVERRUN);
       check_value(0, TOP_EPOCH_IGNORED, 32'(strobes_ignored));
+
+      // A command taken close to the last boundary acts there once
+      start_at_boundary_edge(sat_id(0, 0));
       epochs_on = 1'b0;
       drain_packets();
       if (packets_checked < 5)
@@ -2312,6 +2410,9 @@ package trk_bench_tests_pkg;
       read_register(1, LANE_STATUS, value);
       if (value[1:0] != 0)
         fail($sformatf("L2 still runs after STOP, STATUS 0x%02h", value[7:0]));
+
+      // A command taken close to the last boundary acts there once
+      start_at_boundary_edge(sat_id(2, 0));
       epochs_on = 1'b0;
       drain_packets();
     endtask
