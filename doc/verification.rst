@@ -319,9 +319,17 @@ The checks that are skipped or weak are listed in the following table.
 | ``TEMP_BIN`` during reports  | Never driven, since the interface forbids it. Every run    |
 |                              | writes ``TEMP_BIN`` while no report is under way.          |
 +------------------------------+------------------------------------------------------------+
-| Commands near a boundary     | Every command is written at least 2 us away from both      |
-|                              | boundaries. The four-cycle rule of the specification,      |
-|                              | section 6.1, and the window of free order are not driven.  |
+| Commands near a boundary     | Every command but two is written at least 2 us away from   |
+|                              | both boundaries. The two are the ``START_L1`` at the end   |
+|                              | of handover (lane 2) and backpressure (lane 0), whose      |
+|                              | status byte the lane takes 10 to 21 core cycles before     |
+|                              | cycle 0 of the run's last boundary, inside the window of   |
+|                              | free order (section 9.1). A command exactly on the         |
+|                              | four-cycle rule of the specification, section 6.1, and one |
+|                              | that acts at the later boundary are not driven, and the    |
+|                              | model is not told of those two commands, since the order   |
+|                              | is free at the pins: ``STATUS`` judges them, and each run  |
+|                              | ends at that boundary.                                     |
 +------------------------------+------------------------------------------------------------+
 | Counter saturation           | ``EPOCH_SAMPLES``, ``OVERRUN``, ``EPOCH_IGNORED``, the     |
 |                              | correlator accumulators and the estimate never saturate.   |
@@ -1010,15 +1018,13 @@ following table.
 +------------------+----------------------------------------------------------------------------+
 | Level, draw, no. | Check or reason                                                            |
 +==================+============================================================================+
-| top 5, 7         | Not answered. A port can show it, and no check was written. With           |
-|                  | ``!acknowledge`` stuck at 1, lane 2's command handshake takes the same     |
-|                  | command in every core cycle for about 30 to 40 core cycles, until the      |
-|                  | request falls. The repeats are identical, and only a START_L2 whose        |
-|                  | boundary falls inside that window is armed twice. The bench keeps every    |
-|                  | command 2 us from a boundary, as the interface specification allows        |
-|                  | either order closer than that. A check needs the resume of the samples     |
-|                  | placed within about 10 core cycles of the take in lane 2, and a model that |
-|                  | arms the command at the take.                                              |
+| top 5, 7         | Caught, handover (``START_L1`` taken close to the last boundary, commit    |
+|                  | ``d4f19cf``): ``lane 2 satellite 0: START_L1 acted at the boundary and is  |
+|                  | armed again, STATUS 0x11``. With ``!acknowledge`` stuck at 1, lane 2's     |
+|                  | command handshake takes the same command in every core cycle until the     |
+|                  | request falls, 32 core cycles in a row in handover. The repeats are        |
+|                  | identical, so only a boundary inside that window shows them: the command   |
+|                  | acts there and is armed again by the next take.                            |
 +------------------+----------------------------------------------------------------------------+
 | top 5, 13        | No port. Only the data of the lane's bias link loses its lane compare,     |
 |                  | and its valid keeps it, so the byte differs only while valid is low, when  |
@@ -1048,7 +1054,10 @@ following table.
 +------------------+----------------------------------------------------------------------------+
 
 With these checks, draw 5 of the top catches 26 of 30 and 20 of 20 (run D5
-after, on commit ``6b04eae``), and meets both bars. Draw 6 was then run
+after, on commit ``6b04eae``), and meets both bars. With the check for
+survivor 7 (commit ``d4f19cf``) it catches 27 of 30 and 20 of 20 (run D5
+final), and its survivors are 13, 17 and 18, each answered by a reason
+above. Draw 6 was then run
 once at both levels on commit ``6b04eae``, with no check written for it.
 It gave 29 of 30 and 19 of 20 at the lane (survivors 1, a reset value of a
 bank shadow, and 102 in control logic, a start load of satellite A) and
@@ -1128,6 +1137,28 @@ reads the L1 and L2 words of all 16 satellites, which must not load on a
 boundary sample. Release 1.1's ``sample_pause`` run sends 260 strobes,
 one on every other ``clk_qtr`` edge, while the collector is busy after a
 timeout, and compares ``EPOCH_IGNORED`` with their count.
+
+The check for survivor 7 of the top's draw 5 came last (commit
+``d4f19cf``). At the end of handover (lane 2 A) and of backpressure (lane
+0 A), with the satellite stopped, the run plans the next boundary, drives
+a ``START_L1`` so that the lane takes its status byte 10 to 21 core cycles
+before that boundary's cycle 0, and holds the epoch after it. The ring's
+order and its one register a node (interface specification, section 7.1)
+give the ring edge at which the lane takes the byte, and the specification,
+section 3.1, gives cycle 0 as the fourth core edge after the pins. By the
+specification, section 6.1, ``command_valid`` then comes 2 to 4 core
+cycles after that edge, at least four core cycles before cycle 0, so the
+command acts at this boundary, once. The interface leaves the order free
+inside 2 us of the strobe, so the model is not told of the command, and
+``STATUS`` read 72 samples after the boundary judges it: L1 must run
+(bit 0) and no ``START_L1`` may be armed (bit 4). The run ends at that
+boundary, so no packet with the satellite's words is checked, and the
+packet dumped at it holds the epoch before, which the command does not
+touch. The run fails with a line of its own if the boundary's sample
+does not come at the planned time or the command does not act there.
+Both runs pass on release 1.0's and 1.1's RTL (lane 2 took the byte 19.2
+and lane 0 14.4 core cycles before cycle 0), and fail with lane 2's or
+lane 0's ``take`` forced to ignore the acknowledge.
 
 9.2 Survivors
 ~~~~~~~~~~~~~
@@ -1387,33 +1418,37 @@ of release 1.1) and the testbench of commit ``6b04eae`` (bench checks of
 the three configurations side by side on a loaded machine, so the wall
 times are high). The lane's seven runs are the first seven of the top's.
 
-==============  ================  ================
-Run             22080c6 (us)      6b04eae (us)
-==============  ================  ================
-workload        95                104
-dividers        60                67
-core_reset      50                65
-ring_reset      53                92
-backpressure    47                47
-bias            103               109
-handover        122               135
-sample_pause    49                51
-timeout_limit   60                60
-timeout_stall   51                51
-timeout_resets  74                74
-==============  ================  ================
+==============  ================  ================  ================
+Run             22080c6 (us)      6b04eae (us)      d4f19cf (us)
+==============  ================  ================  ================
+workload        95                104               104
+dividers        60                67                67
+core_reset      50                65                65
+ring_reset      53                92                92
+backpressure    47                47                55
+bias            103               109               109
+handover        122               135               142
+sample_pause    49                51                51
+timeout_limit   60                60                60
+timeout_stall   51                51                51
+timeout_resets  74                74                74
+==============  ================  ================  ================
 
-=================================  ===============  ===============
-Bench check, sum of wall times     22080c6          6b04eae
-=================================  ===============  ===============
-lane (7 runs)                      11.0 s           18.8 s
-release 1.0 top (7 runs)           13.8 s           17.0 s
-release 1.1 top (11 runs)          22.4 s           25.6 s
-=================================  ===============  ===============
+=================================  ===============  ===============  ===============
+Bench check, sum of wall times     22080c6          6b04eae          d4f19cf
+=================================  ===============  ===============  ===============
+lane (7 runs)                      11.0 s           18.8 s           19.5 s
+release 1.0 top (7 runs)           13.8 s           17.0 s           13.6 s
+release 1.1 top (11 runs)          22.4 s           25.6 s           26.4 s
+=================================  ===============  ===============  ===============
 
-All stay under the 40 s of the design description. The 7 runs take 619 us
-of simulated time against 530 us before (17% more), and the 11 runs 855
-us against 764 us (12% more).
+The wall times of commit ``d4f19cf`` come from the sign-off command's
+bench checks run on the development tree while a whole sign-off run and
+a mutant check ran beside them (lane and release 1.1 top with
+``gatesim``, release 1.0 top alone after them). All stay under the 40 s
+of the design description. The 7 runs take 634 us of simulated time
+against 530 us before (20% more), and the 11 runs 870 us against 764 us
+(14% more).
 
 9.4 Runs
 ~~~~~~~~
@@ -1430,5 +1465,6 @@ before   ``22080c6``                         2, 3 and 4 at both levels
 after    ``6a1af36``                         2, 3 and 4 at both levels
 D1       ``6a1af36`` and ``6b04eae``         default draw and coverage, both levels
 D5       ``6a1af36``; top also ``6b04eae``   5 at both levels
+         and ``d4f19cf`` (D5 final)
 D6       ``6a1af36`` and ``6b04eae``         6 at both levels
 =======  ==================================  =====================================

@@ -42,7 +42,7 @@ Top, draw 4    26 / 14             29 / 16
 Lane, default  27 / 19             27 / 19
 Top, default   28 / 18             28 / 18
 Lane, draw 5   -                   27 / 18 (as drawn)
-Top, draw 5    25 / 18 (as drawn)  26 / 20
+Top, draw 5    25 / 18 (as drawn)  26 / 20, then 27 / 20
 Lane, draw 6   -                   29 / 19
 Top, draw 6    -                   26 / 19
 =============  ==================  ==================
@@ -50,7 +50,10 @@ Top, draw 6    -                   26 / 19
 "Before" is commit ``22080c6`` for draws 2 to 4 and the default draw, and
 ``6a1af36`` for draw 5. "After" is ``6a1af36`` for draws 2 to 4 and lane
 draws 5 and 6, and ``6b04eae`` for the top's draws 5 and 6. The default
-draw gave the same figures on both commits.
+draw gave the same figures on both commits. The top's draw 5 gave 27 of
+30 on commit ``d4f19cf``, whose check answers its survivor 7 (run D5
+final), and lane draw 2 stayed at 25 of 30 and 19 of 20 there, with the
+same survivors.
 
 Lines of the mutant reports::
 
@@ -65,6 +68,15 @@ Lines of the mutant reports::
     top, draw 5, 6b04eae:   PASS  mutants      2 of 2 items passed, 1127 s
     top, draw 6, 6b04eae:   PASS  mutants      2 of 2 items passed, 1344 s
     top, default, 6b04eae:  PASS  mutants      2 of 2 items passed, 1277 s
+    top, draw 5, d4f19cf:   PASS  mutants      2 of 2 items passed, 1053 s
+    lane, draw 2, d4f19cf:  FAIL  mutants      1 of 2 items passed, 362 s
+                                    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Line of the mutant check's table for survivor 7 of the top's draw 5 on
+commit ``d4f19cf``, and the failing line of its run::
+
+    7,all,caught,test=handover,"...rtl/common/command_handshake.sv:77: '!acknowledge' stuck at 1, in the logic of u_lane2.u_lane_ring_node.u_command_handshake.take"
+    BENCH FAIL: handover at 138813.3 ns: lane 2 satellite 0: START_L1 acted at the boundary and is armed again, STATUS 0x11
 
 3. Cause and fix
 ----------------
@@ -92,9 +104,10 @@ the specification leaves open.
 -------
 
 The lane's seven runs went from 530 us to 619 us of simulated time and
-release 1.1's eleven from 764 us to 855 us. In the bench checks of commit
+release 1.1's eleven from 764 us to 855 us, and with the check of commit
+``d4f19cf`` to 634 us and 870 us. In the bench checks of commit
 ``6b04eae`` their wall times summed to 18.8 s and 25.6 s on a loaded
-machine, under the 40 s of the design description (verification document,
+machine, and 19.5 s and 26.4 s on commit ``d4f19cf``, under the 40 s of the design description (verification document,
 section 9.3). A lane mutant check took 10 to 14 minutes and a top one 16
 to 33 minutes at two or three threads.
 
@@ -102,9 +115,10 @@ to 33 minutes at two or three threads.
 -----------
 
 Lane draw 2 stays at 25 of 30, below the first bar, with every survivor
-answered by a reason. Survivor 7 of the top's draw 5 is not answered: a
-port can show it, and no check was written (verification document,
-section 9). The lane's draw-5 survivors were not worked, since that draw
+answered by a reason. Survivor 7 of the top's draw 5 is answered by a
+check of commit ``d4f19cf``: a ``START_L1`` taken 10 to 21 core cycles
+before the last boundary of handover (lane 2) and backpressure (lane 0)
+must act there once (verification document, section 9.1). The lane's draw-5 survivors were not worked, since that draw
 met the bars. The gate-level runs of the new checks are those of the
 sign-off command's gatesim check, in the clean sign-off run of commit
 ``6a1af36`` and in the runs of commit ``6b04eae`` (``runs/bench_signoff.rst``).
