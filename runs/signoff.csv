@@ -22,7 +22,7 @@ cicely_trk_eco,exceptions,15
 cicely_trk_eco,hold_slack_ns,0.009056
 cicely_trk_eco,max_delays_ns,0.94117
 cicely_trk_eco,period_ns,0.94117
-cicely_trk_eco,power_mw,81.2841
+cicely_trk_eco,power_mw,80.7583
 cicely_trk_eco,setup_slack_ns,0.138723
 cicely_trk_eco,synth_cells,8855
 cicely_trk_eco,timed_endpoints,10914
@@ -36,7 +36,7 @@ trk_lane,exceptions,15
 trk_lane,hold_slack_ns,0.008358
 trk_lane,max_delays_ns,0.94117
 trk_lane,period_ns,0.94117
-trk_lane,power_mw,7.66921
+trk_lane,power_mw,7.6033
 trk_lane,setup_slack_ns,0.075118
 trk_lane,synth_cells,24049
 trk_lane,timed_endpoints,27318
