@@ -112,11 +112,11 @@ checks::
 
     PASS  bench        11 of 11 items passed, 1219 s
     PASS  gatesim      14 of 14 items passed, 1937 s
-    PASS  mutants      2 of 2 items passed, 3923 s
+    PASS  mutants      2 of 2 items passed, 2170 s
     figures: ... power_mw=7.6033 period_ns=0.94117 setup_slack_ns=0.075118 hold_slack_ns=0.008358 ...
     PASS  bench        15 of 15 items passed, 505 s
     PASS  gatesim      22 of 22 items passed, 988 s
-    PASS  mutants      2 of 2 items passed, 2170 s
+    PASS  mutants      2 of 2 items passed, 3923 s
     figures: ... power_mw=80.758 period_ns=0.94117 setup_slack_ns=0.13872 hold_slack_ns=0.009056 ...
     trk_lane: SCAN SHIFT PASS: 4 chains, 2561 shifts
     cicely_trk: SCAN SHIFT PASS: 35 chains, 2561 shifts
