@@ -1057,7 +1057,9 @@ With these checks, draw 5 of the top catches 26 of 30 and 20 of 20 (run D5
 after, on commit ``6b04eae``), and meets both bars. With the check for
 survivor 7 (commit ``d4f19cf``) it catches 27 of 30 and 20 of 20 (run D5
 final), and its survivors are 13, 17 and 18, each answered by a reason
-above. Draw 6 was then run
+above. Draws 2 to 6 of both levels were run again on commit ``d4f19cf``
+(run D-final), and every draw but the top's draw 5 gave the figures of
+the table above and of this paragraph, with the same survivors. Draw 6 was then run
 once at both levels on commit ``6b04eae``, with no check written for it.
 It gave 29 of 30 and 19 of 20 at the lane (survivors 1, a reset value of a
 bank shadow, and 102 in control logic, a start load of satellite A) and
@@ -1466,5 +1468,6 @@ after    ``6a1af36``                         2, 3 and 4 at both levels
 D1       ``6a1af36`` and ``6b04eae``         default draw and coverage, both levels
 D5       ``6a1af36``; top also ``6b04eae``   5 at both levels
          and ``d4f19cf`` (D5 final)
+D-final  ``d4f19cf``                         2 to 6 at both levels
 D6       ``6a1af36`` and ``6b04eae``         6 at both levels
 =======  ==================================  =====================================

@@ -52,8 +52,9 @@ Top, draw 6    -                   26 / 19
 draws 5 and 6, and ``6b04eae`` for the top's draws 5 and 6. The default
 draw gave the same figures on both commits. The top's draw 5 gave 27 of
 30 on commit ``d4f19cf``, whose check answers its survivor 7 (run D5
-final), and lane draw 2 stayed at 25 of 30 and 19 of 20 there, with the
-same survivors.
+final). Every other draw, 2 to 6 at both levels, was run again on that
+commit and gave the figures of the "After" column with the same
+survivors (run D-final): lane draw 2 stayed at 25 of 30 and 19 of 20.
 
 Lines of the mutant reports::
 
@@ -71,6 +72,14 @@ Lines of the mutant reports::
     top, draw 5, d4f19cf:   PASS  mutants      2 of 2 items passed, 1053 s
     lane, draw 2, d4f19cf:  FAIL  mutants      1 of 2 items passed, 362 s
                                     fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    lane, draw 3, d4f19cf:  PASS  mutants      2 of 2 items passed, 360 s
+    lane, draw 4, d4f19cf:  PASS  mutants      2 of 2 items passed, 446 s
+    lane, draw 5, d4f19cf:  PASS  mutants      2 of 2 items passed, 472 s
+    lane, draw 6, d4f19cf:  PASS  mutants      2 of 2 items passed, 380 s
+    top, draw 2, d4f19cf:   PASS  mutants      2 of 2 items passed, 830 s
+    top, draw 3, d4f19cf:   PASS  mutants      2 of 2 items passed, 1030 s
+    top, draw 4, d4f19cf:   PASS  mutants      2 of 2 items passed, 851 s
+    top, draw 6, d4f19cf:   PASS  mutants      2 of 2 items passed, 1023 s
 
 Line of the mutant check's table for survivor 7 of the top's draw 5 on
 commit ``d4f19cf``, and the failing line of its run::
