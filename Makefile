@@ -272,56 +272,91 @@ $(TOP_ABSTRACT_LEF): $(TOP_BUILD)/final.gds flow/common/abstract.tcl
 	$(call top_views,$(TOP_BUILD)/final.odb,$(TOP_VIEW_DIR))
 
 # ======================================================================
-# Release 1.1 ECO
+# ECO releases
 # ======================================================================
-# The release 1.0 sources stay as they are, so that make rebuilds T14 as
-# the ECO's start. The ECO's RTL, model and bench changes are patches in
-# eco/, applied in order to a copy of rtl, model and tb. The changed top
-# is synthesized with the same script and constraints, and the layout
-# stage of flow/cicely_trk/eco/eco.mk edits the routed T14 into it.
+# The release 1.0 sources stay as they are, so that make rebuilds T14.
+# Each later release is a chain of patches in eco/, applied in order to a
+# copy of rtl, model and tb: release 1.1 adds the fill timeout, and
+# release 1.1.1 corrects the start of the fill age. Each changed top is
+# synthesized with the same script and constraints, and the layout stage
+# of flow/cicely_trk/eco/eco.mk edits the routed top of the release
+# before it into the new netlist: T14 into E10 (release 1.1), and E10
+# into release 1.1.1's top.
 
 ECO_BUILD          := $(CURDIR)/build/eco
 ECO_SOURCE         := $(ECO_BUILD)/source
-ECO_PATCHES        := $(sort $(wildcard eco/*.patch))
-ECO_TOP_RTL         = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
-ECO_START_DEF      := $(TOP_BUILD)/final.def
-ECO_START_ODB      := $(TOP_BUILD)/final.odb
+ECO_PATCHES        := eco/01_fill_timeout_rtl.patch eco/02_fill_timeout_bench.patch
 
-.PHONY: eco-source eco-synth eco-layout eco-start
+ECO2_BUILD         := $(CURDIR)/build/eco2
+ECO2_SOURCE        := $(ECO2_BUILD)/source
+ECO2_PATCHES       := $(ECO_PATCHES) $(sort $(wildcard eco/03_*.patch eco/04_*.patch))
+
+BASE_SOURCES       := $(TOP_RTL) $(LANE_RTL) $(wildcard model/*.sv tb/*.sv tb/*/*.sv)
+
+# $(call patched_source,folder,patches)
+define patched_source
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl model tb $(1)/
+	for patch in $(2); do patch -s -d $(1) -p1 < $$patch; done
+	touch $(1)/patched
+endef
+
+.PHONY: eco-source eco-synth eco-start eco2-source eco2-synth eco2-start
 
 eco-source: $(ECO_SOURCE)/patched
+eco2-source: $(ECO2_SOURCE)/patched
 
-$(ECO_SOURCE)/patched: $(ECO_PATCHES) $(TOP_RTL) $(LANE_RTL) $(wildcard model/*.sv tb/*.sv tb/*/*.sv)
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl model tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch; done
-	touch $@
+$(ECO_SOURCE)/patched: $(ECO_PATCHES) $(BASE_SOURCES)
+	$(call patched_source,$(ECO_SOURCE),$(ECO_PATCHES))
+
+$(ECO2_SOURCE)/patched: $(ECO2_PATCHES) $(BASE_SOURCES)
+	$(call patched_source,$(ECO2_SOURCE),$(ECO2_PATCHES))
 
 eco-synth: $(ECO_BUILD)/synth.v
+eco2-synth: $(ECO2_BUILD)/synth.v
 
 $(ECO_BUILD)/synth.v: $(ECO_SOURCE)/patched $(TOP_SDC) tools/synth.tcl tools/tools.mk
-	$(call run_synthesis,cicely_trk,$(ECO_TOP_RTL),$(TOP_SDC),$(ECO_BUILD),trk_lane,$(SRAM_LIB),$(SRAM_LEF))
+	$(call run_synthesis,cicely_trk,$(addprefix $(ECO_SOURCE)/,$(TOP_RTL)),$(TOP_SDC),$(ECO_BUILD),trk_lane,$(SRAM_LIB),$(SRAM_LEF))
 
-# The start is release 1.0's routed top as this checkout rebuilds it. Its
-# DEF checksum goes into the ECO's record, to be compared with T14's.
+$(ECO2_BUILD)/synth.v: $(ECO2_SOURCE)/patched $(TOP_SDC) tools/synth.tcl tools/tools.mk
+	$(call run_synthesis,cicely_trk,$(addprefix $(ECO2_SOURCE)/,$(TOP_RTL)),$(TOP_SDC),$(ECO2_BUILD),trk_lane,$(SRAM_LIB),$(SRAM_LEF))
+
+# Each start is the routed top of the release before, as this checkout
+# rebuilds it. Its DEF and database checksums go into the ECO's record,
+# to be compared with those of that release.
 eco-start: $(ECO_BUILD)/start.sha256
+eco2-start: $(ECO2_BUILD)/start.sha256
 
 $(ECO_BUILD)/start.sha256: $(TOP_BUILD)/final.gds
 	mkdir -p $(ECO_BUILD)
 	cd $(TOP_BUILD) && sha256sum final.def final.odb > $@
 	cat $@
 
+$(ECO2_BUILD)/start.sha256: $(ECO_BUILD)/final.gds
+	mkdir -p $(ECO2_BUILD)
+	cd $(ECO_BUILD) && sha256sum final.def final.odb > $@
+	cat $@
+
 -include flow/cicely_trk/eco/eco.mk
+
+$(eval $(call eco_stage,eco,$(ECO_BUILD),$(TOP_BUILD)))
+$(eval $(call eco_stage,eco2,$(ECO2_BUILD),$(ECO_BUILD)))
 
 ECO_VIEW_DIR       := $(ECO_BUILD)/abstract
 ECO_ABSTRACT_LEF   := $(ECO_VIEW_DIR)/cicely_trk.lef
+ECO2_VIEW_DIR      := $(ECO2_BUILD)/abstract
+ECO2_ABSTRACT_LEF  := $(ECO2_VIEW_DIR)/cicely_trk.lef
 
-.PHONY: views-eco
+.PHONY: views-eco views-eco2
 
 views-eco: $(ECO_ABSTRACT_LEF)
+views-eco2: $(ECO2_ABSTRACT_LEF)
 
 $(ECO_ABSTRACT_LEF): $(ECO_BUILD)/final.gds flow/common/abstract.tcl
 	$(call top_views,$(ECO_BUILD)/final.odb,$(ECO_VIEW_DIR))
+
+$(ECO2_ABSTRACT_LEF): $(ECO2_BUILD)/final.gds flow/common/abstract.tcl
+	$(call top_views,$(ECO2_BUILD)/final.odb,$(ECO2_VIEW_DIR))
 
 # ======================================================================
 # Pictures and hand-off
@@ -335,27 +370,33 @@ picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1
           openroad -exit -no_init -no_splash $(CURDIR)/flow/common/picture.tcl > $(3).log 2>&1 && \
           magick $(3).full.png -colors 32 $(3)
 
-images: doc/images/trk_lane.png doc/images/cicely_trk.png doc/images/eco_region.png
+images: doc/images/trk_lane.png doc/images/cicely_trk.png doc/images/eco_region.png doc/images/eco2_region.png
 
 doc/images/trk_lane.png: $(LANE_GDS) flow/common/picture.tcl
 	mkdir -p $(LANE_BUILD)/images doc/images
 	$(call picture,$(LANE_BUILD)/final.def,,$(LANE_BUILD)/images/trk_lane.png)
 	cp $(LANE_BUILD)/images/trk_lane.png $@
 
-# The top's picture is release 1.1's, the ECO top.
-doc/images/cicely_trk.png: $(ECO_BUILD)/final.gds flow/common/picture.tcl
-	mkdir -p $(ECO_BUILD)/images doc/images
-	$(call picture,$(ECO_BUILD)/final.def,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(ECO_BUILD)/images/cicely_trk.png)
-	cp $(ECO_BUILD)/images/cicely_trk.png $@
+# The top's picture is the newest release's, release 1.1.1.
+doc/images/cicely_trk.png: $(ECO2_BUILD)/final.gds flow/common/picture.tcl
+	mkdir -p $(ECO2_BUILD)/images doc/images
+	$(call picture,$(ECO2_BUILD)/final.def,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(ECO2_BUILD)/images/cicely_trk.png)
+	cp $(ECO2_BUILD)/images/cicely_trk.png $@
 
-# The cells that the ECO added, highlighted over the region they span
+# The cells that an ECO added, highlighted over the region they span
+# $(call region_picture,build,start_def,png)
+region_picture = mkdir -p $(1)/images doc/images && \
+                 QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1)/final.def \
+                 PICTURE_START_DEF=$(2) PICTURE_LEFS='$(SRAM_LEF) $(LANE_ABSTRACT_LEF)' \
+                 PICTURE_PNG=$(1)/images/region.full.png PICTURE_PIXELS=800 \
+                 openroad -exit -no_init -no_splash $(CURDIR)/flow/common/picture_region.tcl > $(1)/images/region.log 2>&1 && \
+                 magick $(1)/images/region.full.png -colors 32 $(3)
+
 doc/images/eco_region.png: $(ECO_BUILD)/final.gds flow/common/picture_region.tcl
-	mkdir -p $(ECO_BUILD)/images doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_BUILD)/final.def \
-	  PICTURE_START_DEF=$(ECO_START_DEF) PICTURE_LEFS='$(SRAM_LEF) $(LANE_ABSTRACT_LEF)' \
-	  PICTURE_PNG=$(ECO_BUILD)/images/eco_region.full.png PICTURE_PIXELS=800 \
-	  openroad -exit -no_init -no_splash $(CURDIR)/flow/common/picture_region.tcl > $(ECO_BUILD)/images/eco_region.log 2>&1
-	magick $(ECO_BUILD)/images/eco_region.full.png -colors 32 $@
+	$(call region_picture,$(ECO_BUILD),$(TOP_BUILD)/final.def,$@)
+
+doc/images/eco2_region.png: $(ECO2_BUILD)/final.gds flow/common/picture_region.tcl
+	$(call region_picture,$(ECO2_BUILD),$(ECO_BUILD)/final.def,$@)
 
 # ----------------------------------------------------------------------
 # Hand-off
@@ -589,32 +630,73 @@ $(HANDOFF_VIEW_DIR)/%.log:
 # ======================================================================
 
 # Every level is rebuilt from the committed files: the lane, release
-# 1.0's top as the ECO's start, and the ECO top of release 1.1. The lane
-# is judged before the ECO top, whose level check reads the lane's
+# 1.0's top (T14), release 1.1's top (E10) and release 1.1.1's top, each
+# ECO starting from the one before. The newest release is judged. The
+# lane is judged before the top, whose level check reads the lane's
 # report. Each step runs after a failed one, and a marker file carries
 # the verdict. The sign-off runs stand on lines of their own, since make
 # runs every line that names $(MAKE) even under -n.
 SIGNOFF_FAILED     := build/signoff.failed
 
+# The starts' checksums, to be compared with those of their releases
+define layout_checksums
+	cd $(LANE_BUILD) && sha256sum final.def
+	cd $(TOP_BUILD) && sha256sum final.def
+	cd $(ECO_BUILD) && sha256sum final.def
+endef
+
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds-lane views-lane gds-top
 	$(MAKE) --no-print-directory eco-start eco-layout
+	$(MAKE) --no-print-directory eco2-start eco2-layout
+	$(layout_checksums)
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/trk_lane.toml --record --out build/signoff_lane -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/cicely_trk_eco.toml --record --out build/signoff_eco -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cicely_trk_eco2.toml --record --out build/signoff_eco2 -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks $(ECO2_CHECKS) || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
-# The project's checks judge the ECO top: its views, its sign-off run and
-# its RTL.
+# The project's checks judge a release's top: its views, its sign-off run
+# and its RTL. Release 1.0's top has no fill timeout, so the benches of
+# the timeout are left out there.
+ECO2_CHECKS         = TOP_RESULTS=$(ECO2_RESULTS) TOP_SIGNOFF_DIRS=build/signoff_eco2 \
+                      FOUR_STATE_RTL_DIR=$(ECO2_SOURCE)/rtl CHECK_SOURCE=$(ECO2_SOURCE)
 ECO_CHECKS          = TOP_RESULTS=$(ECO_RESULTS) TOP_SIGNOFF_DIRS=build/signoff_eco \
-                      FOUR_STATE_RTL_DIR=$(ECO_SOURCE)/rtl
+                      FOUR_STATE_RTL_DIR=$(ECO_SOURCE)/rtl CHECK_SOURCE=$(ECO_SOURCE)
+BASE_CHECKS         = CHECK_NAMES='$(filter-out link-fault collector-unit timeout-edge,$(CHECK_NAMES))'
 
-.PHONY: eco-checks
+.PHONY: eco-checks eco2-checks signoff-1.0 signoff-1.1
+
+eco2-checks: eco2-source
+	$(MAKE) --no-print-directory checks $(ECO2_CHECKS)
 
 eco-checks: eco-source
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+# The earlier releases, each rebuilt and judged as it was signed off.
+# Release 1.1's timeout_edge run fails, as that release's known fault.
+signoff-1.1:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory gds-lane views-lane gds-top
+	$(MAKE) --no-print-directory eco-start eco-layout
+	$(layout_checksums)
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/trk_lane.toml --out build/signoff_lane -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cicely_trk_eco.toml --out build/signoff_eco -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
+
+signoff-1.0:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory gds-lane views-lane gds-top
+	cd $(LANE_BUILD) && sha256sum final.def
+	cd $(TOP_BUILD) && sha256sum final.def
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/trk_lane.toml --out build/signoff_lane -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cicely_trk.toml --out build/signoff_top -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks $(BASE_CHECKS) || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
 
 # ======================================================================
 # Checks
