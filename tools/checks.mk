@@ -10,6 +10,9 @@ VIEWS_DIR          := $(CHECKS_DIR)/views
 MODELS_DIR         := $(CHECKS_DIR)/models
 KIT_MODELS         := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
+# Sources of the newest release, which the RTL benches below read
+CHECK_SOURCE       ?= $(ECO2_SOURCE)
+
 LANE_SIGNOFF_DIRS  ?= build/signoff_lane build/signoff/trk_lane
 TOP_SIGNOFF_DIRS   ?= build/signoff_top build/signoff/cicely_trk
 
@@ -39,10 +42,12 @@ verdict = if grep -q "^$(1): all passed" $(2); then true; \
 # Every check runs, also after one has failed.
 # A check that fails while signoff/pending lists it as checks:NAME
 # is reported open, as the sign-off command reports its own pending items.
+CHECK_NAMES        ?= scan-shift four-state divider-phase flat-timing clock-table targets pcode-bench link-fault \
+                      collector-unit timeout-edge
+
 checks:
 	@status=0; \
-	for check in scan-shift four-state divider-phase flat-timing clock-table targets pcode-bench link-fault \
-	             collector-unit timeout-edge; do \
+	for check in $(CHECK_NAMES); do \
 	  $(MAKE) --no-print-directory $$check && continue; \
 	  if grep -q "^checks:$$check " signoff/pending; then \
 	    echo "OPEN  $$check: $$(grep "^checks:$$check " signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"; \
@@ -360,18 +365,18 @@ pcode-bench:
 # ======================================================================
 # Link fault bench
 # ======================================================================
-# The release 1.1 bench that withholds lane reports by forcing the top's
+# The bench of release 1.1 and later that withholds lane reports by forcing the top's
 # report links. It reaches inside the design, so it runs here and not in
 # the sign-off command's bench, whose mutant check flattens the design.
 # LINK_RTL_DIR=rtl runs it on release 1.0's RTL, where it must fail.
 
 LINK_DIR           := $(CHECKS_DIR)/link_fault
-LINK_SOURCE        ?= $(ECO_SOURCE)
+LINK_SOURCE        ?= $(CHECK_SOURCE)
 LINK_RTL_DIR       ?= $(LINK_SOURCE)/rtl
 LINK_BENCH         := model/trk_model_pkg.sv tb/trk_bench_pkg.sv tb/trk_bench_if.sv tb/ring_host.sv \
                       tb/stream_monitor.sv tb/trk_bench_tests.sv tb/cicely_trk_link_tb.sv
 
-link-fault: sim-models $(if $(filter $(ECO_SOURCE),$(LINK_SOURCE)),eco-source)
+link-fault: sim-models $(if $(filter $(CHECK_SOURCE),$(LINK_SOURCE)),$(CHECK_SOURCE)/patched)
 	rm -rf $(LINK_DIR) && mkdir -p $(LINK_DIR)
 	{ cat $(MODELS_DIR)/models.f; echo $(LINK_SOURCE)/tb/models/fakeram_256x64.sv; \
 	  for file in $(FOUR_STATE_RTL:rtl/%=%); do echo $(abspath $(LINK_RTL_DIR))/$$file; done; \
@@ -389,20 +394,21 @@ link-fault: sim-models $(if $(filter $(ECO_SOURCE),$(LINK_SOURCE)),eco-source)
 # ======================================================================
 # Timeout edge run
 # ======================================================================
-# The main bench's run with deliveries on the timeout edge, on the ECO's
-# RTL. It stays out of the sign-off bench while it fails there, since the
-# gate-level and mutant checks need every run to pass.
+# The main bench's run with deliveries on the timeout edge, on the newest
+# release's RTL, where it is also one of the sign-off bench's runs.
+# TIMEOUT_EDGE_SOURCE=$(ECO_SOURCE) runs it on release 1.1, where it fails.
 
 TIMEOUT_EDGE_DIR   := $(CHECKS_DIR)/timeout_edge
 TIMEOUT_EDGE_BENCH := $(filter-out tb/cicely_trk_link_tb.sv,$(LINK_BENCH)) tb/cicely_trk_tb.sv
+TIMEOUT_EDGE_SOURCE ?= $(CHECK_SOURCE)
 
 .PHONY: timeout-edge
 
-timeout-edge: sim-models eco-source
+timeout-edge: sim-models $(TIMEOUT_EDGE_SOURCE)/patched
 	rm -rf $(TIMEOUT_EDGE_DIR) && mkdir -p $(TIMEOUT_EDGE_DIR)
-	{ cat $(MODELS_DIR)/models.f; echo $(ECO_SOURCE)/tb/models/fakeram_256x64.sv; \
-	  for file in $(FOUR_STATE_RTL:rtl/%=%); do echo $(ECO_SOURCE)/rtl/$$file; done; \
-	  for file in $(TIMEOUT_EDGE_BENCH); do echo $(ECO_SOURCE)/$$file; done; } > $(TIMEOUT_EDGE_DIR)/files.f
+	{ cat $(MODELS_DIR)/models.f; echo $(TIMEOUT_EDGE_SOURCE)/tb/models/fakeram_256x64.sv; \
+	  for file in $(FOUR_STATE_RTL:rtl/%=%); do echo $(TIMEOUT_EDGE_SOURCE)/rtl/$$file; done; \
+	  for file in $(TIMEOUT_EDGE_BENCH); do echo $(TIMEOUT_EDGE_SOURCE)/$$file; done; } > $(TIMEOUT_EDGE_DIR)/files.f
 	@status=0; \
 	( cd $(TIMEOUT_EDGE_DIR) && $(SIMULATOR) sim -f files.f --top cicely_trk_tb --threads $(NUM_CORES) --seed 1 \
 	    +test=timeout_edge > sim.log 2>&1 ) || status=1; \
@@ -417,18 +423,18 @@ timeout-edge: sim-models eco-source
 # ======================================================================
 # Collector unit bench
 # ======================================================================
-# The release 1.1 dump collector alone, at the timeout edge and at the
+# The dump collector of release 1.1 and later alone, at the timeout edge and at the
 # counters' limits, which the top's bench can't reach in its time: 65,537
 # timeouts take 61 million clk_qtr cycles. COLLECTOR_PATCH plants a fault
 # in a copy of the collector's RTL.
 
 COLLECTOR_DIR      := $(CHECKS_DIR)/collector_unit
-COLLECTOR_SOURCE   ?= $(ECO_SOURCE)
+COLLECTOR_SOURCE   ?= $(CHECK_SOURCE)
 COLLECTOR_RTL      := rtl/common/trk_pkg.sv rtl/common/sync_2ff.sv rtl/top/dump_collector.sv
 
 .PHONY: collector-unit
 
-collector-unit: $(if $(filter $(ECO_SOURCE),$(COLLECTOR_SOURCE)),eco-source)
+collector-unit: $(if $(filter $(CHECK_SOURCE),$(COLLECTOR_SOURCE)),$(CHECK_SOURCE)/patched)
 	rm -rf $(COLLECTOR_DIR) && mkdir -p $(COLLECTOR_DIR)/source
 	cp -r $(COLLECTOR_SOURCE)/rtl $(COLLECTOR_DIR)/source/
 	$(if $(COLLECTOR_PATCH),patch -s -d $(COLLECTOR_DIR)/source -p1 < $(COLLECTOR_PATCH))
