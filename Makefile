@@ -339,8 +339,8 @@ $(ECO2_BUILD)/start.sha256: $(ECO_BUILD)/final.gds
 
 -include flow/cicely_trk/eco/eco.mk
 
-$(eval $(call eco_stage,eco,$(ECO_BUILD),$(TOP_BUILD)))
-$(eval $(call eco_stage,eco2,$(ECO2_BUILD),$(ECO_BUILD)))
+$(eval $(call eco_stage,eco,$(ECO_BUILD),$(TOP_BUILD),$(TOP_BUILD)/synth.v,eco))
+$(eval $(call eco_stage,eco2,$(ECO2_BUILD),$(ECO_BUILD),$(ECO_BUILD)/flow/results/asap7/cicely_trk/eco/6_final.v,eco2))
 
 ECO_VIEW_DIR       := $(ECO_BUILD)/abstract
 ECO_ABSTRACT_LEF   := $(ECO_VIEW_DIR)/cicely_trk.lef

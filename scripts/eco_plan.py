@@ -752,7 +752,7 @@ def read_def_components(path):
 # ======================================================================
 
 class Plan:
-    def __init__(self, old, new, layout_cells, clock_ports, prover):
+    def __init__(self, old, new, layout_cells, clock_ports, prover, prefix):
         self.old = old
         self.new = new
         self.layout_cells = layout_cells
@@ -771,6 +771,7 @@ class Plan:
         self.reused = defaultdict(int)
         self.net_of = {}
         self.ties = 0
+        self.prefix = prefix
         self.figures = defaultdict(int)
 
     # ------------------------------------------------------------------
@@ -846,7 +847,7 @@ class Plan:
             self.old_by_value[digest(str(self.old_values.of(net)))].append(net)
 
     def define(self, net, kind, name, pin):
-        plan_net = "eco_net_%d" % (len(self.nets) + 1)
+        plan_net = "%s_net_%d" % (self.prefix, len(self.nets) + 1)
         self.nets[plan_net] = (kind, name, pin)
         if net is not None:
             self.net_of[net] = plan_net
@@ -864,7 +865,7 @@ class Plan:
     # Every constant load gets its own tie cell, placed beside it.
     def tie(self, value):
         self.ties += 1
-        name = "eco_tie_%d" % self.ties
+        name = "%s_tie_%d" % (self.prefix, self.ties)
         pin = "H" if value else "L"
         self.cells[name] = ("tie", "TIEHIx1_ASAP7_75t_R" if value else "TIELOx1_ASAP7_75t_R", "-")
         plan_net = self.define(None, "new", name, pin)
@@ -925,7 +926,7 @@ class Plan:
             return
         name, pin = value
         cell = self.new.cells[name]
-        cell_name = "eco_" + name.strip("_") if re.match(r"^_[0-9]+_$", name) else "eco_" + name
+        cell_name = self.prefix + "_" + (name.strip("_") if re.match(r"^_[0-9]+_$", name) else name)
         if cell_name not in self.cells:
             self.cells[cell_name] = ("gate", cell["master"], "-")
             for input_pin in self.new.input_pins(name):
@@ -1071,6 +1072,7 @@ def main():
     parser.add_argument("--keep-port", action="append", default=[], help="output ports that the layout rewires")
     parser.add_argument("--solver", required=True,
                         help="SAT solver command, given a DIMACS file and a proof file, exit 10 or 20")
+    parser.add_argument("--prefix", default="eco", help="first part of the names of new cells and nets")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
@@ -1090,7 +1092,8 @@ def main():
                            % (len(missing), missing[0]))
 
         with tempfile.TemporaryDirectory(prefix="eco_plan_") as work_dir:
-            plan = Plan(old, new, layout_cells, arguments.clock, Prover(arguments.solver, work_dir))
+            plan = Plan(old, new, layout_cells, arguments.clock, Prover(arguments.solver, work_dir),
+                        arguments.prefix)
             plan.compare(arguments.keep_port)
             plan.build()
         unread = plan.old_unread_cells()

@@ -13,6 +13,22 @@ def   = "build/eco2/final.def"
 gds   = "build/eco2/final.gds"
 
 # ======================================================================
+# Frozen start
+# ======================================================================
+# The start is release 1.1's routed top (E10) as make rebuilds it. The
+# chip's floorplan stays: ports, pin shapes, pin order and outline, and
+# every start cell keeps its place except those that the edit removes,
+# six gates of release 1.1's ECO and two repair buffers on the replaced
+# cones of the fill age, the epoch wait and the report window.
+
+[frozen]
+start  = "build/eco/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["eco_15434", "eco_15436", "eco_15437", "eco_15438", "eco_15716", "eco_15720",
+          "rebuffer7076", "rebuffer7090"]
+reason = "the corrected fill age replaces the fan-in of four collector endpoints, so their old gates and the repair buffers on them are removed"
+
+# ======================================================================
 # ECO targets
 # ======================================================================
 # From the plan of the change (scripts/eco_plan.py on E10's netlist and

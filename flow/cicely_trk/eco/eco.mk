@@ -15,10 +15,14 @@ eco_flow = $(call flow,$(1),flow/cicely_trk/config.mk,$(TOP_SDC)) FLOW_VARIANT=e
 # ----------------------------------------------------------------------
 # Stage
 # ----------------------------------------------------------------------
-# $(call eco_stage,name,build,start_build) plans the change from the start
-# build's synthesized netlist to the build's own, and edits the start's
-# routed database into it. The scan outputs are rewired by the layout, so
-# their cones are no endpoints of the comparison. The edit runs as one
+# $(call eco_stage,name,build,start_build,start_netlist,prefix) plans the
+# change from the start layout's netlist to the build's synthesized one,
+# and edits the start's routed database into it. The planner reuses start
+# gates by name, so the start netlist must name them as the layout does:
+# T14 keeps the names of its synthesis, and an ECO top gives the new cells
+# and nets names of its own, which the next ECO's prefix keeps apart. The
+# scan outputs are rewired by the layout, so their cones are no endpoints
+# of the comparison. The edit runs as one
 # session of the stock flow's variant eco, which leaves 5_route.odb and
 # its constraints, and the stock finishing steps then give the final
 # database, netlist, parasitics, report and GDS.
@@ -28,9 +32,9 @@ define eco_stage
 
 $(1)-plan: $(2)/plan/plan.txt
 
-$(2)/plan/plan.txt: $(3)/synth.v $(2)/synth.v $(2)/start.sha256 scripts/eco_plan.py
+$(2)/plan/plan.txt: $(2)/synth.v $(2)/start.sha256 scripts/eco_plan.py
 	mkdir -p $(2)/plan
-	python3 scripts/eco_plan.py --old $(3)/synth.v --new $(2)/synth.v \
+	python3 scripts/eco_plan.py --old $(4) --new $(2)/synth.v --prefix $(5) \
 	  --start-def $(3)/final.def $$(ECO_PLAN_LEFS:%=--lef %) $$(ECO_PLAN_LIBS:%=--lib %) \
 	  --clock clk_core --clock clk_ring --keep-port 'scan_out*' --solver '$$(SAT_SOLVER)' \
 	  --plan $$@.part --summary $(2)/plan/summary.txt > $(2)/plan/plan.log 2>&1 \
@@ -44,7 +48,7 @@ $(2)/final.gds: $(2)/plan/plan.txt $(2)/start.sha256 $$(TOP_SDC) $$(LANE_ABSTRAC
                 $$(LANE_GDS) $$(ECO_SCRIPTS) flow/cicely_trk/config.mk tools/eco_settings.tcl
 	rm -rf $(2)/flow && mkdir -p $(2)/reports
 	$$(call eco_flow,$(2)) ECO_START_ODB=$(3)/final.odb ECO_PLAN=$(2)/plan/plan.txt \
-	  ECO_SETTINGS=$$(TOOLS_DIR)/eco_settings.tcl \
+	  ECO_SETTINGS=$$(TOOLS_DIR)/eco_settings.tcl ECO_NAME_PREFIX=$(5) \
 	  RUN_SCRIPT=$$(CURDIR)/flow/cicely_trk/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run > /dev/null
 	grep "FLW-9835" $(2)/flow/logs/asap7/cicely_trk/eco/5_eco.log
 	$$(call eco_flow,$(2)) $$(FINISH_STEPS)

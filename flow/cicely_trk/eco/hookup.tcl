@@ -151,7 +151,7 @@ proc eco_hook_clocks { registers } {
       utl::error FLW 9822 "No leaf with flops was found below $clock."
     }
     set room [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
-    set report [dict merge $report [eco_join_leaves $insts CLK $leaves $room eco_clock_leaf]]
+    set report [dict merge $report [eco_join_leaves $insts CLK $leaves $room $::env(ECO_NAME_PREFIX)_clock_leaf]]
   }
   return $report
 }
@@ -178,7 +178,7 @@ proc eco_hook_scan_enable { flops fanout } {
     set owner  [expr { $driver ne "NULL" ? [$driver getInst] : [[lindex [eco_loads $net] 0] getInst] }]
     lappend leaves [list $net [llength [eco_loads $net]] {*}[eco_centre $owner]]
   }
-  return [eco_join_leaves $flops SE $leaves $fanout eco_scan_enable_leaf]
+  return [eco_join_leaves $flops SE $leaves $fanout $::env(ECO_NAME_PREFIX)_scan_enable_leaf]
 }
 
 # ----------------------------------------------------------------------

@@ -94,7 +94,7 @@ proc eco_pin_net { name pin } {
   }
   set net [$iterm getNet]
   if { $net eq "NULL" } {
-    set net [odb::dbNet_create [ord::get_db_block] "eco_open_[incr ::eco_open_count]"]
+    set net [odb::dbNet_create [ord::get_db_block] "$::env(ECO_NAME_PREFIX)_open_[incr ::eco_open_count]"]
     $iterm connect $net
   }
   return $net
