@@ -409,12 +409,13 @@ doc/images/eco2_region.png: $(ECO2_BUILD)/final.gds flow/common/picture_region.t
 
 HANDOFF            := build/handoff
 
-# The top is handed off as release 1.1's, the ECO top. Release 1.0's is
-# built with HANDOFF_TOP_BUILD=$(TOP_BUILD) HANDOFF_TOP_RESULTS=$(TOP_RESULTS)
-# HANDOFF_TOP_VIEWS=$(TOP_VIEW_DIR).
-HANDOFF_TOP_BUILD  ?= $(ECO_BUILD)
-HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
-HANDOFF_TOP_VIEWS  ?= $(ECO_VIEW_DIR)
+# The top is handed off as the newest release's, release 1.1.1. An
+# earlier release's is built with HANDOFF_TOP_BUILD, HANDOFF_TOP_RESULTS
+# and HANDOFF_TOP_VIEWS set to its build, results and views folders (for
+# release 1.1: $(ECO_BUILD), $(ECO_RESULTS) and $(ECO_VIEW_DIR)).
+HANDOFF_TOP_BUILD  ?= $(ECO2_BUILD)
+HANDOFF_TOP_RESULTS ?= $(ECO2_RESULTS)
+HANDOFF_TOP_VIEWS  ?= $(ECO2_VIEW_DIR)
 HANDOFF_DIR         = $(abspath $(HANDOFF))
 HANDOFF_LOGS        = $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS    := slow typical fast
@@ -731,27 +732,27 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-checks-lane check-floorplan-lane
 	$(MAKE) --no-print-directory equivalence-lane
 
-# Continuous integration: the lock, the design files, the bench with its
-# coverage and mutants at both levels, the lane's flow through global
-# placement with its checks and equivalence, the early sign-off of both
-# levels, and the lock, design files and bench of the release 1.1 ECO.
+# Continuous integration judges the newest release: the lock, the design
+# files, the bench with its coverage and mutants of release 1.1.1's top,
+# the lane's coverage and mutants, the lane's flow through global
+# placement with its checks and equivalence, and the early sign-off of
+# both levels (constraints and taps).
 CI_OUT             := build/ci
 CI_CORES           := $(shell nproc)
 
 ci:
 	status=0; \
-	signoff run signoff/cicely_trk.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top -j $(CI_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco2-source || status=1; \
+	signoff run signoff/cicely_trk_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top -j $(CI_CORES) || status=1; \
 	signoff run signoff/trk_lane.toml --only lock,design,coverage,mutants --out $(CI_OUT)/lane -j $(CI_CORES) || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
-	$(MAKE) --no-print-directory synth-top || status=1; \
+	$(MAKE) --no-print-directory eco2-synth || status=1; \
 	signoff run signoff/trk_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/lane_early -j $(CI_CORES) || status=1; \
-	signoff run signoff/cicely_trk.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top_early -j $(CI_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco-source || status=1; \
-	signoff run signoff/cicely_trk_eco.toml --only lock,design,bench --out $(CI_OUT)/eco -j $(CI_CORES) || status=1; \
+	signoff run signoff/cicely_trk_eco2.toml --early $(ECO2_BUILD)/synth.v --out $(CI_OUT)/top_early -j $(CI_CORES) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(LANE_BUILD) $(TOP_BUILD) $(ECO_BUILD) $(HANDOFF)
+	rm -rf $(LANE_BUILD) $(TOP_BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(HANDOFF)
 
 # ======================================================================
 # Project checks
