@@ -205,9 +205,10 @@ epoch and is launched from a ``clk_qtr`` edge. Strobes must be at least
 nominal epoch of 1 ms. A strobe that arrives while the collector is busy
 is ignored and counted in ``EPOCH_IGNORED``. From release 1.1 a fill that
 does not complete closes after ``FILL_TIMEOUT`` ``clk_qtr`` cycles (896
-after reset), counted from the acceptance and again from the sample that
-takes the epoch to the lanes, and its packet leaves with the missing words
-marked (interface specification, sections 5 and 10.2). Software watches
+after reset), counted from the ``clk_qtr`` edge that captures the strobe
+and again from the sample that takes the epoch to the lanes, and its
+packet leaves with the missing words marked (interface specification,
+sections 5 and 10.2, and section 13 below). Software watches
 ``TIMEOUT_COUNT`` and ``MISSING_LANES``. ``STATUS`` bit 6 stays 1 while an
 accepted epoch waits for a sample strobe, which shows a front end that has
 stopped its samples.
@@ -641,3 +642,38 @@ and IR drop are estimates. The view check compares the timing views with
 the layout at the constraints' transitions and load only, so the rest of
 each view's tables is not compared. Nothing is open in the sign-off
 (``signoff/pending`` is empty).
+
+-----------
+13 Releases
+-----------
+
+The releases differ only in the top's dump collector. Pins, pin order,
+outline, clocks, port budgets, registers and their addresses, the lane
+and the format of the hand-off files are the same in all three, so a chip
+that has taken one can take a later one as a drop-in replacement. The
+releases are given in the following table.
+
+=======  =====================================================================
+Release  Change for the chip
+=======  =====================================================================
+1.0      first release
+1.1      fill timeout: ``FILL_TIMEOUT``, ``TIMEOUT_COUNT``, ``MISSING_LANES``
+         and ``STATUS`` bits 6 and 7 (interface specification, sections 5,
+         9 and 10)
+1.1.1    correction of release 1.1's fill age, with no new register
+=======  =====================================================================
+
+In release 1.1 the collector started the fill age one ``clk_qtr`` edge
+after the edge that captures the epoch strobe, so a fill that waited for
+its sample timed out at ``FILL_TIMEOUT`` + 1 cycles after the capture,
+and a sample that took the epoch to the lanes on the timeout edge still
+saved the fill. A tagged sample that left the west register in the
+first three core cycles after the capture also restarted the age one
+edge late. Software saw a ``TIMEOUT_COUNT`` one lower, or a packet
+completed one cycle later, only when the sample strobes paused for
+almost exactly ``FILL_TIMEOUT`` cycles after an epoch, or when such a
+late sample met a missing lane. Release 1.1.1 starts the age at the
+capture edge and takes the delivery at the first edge at which it can be
+seen, as the specification, section 9.4, gives. Normal fills, with every
+lane reporting, closed at the same edge in both releases.
+

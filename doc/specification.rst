@@ -120,7 +120,10 @@ cells, 2,358 of them registers, against 7,724 and 2,220 in release 1.0.
 The cell counts in this section are the synthesis log's totals, which
 include the eight lane instances and the four SRAM macros. The sign-off
 command's size figure counts standard cells alone, 12 fewer (8,855 in
-release 1.1 and 7,712 in release 1.0).
+release 1.1 and 7,712 in release 1.0). Release 1.1.1's correction of the
+fill age synthesizes to 8,840 cells, because synthesis maps the whole
+top again. Its layout is an ECO on release 1.1's, which keeps every
+cell outside the four changed cones of the collector.
 
 -------
 2 Units
@@ -1411,13 +1414,17 @@ estimates.
 
 Release 1.2 lowers the block's power at the same clocks, function and
 floorplan, mainly by stopping the clock of registers that hold their
-value. This section is its plan. Its figures come from the power
+value. This section is its plan. It starts from release 1.1.1, whose
+function it keeps: release 1.1's fill timeout with the fill age started
+at the capture edge (section 9.4). Its figures come from the power
 breakdown of release 1.1 ("Power breakdown of release 1.1", runs P1 and
 P2), which measured the signed-off layouts L6 and E10 at TT, mode func,
 over the workload run of the testbench, and counts the SRAMs as the
-sign-off does. Every saving below is an estimate for that run. The gates
-are named CG-L1 to CG-L11 in the lane and CG-T1 to CG-T8 in the top, so
-that L6, T14 and E10 remain the names of layouts.
+sign-off does. Release 1.1.1 replaces six gates of the top's collector with
+14 and adds no register, so the breakdown stands for it. Every saving below is an
+estimate for that run. The gates are named CG-L1 to CG-L11 in the lane
+and CG-T1 to CG-T8 in the top, so that L6, T14, E10 and E11 remain the
+names of layouts.
 
 18.1 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1761,30 +1768,32 @@ which the static IR check does not see.
 18.7 Building the releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rtl/`` stays release 1.0 and ``eco/`` holds release 1.1's patches, so
-that make rebuilds release 1.1 as today: the lane L6, release 1.0's top
-T14 as the ECO's start, and the ECO top E10. Release 1.2's RTL changes
-are patches in a folder of their own, which make applies after release
-1.1's patches to a copy of the tree. From that copy, make builds a new
-lane layout and a new top layout in a build folder of their own, with
-the same flow scripts and floorplan, since the new gates change the
-clock tree of both levels, which an ECO on E10 can't rebuild. New
+``rtl/`` stays release 1.0 and ``eco/`` holds the patches of releases
+1.1 and 1.1.1, so that make rebuilds release 1.1.1 as today: the lane
+L6, release 1.0's top T14, release 1.1's top E10 from T14, and release
+1.1.1's top E11 from E10. Release 1.1.1's chain is the RTL and bench
+patches of release 1.1 followed by its own two, and release 1.2's RTL
+changes are patches in a folder of their own, which make applies after
+that whole chain to a copy of the tree. From that copy, make builds a
+new lane layout and a new top layout in a build folder of their own,
+with the same flow scripts and floorplan, since the new gates change the
+clock tree of both levels, which an ECO on E11 can't rebuild. New
 sign-off configurations of both levels include the same limits files,
-add a ``[frozen]`` table against release 1.1's layouts for the ports,
-pins, pin order and outline, and carry the power targets of section
-18.8 as goals. ``make signoff`` keeps judging release 1.1 until release
-1.2 replaces it, and ``make power-breakdown`` measures release 1.2 on
-the same workload run when its layouts are given.
+add a ``[frozen]`` table against release 1.1.1's layouts (L6 and E11)
+for the ports, pins, pin order and outline, and carry the power targets
+of section 18.8 as goals. ``make signoff`` keeps judging release 1.1.1
+until release 1.2 replaces it, and ``make power-breakdown`` measures
+release 1.2 on the same workload run when its layouts are given.
 
-Each changed unit is proven equal to release 1.1's by equivalence, as
+Each changed unit is proven equal to release 1.1.1's by equivalence, as
 the bias receiver's change was ("Bias receiver bytes at constant
 offsets", section 3). The exceptions are CG-L11 and CG-T6, whose
 registers hold other values in idle cycles, and CG-T4, whose registers
 differ only in states that no run from reset reaches. These are judged
 at the ports by the bench and by a new test of release 1.2.
 
-The testbench and its existing runs stay as they are, and the workload
-run gives the release's power. The new test adds directed cases written
+Release 1.1.1's testbench and its existing runs stay as they are, and
+the workload run gives the release's power. The new test adds directed cases written
 from the specification, which are listed in the following table with
 the gates that each one exercises.
 

@@ -47,6 +47,7 @@ E7      cicely_trk  ECO, GDS        +129.3    0.0     +9.8    0         0      n
 E8      cicely_trk  ECO, GDS        +36.1     0.0     +9.6    0         0      n/r         ``eco_layout.rst``
 E9      cicely_trk  ECO, part       +130.1    0.0     +9.6    0         0      n/r         ``eco_layout.rst``
 E10     cicely_trk  ECO, sign-off   +130.3    0.0     +9.7    0         0      1,934       ``eco_layout.rst``
+E11     cicely_trk  ECO, sign-off   +130.4    0.0     +9.8    0         0      1,935       ``eco2_layout.rst``
 ======  ==========  ==============  ========  ======  ======  ========  =====  ==========  ================================
 
 L1's figures are from global route, since its flow had no final timing
@@ -60,7 +61,9 @@ and T14 are the layouts of release 1.0's clean sign-off run. E1 to E10
 are the ECO of release 1.1 on T14, whose first four runs stopped or
 failed on the way (``eco_layout.rst``, section 4). E10 is release 1.1's
 top; from E5 on, the hold figure is the flow's final report at the fast
-corner. Figures marked n/r were not recorded by the flow of that run, and
+corner. E11 is the ECO of release 1.1.1 on E10 and that release's top,
+and a second run of its stage gave the same DEF and database bytes.
+Figures marked n/r were not recorded by the flow of that run, and
 the flow's report has no hold figure from L4 on, so hold is given by the
 sign-off runs.
 
