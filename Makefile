@@ -289,9 +289,19 @@ ECO_PATCHES        := eco/01_fill_timeout_rtl.patch eco/02_fill_timeout_bench.pa
 
 ECO2_BUILD         := $(CURDIR)/build/eco2
 ECO2_SOURCE        := $(ECO2_BUILD)/source
-ECO2_PATCHES       := $(ECO_PATCHES) $(sort $(wildcard eco/03_*.patch eco/04_*.patch))
+ECO2_PATCHES       := $(ECO_PATCHES) eco/03_fill_age_rtl.patch eco/04_fill_age_bench.patch
 
 BASE_SOURCES       := $(TOP_RTL) $(LANE_RTL) $(wildcard model/*.sv tb/*.sv tb/*/*.sv)
+
+# A source copy is made again when the content of its patches or of the
+# release 1.0 sources changes, not their dates, since a checkout laid
+# anew dates every file afresh.
+# $(call source_digest,folder,patches)
+define source_digest
+	mkdir -p $(1)
+	sha256sum $(2) $(BASE_SOURCES) > $(1).sha256.new
+	cmp -s $(1).sha256.new $(1).sha256 && rm $(1).sha256.new || mv $(1).sha256.new $(1).sha256
+endef
 
 # $(call patched_source,folder,patches)
 define patched_source
@@ -301,15 +311,21 @@ define patched_source
 	touch $(1)/patched
 endef
 
-.PHONY: eco-source eco-synth eco-start eco2-source eco2-synth eco2-start
+.PHONY: eco-source eco-synth eco-start eco2-source eco2-synth eco2-start source-digests
 
 eco-source: $(ECO_SOURCE)/patched
 eco2-source: $(ECO2_SOURCE)/patched
 
-$(ECO_SOURCE)/patched: $(ECO_PATCHES) $(BASE_SOURCES)
+source-digests:
+	$(call source_digest,$(ECO_SOURCE),$(ECO_PATCHES))
+	$(call source_digest,$(ECO2_SOURCE),$(ECO2_PATCHES))
+
+$(ECO_SOURCE).sha256 $(ECO2_SOURCE).sha256: source-digests
+
+$(ECO_SOURCE)/patched: $(ECO_SOURCE).sha256
 	$(call patched_source,$(ECO_SOURCE),$(ECO_PATCHES))
 
-$(ECO2_SOURCE)/patched: $(ECO2_PATCHES) $(BASE_SOURCES)
+$(ECO2_SOURCE)/patched: $(ECO2_SOURCE).sha256
 	$(call patched_source,$(ECO2_SOURCE),$(ECO2_PATCHES))
 
 eco-synth: $(ECO_BUILD)/synth.v

@@ -467,7 +467,9 @@ Findings after release 1.1
 The work on further mutant draws, on the open cases of the fill timeout and
 on the power breakdown of release 1.1 found the points in the following
 table (V for verification). V1 and V2 changed what the specifications say.
-V3 is a fault of release 1.1's RTL, which stays as it was signed off.
+V3 is a fault of release 1.1's RTL, which release 1.1.1 corrects, and V4
+was found when the collector's timeout logic was read against the
+specification again for that correction.
 
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
 | ID     | Failing case                     | Severity    | Fix                            | Test or run            |
@@ -488,13 +490,24 @@ V3 is a fault of release 1.1's RTL, which stays as it was signed off.
 |        | core edge. Only the lane's port  |             |                                |                        |
 |        | registers load on the strobe.    |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
-| V3     | A delivery at Q + 896, where Q   | low         | None in release 1.1. The       | ``timeout_edge`` fails |
-|        | captures the epoch strobe, meets |             | specification is kept (A is    | on release 1.1 and is  |
-|        | an age of 895 in the collector,  |             | the capture edge, sections 3.1,| listed in              |
-|        | which starts the age one edge    |             | 9.4 and 12.1). The collector's | ``signoff/pending``;   |
-|        | after the capture, so the fill   |             | fault is listed as open, and a | ``make                 |
-|        | is saved where the specification |             | fix belongs to a later release | collector-unit``       |
-|        | times it out. A fill with no     |             | of the top's RTL.              | passes with A taken as |
-|        | sample closes FILL_TIMEOUT + 1   |             |                                | the collector's edge.  |
-|        | cycles after the capture.        |             |                                |                        |
+| V3     | A delivery at Q + 896, where Q   | low         | Release 1.1.1 (RTL patch       | ``timeout_edge``, now  |
+|        | captures the epoch strobe, meets |             | ``eco/03_fill_age_rtl.patch``).| a run of the sign-off  |
+|        | an age of 895 in the collector,  |             | The specification is kept (A   | bench, fails on        |
+|        | which starts the age one edge    |             | is the capture edge, sections  | release 1.1 and passes |
+|        | after the capture, so the fill   |             | 3.1, 9.4 and 12.1). The        | on 1.1.1; ``make       |
+|        | is saved where the specification |             | collector takes the acceptance | collector-unit``       |
+|        | times it out. A fill with no     |             | at A + 1 and loads the age     | (deliveries at A + 895,|
+|        | sample closes FILL_TIMEOUT + 1   |             | there with 2, the value that   | A + 896 and A + 897,   |
+|        | cycles after the capture.        |             | A's 1 has reached.             | A taken as Q).         |
++--------+----------------------------------+-------------+--------------------------------+------------------------+
+| V4     | A tagged sample that leaves the  | low         | Release 1.1.1, same patch. At  | ``make collector-unit``|
+|        | west register in the first three |             | the acceptance the collector   | (delivery seen at      |
+|        | core cycles after Q is a         |             | also takes a delivery flag     | A + 1) fails with      |
+|        | delivery at Q + 1, but release   |             | that is already set, as a      | release 1.1's          |
+|        | 1.1's collector looked at the    |             | delivery that restarts the age | collector              |
+|        | delivery flag only while the     |             | at 1, and the epoch then does  | (``COLLECTOR_PATCH=    |
+|        | epoch waited, from Q + 1 on, and |             | not wait.                      | tests/cases/collector_ |
+|        | took it at Q + 2. Such a fill    |             |                                | release_1_1.patch``)   |
+|        | timed out, and its report window |             |                                | and passes on 1.1.1.   |
+|        | ended, one cycle late.           |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
