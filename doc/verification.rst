@@ -319,17 +319,21 @@ The checks that are skipped or weak are listed in the following table.
 | ``TEMP_BIN`` during reports  | Never driven, since the interface forbids it. Every run    |
 |                              | writes ``TEMP_BIN`` while no report is under way.          |
 +------------------------------+------------------------------------------------------------+
-| Commands near a boundary     | Every command but two is written at least 2 us away from   |
-|                              | both boundaries. The two are the ``START_L1`` at the end   |
-|                              | of handover (lane 2) and backpressure (lane 0), whose      |
-|                              | status byte the lane takes 10 to 21 core cycles before     |
-|                              | cycle 0 of the run's last boundary, inside the window of   |
-|                              | free order (section 9.1). A command exactly on the         |
-|                              | four-cycle rule of the specification, section 6.1, and one |
-|                              | that acts at the later boundary are not driven, and the    |
-|                              | model is not told of those two commands, since the order   |
-|                              | is free at the pins: ``STATUS`` judges them, and each run  |
-|                              | ends at that boundary.                                     |
+| Commands near a boundary     | Every command but four is written at least 2 us away from  |
+|                              | both boundaries. Two are the ``START_L1`` at the end of    |
+|                              | handover (lane 2) and backpressure (lane 0), whose status  |
+|                              | byte the lane takes 10 to 21 core cycles before cycle 0 of |
+|                              | the run's last boundary (section 9.1). The other two, in   |
+|                              | release 1.1.1's bench only, are in ``bias``: one taken 5.4 |
+|                              | to 5.6 cycles before cycle 0, which must act at the later  |
+|                              | boundary, and one taken 6.4 to 6.6 cycles before it, whose |
+|                              | ``command_valid`` falls exactly on the four-cycle rule of  |
+|                              | the specification, section 6.1, with this RTL's crossing.  |
+|                              | The crossing's allowed range of 2 to 4 core cycles can't   |
+|                              | be placed from the ports, so the second command is judged  |
+|                              | only for acting exactly once at one of the two boundaries  |
+|                              | (section 10.3). The model is told of a command only once   |
+|                              | ``STATUS`` has shown where it acts.                        |
 +------------------------------+------------------------------------------------------------+
 | Counter saturation           | ``EPOCH_SAMPLES``, ``OVERRUN``, ``EPOCH_IGNORED``, the     |
 |                              | correlator accumulators and the estimate never saturate.   |
@@ -733,20 +737,22 @@ The checks that are weak or left out are listed in the following table.
 +------------------------------+------------------------------------------------------------+
 | Delivery on the timeout edge | Driven at the ports by ``timeout_edge``, which fails on    |
 |                              | release 1.1 because the model and the collector place A    |
-|                              | one edge apart (section 8.6). At the unit it passes.       |
+|                              | one edge apart (section 8.6), and passes on release 1.1.1, |
+|                              | whose sign-off bench runs it (section 10).                 |
 +------------------------------+------------------------------------------------------------+
 | ``MISSING_LANES`` after a    | The bit of the lane whose satellite words meet the write   |
 | write in mid-fill            | (lane 3, then lane 2) is not judged, because those words   |
 |                              | may be counted or not.                                     |
 +------------------------------+------------------------------------------------------------+
-| Completion length            | Measured at the unit only, for 0, 24, 42, 72 and 192       |
-|                              | markers. At the ports the close edge is known only through |
-|                              | A, which is the open point of section 8.6.                 |
+| Completion length            | Measured at the unit only, for 0, 1, 24, 42, 72, 96 and    |
+|                              | 192 markers. At the ports a completion without markers is  |
+|                              | seen through ``STATUS`` bit 2 from release 1.1.1 on.       |
 +------------------------------+------------------------------------------------------------+
-| Completion without markers   | Where only satellite words are missing, the model ends the |
-|                              | completion at once, while the specification and the        |
-|                              | collector spend its 9 cycles. ``STATUS`` bit 2 differs for |
-|                              | those cycles, which no run reads.                          |
+| Completion without markers   | In release 1.1's bench the model ended it at once, where   |
+|                              | the specification and the collector spend 9 cycles. From   |
+|                              | release 1.1.1 the model spends them too, and               |
+|                              | ``timeout_limit`` reads ``STATUS`` bit 2 inside them       |
+|                              | (section 10).                                              |
 +------------------------------+------------------------------------------------------------+
 | ``STATUS`` bit 3             | Compared only while the stream stands still.               |
 +------------------------------+------------------------------------------------------------+
@@ -763,8 +769,10 @@ The checks that are weak or left out are listed in the following table.
 +------------------------------+------------------------------------------------------------+
 | Collector unit testbench     | Runs among the project's checks only, not in the sign-off  |
 |                              | command's bench, coverage or mutant checks. Its lanes send |
-|                              | at the latest time only, and the limit's copy latency of   |
-|                              | three edges is taken from the synchronizer's depth.        |
+|                              | at the latest time, or a chosen lane's words from a chosen |
+|                              | word on later (release 1.1.1), and the limit's copy        |
+|                              | latency of three edges is taken from the synchronizer's    |
+|                              | depth.                                                     |
 +------------------------------+------------------------------------------------------------+
 | Link testbench               | RTL only. It runs neither at gate level nor in the mutant  |
 |                              | check, since it reaches inside the design.                 |
@@ -815,15 +823,19 @@ in the testbench and fails. Because the gate-level and mutant checks need
 every sign-off run to pass, it runs among the project's checks as ``make
 timeout-edge``, on the ECO's source, and is listed in ``signoff/pending``
 with its failing line, so that ``make checks`` reports it as open.
+Release 1.1.1 corrects the collector, and the run passes there and joins
+its sign-off bench (section 10).
 
 8.7 Collector unit testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench ``dump_collector_tb`` drives the release 1.1
 ``dump_collector`` alone and compares it at every ``clk_qtr`` edge with a
-reference written from the specification, section 9.4. At the unit, A is
-the edge at which the collector takes ``epoch_accepted``, and D the first
-edge at which it takes ``epoch_delivered`` while the epoch waits. The
+reference written from the specification, section 9.4. In release 1.1's
+testbench, described here, A is the edge at which the collector takes
+``epoch_accepted``, and D the first edge at which it takes
+``epoch_delivered`` while the epoch waits. Release 1.1.1's testbench
+takes A as the specification does (section 10.2). The
 bench's lanes send every beat at the latest time that section 8.1 allows,
 so word w of lane k is counted at D + 108 k + 4 w + 10 and a full fill
 closes at D + 867. The stream takes a full buffer 195 cycles after its
@@ -1471,3 +1483,184 @@ D5       ``6a1af36``; top also ``6b04eae``   5 at both levels
 D-final  ``d4f19cf``                         2 to 6 at both levels
 D6       ``6a1af36`` and ``6b04eae``         6 at both levels
 =======  ==================================  =====================================
+
+--------------------------
+10 Release 1.1.1 testbench
+--------------------------
+
+Release 1.1.1 corrects the start of the collector's fill age
+(``doc/design_review.rst``, V3 and V4). Its testbench is release 1.1's
+with the patch ``eco/04_fill_age_bench.patch``, and its sign-off bench
+(design description ``designs/cicely_trk_eco2.json``) has twelve runs:
+release 1.1's eleven and ``timeout_edge``. The lane's bench and release
+1.1's bench are unchanged.
+
+10.1 Model and monitor
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fill with a buffer that times out now always runs its completion in
+the model: the load cycle, one step per lane and one cycle per marker,
+so nine cycles when only satellite words are missing. ``STATUS`` bit 2
+and the collector's busy state last through them, and the full flag
+stays as the last dump word set it. ``timeout_limit`` reads ``STATUS``
+inside that window, in the fill whose limit of 860 cuts only lane 7's
+satellite words. The status copy is refreshed every 60 ns and the
+completion lasts about 34 ns, so the run pauses the samples after the
+acceptance, times the status copies by ``EPOCH_IGNORED`` during a burst
+of ignored strobes, places the delivery so that a copy falls inside the
+completion, and compares the value with the model at that edge (mask
+0xC7). In the simulator the copy fell four edges after the close and
+read 0x8D. With the model's old completion the run fails with the first
+line below, and with the read sent one copy later with the second.
+
+::
+
+    BENCH FAIL: timeout_limit at 50373.3 ns: STATUS 0x8d in the completion (close + 4), model 0x89 (mask 0xc7)
+    BENCH FAIL: timeout_limit at 50433.3 ns: STATUS 0x89 in the completion (close + 4), model 0x8d (mask 0xc7)
+
+The stream monitor now prints the simulator's time in ns, as the rest of
+the bench does.
+
+10.2 Collector unit testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the epoch port's logic drives ``epoch_accepted`` and
+``epoch_delivered`` as the top does, and A is the edge that captures the
+strobe. The reference sets the age to 1 at A, starts the fill at A + 1,
+and takes the delivery at the first edge at which the delivery flag is
+set while the epoch is accepted. The lanes can send a chosen lane's words
+late from a chosen word on, so that a word is counted at a chosen edge.
+After a failed case the unit and the reference are reset and the run
+goes on, so that its end lists every failed case. The new cases are
+given in the following table, for limits L of 896 and 920.
+
++-----------------------------+-----------------------------------------------------------+
+| Case                        | Expected                                                  |
++=============================+===========================================================+
+| Delivery at A + L - 1,      | The first closes whole. The other two time out at A + L   |
+| A + L and A + L + 1         | with every word marked.                                   |
++-----------------------------+-----------------------------------------------------------+
+| Lane 7's word 25 counted at | Satellite word B is the fill's last word. At D + L - 1 it |
+| D + L - 1, D + L and        | closes the fill whole, at D + L it is counted on the      |
+| D + L + 1                   | timeout edge and lane 7 counts as missing, and at D + L + |
+|                             | 1 it is late. No marker is written, and the completion    |
+|                             | takes 9 cycles.                                           |
++-----------------------------+-----------------------------------------------------------+
+| Lane 7's word 23 counted at | At D + L the dump word is written on the timeout edge and |
+| D + L and D + L + 1         | no marker is needed. At D + L + 1 it is late, and one     |
+|                             | marker is written.                                        |
++-----------------------------+-----------------------------------------------------------+
+| Sample captured at A + 1c   | The tagged sample leaves the west register before A + 1,  |
+| and A + 2c (core edges)     | so D = A + 1. With lane 3 withheld at L = 896 the fill    |
+|                             | times out at A + 897, and the window ends at A + 929.     |
+|                             | With limit 547 the timeout is at A + 548.                 |
++-----------------------------+-----------------------------------------------------------+
+| Sample captured at A + 3c   | D = A + 2 and the timeout at A + 898, as in release 1.1.  |
++-----------------------------+-----------------------------------------------------------+
+
+The cases of release 1.1 stay, with their figures counted from the new
+A where A is their origin. ``make collector-unit`` passed on release
+1.1.1 with the closing lines below (39 packets, 61,235,047 ``clk_qtr``
+edges, 36 to 44 s).
+
+::
+
+    delivery at A + 895: TIMEOUT_COUNT 0, MISSING_LANES 0x00, whole at A + 1762, fill end A + 1762, window end A + 1823, busy end A + 1823, 0 markers
+    delivery at A + 896: TIMEOUT_COUNT 1, MISSING_LANES 0xff, timeout at A + 896, fill end A + 1097, window end A + 1824, busy end A + 1824, 192 markers
+    delivery at A + 897: TIMEOUT_COUNT 2, MISSING_LANES 0xff, timeout at A + 896, fill end A + 1097, window end A + 1825, busy end A + 1825, 192 markers
+    delivery at A + 920: TIMEOUT_COUNT 3, MISSING_LANES 0xff, timeout at A + 920, fill end A + 1121, window end A + 1848, busy end A + 1848, 192 markers
+    lane 7 word 25 at D + 919: TIMEOUT_COUNT 4, MISSING_LANES 0xff, whole at D + 920, fill end D + 920, window end D + 928, busy end D + 928, 0 markers
+    lane 7 word 25 at D + 920: TIMEOUT_COUNT 5, MISSING_LANES 0x80, timeout at D + 920, fill end D + 929, window end D + 928, busy end D + 929, 0 markers
+    lane 7 word 23 at D + 921: TIMEOUT_COUNT 8, MISSING_LANES 0x80, timeout at D + 920, fill end D + 930, window end D + 928, busy end D + 930, 1 markers
+    sample at A + 1c, limit 896: TIMEOUT_COUNT 18, MISSING_LANES 0x08, timeout at A + 897, fill end A + 930, window end A + 929, busy end A + 930, 24 markers
+    sample at A + 3c, limit 896: TIMEOUT_COUNT 20, MISSING_LANES 0x08, timeout at A + 898, fill end A + 931, window end A + 930, busy end A + 931, 24 markers
+    65537 timeouts in all, TIMEOUT_COUNT 65535
+    39 packets checked, 702 satellite words served, 61235047 clk_qtr edges, 0 errors
+    PASS  collector unit
+
+With ``COLLECTOR_PATCH=tests/cases/collector_release_1_1.patch``, which
+puts release 1.1's fill age and delivery back into a copy of the
+collector, the check fails in the cases that start from A or see the
+delivery at A + 1, and passes in those that start from D and in the
+sample at A + 3c. Its first and last lines were:
+
+::
+
+    FAIL  collector unit: BENCH FAIL: delivery at A + 896: TIMEOUT_COUNT 0, expected 1 at edge 4600
+    BENCH FAIL: 8522 errors, failed cases: delivery at A + 896; delivery at A + 897; delivery at A + 920; delivery at A + 921; sample at A + 1c, limit 547; sample at A + 1c, limit 896; sample at A + 2c, limit 896; raise copied at T; delivery at A + 65635
+
+With ``tests/cases/collector_no_saturation.patch`` it still fails, with
+``FAIL  collector unit: BENCH FAIL: TIMEOUT_COUNT saturation:
+TIMEOUT_COUNT 0, expected 65535 at edge 61233625``.
+
+The main bench's ``timeout_edge`` fails on release 1.1's collector with
+this bench (``BENCH FAIL: timeout_edge at 25683.3 ns: read node 0 address
+0x08: 0x00000000, expected 0x00000001``) and passes on release 1.1.1
+(7 packets checked, 4,581 samples, 47,498 core cycles).
+
+10.3 Commands on the four-cycle rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two ``START_L1`` commands in ``bias``, before its last core reset, are
+placed against a boundary from the ring's timing (one register a node,
+in the order of the interface specification, section 7.1), the crossing
+of 2 to 4 core cycles of the specification, section 6.1, and cycle 0 at
+the fourth core edge after the pins (section 3.1). The bench moves the
+boundary sample by up to 100 samples and picks the ring edge, so that
+the lane takes the status byte inside a window of 0.2 core cycles. The
+measured placement is given in the following table.
+
++--------------------------+--------------------------------+------------------------------------+
+| Command                  | Status byte before cycle 0     | Judged                             |
++==========================+================================+====================================+
+| Lane 7, satellite B,     | 5.44 to 5.53 core cycles       | Any crossing of 2 to 4 cycles puts |
+| short of the rule        | (seeds 1 to 3), 5.51 in the    | ``command_valid`` 3 cycles or fewer|
+|                          | sign-off bench                 | before cycle 0, so it must act at  |
+|                          |                                | the later boundary: ``STATUS`` 0x10|
+|                          |                                | (armed) after the first boundary,  |
+|                          |                                | 0x01 after the second, and the     |
+|                          |                                | model's words and packets then.    |
++--------------------------+--------------------------------+------------------------------------+
+| Lane 3, satellite A,     | 6.43 to 6.51 core cycles, 6.50 | ``command_valid`` falls 4.00 cycles|
+| on the rule              | in the sign-off bench          | before cycle 0 with this RTL's     |
+|                          |                                | crossing. The interface leaves the |
+|                          |                                | order free there, so the run       |
+|                          |                                | judges only that the command acts  |
+|                          |                                | exactly once, at one of the two    |
+|                          |                                | boundaries.                        |
++--------------------------+--------------------------------+------------------------------------+
+
+The crossing was measured at 2.43 to 2.53 core cycles in a scratch copy
+of the RTL with prints. The checks fail with a synchronizer one flop
+shorter (``START_L1 short of the rule acted at the boundary, STATUS
+0x01``), with the boundary's clear winning over the arming (``... is not
+armed for the next boundary, STATUS 0x00``), and with the acknowledge
+ignored (``START_L1 on the rule acted at the boundary and is armed again,
+STATUS 0x11``). A command taken one cycle later stays inside the
+specified crossing and passes, as it must. The RTL's crossing never
+reaches the specified 4 cycles, so a take one cycle later can't be told
+from the ports. ``bias`` runs 11 us longer (120 us).
+
+10.4 Figures
+~~~~~~~~~~~~
+
+The sign-off bench check of release 1.1.1 passed all twelve runs, with
+27.1 s of simulator time in all on a loaded machine (development tree,
+commit ``ce75007``). The default mutant draw and coverage of release
+1.1.1's top, from the clean sign-off run of the release
+(``runs/release_1_1_1.rst``), are given in the following table against
+release 1.1's.
+
+==============================  ===================  ===================
+Figure                          Release 1.1          Release 1.1.1
+==============================  ===================  ===================
+Mutants caught, all modules     28 of 30             28 of 30
+Mutants caught, control logic   18 of 20             18 of 20
+Line coverage                   99.48% (1521/1529)   99.48% (1523/1531)
+Branch coverage                 97.93% (615/628)     97.93% (616/629)
+==============================  ===================  ===================
+
+The survivors are release 1.1's four (16, 20, 96 and 100, section 4),
+none of them in the collector. The two lines of the collector that the
+top's bench leaves uncovered are the fill age's hold at 65,535 and the
+saturation of ``TIMEOUT_COUNT``, which only the unit testbench reaches.
