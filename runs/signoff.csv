@@ -27,6 +27,20 @@ cicely_trk_eco,setup_slack_ns,0.138723
 cicely_trk_eco,synth_cells,8855
 cicely_trk_eco,timed_endpoints,10914
 cicely_trk_eco,wire_length_um,157309
+cicely_trk_eco2,bench_core_cycles_per_sample,8
+cicely_trk_eco2,cell_area_um2,1934.8
+cicely_trk_eco2,core_area_um2,88670.1
+cicely_trk_eco2,die_area_um2,90040.3
+cicely_trk_eco2,excepted_endpoints,996
+cicely_trk_eco2,exceptions,15
+cicely_trk_eco2,hold_slack_ns,0.009132
+cicely_trk_eco2,max_delays_ns,0.94117
+cicely_trk_eco2,period_ns,0.94117
+cicely_trk_eco2,power_mw,80.759
+cicely_trk_eco2,setup_slack_ns,0.138672
+cicely_trk_eco2,synth_cells,8828
+cicely_trk_eco2,timed_endpoints,10914
+cicely_trk_eco2,wire_length_um,157520
 trk_lane,bench_core_cycles_per_sample,8
 trk_lane,cell_area_um2,4452.32
 trk_lane,core_area_um2,7583.47
