@@ -1664,3 +1664,17 @@ The survivors are release 1.1's four (16, 20, 96 and 100, section 4),
 none of them in the collector. The two lines of the collector that the
 top's bench leaves uncovered are the fill age's hold at 65,535 and the
 saturation of ``TIMEOUT_COUNT``, which only the unit testbench reaches.
+
+Line coverage is below 99.5%, the figure to which the records of release
+1.1 round its 99.477%: release 1.1.1 keeps release 1.1's figure to the
+third decimal (99.477% in both) and adds two covered lines, but
+99.5% would need 1,524 of the 1,531 lines. The nearest uncovered line is
+the fill age's hold at 65,535, which the top reaches only 65,535
+``clk_qtr`` cycles (247 us) after the last acceptance or delivery. The
+sign-off bench already has the twelve runs that the sign-off command
+allows, and that idle time, added to a run, would take about 7 s of the
+40 s that all runs may take together (the runs simulate 25 to 42 us a
+second, ``signoff run --only bench`` of commit ``bc8747f``), and far
+longer in the gate-level runs and in each mutant. The bench is
+therefore left as it is, and the line stays uncovered at the top.
+Branch coverage, 97.93%, is above 97.9%.

@@ -127,7 +127,10 @@ outside the four changed cones. The worst paths of every corner and mode
 are start paths far from the change. The mutant survivors are release
 1.1's four (16, 20, 96 and 100, ``doc/verification.rst``, section 4),
 none in the collector, and the lines that the bench leaves uncovered are
-release 1.1's eight.
+release 1.1's eight. Line coverage is 99.477% in both releases, which
+the records of release 1.1 round to 99.5%: it is below 99.5%, which
+would need one line more, for the reason given in the testbench
+document (Cicely-TRK testbench and limits, section 10.4).
 
 5. Release runs
 ---------------
