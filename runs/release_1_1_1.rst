@@ -74,6 +74,16 @@ ECO adds no register. The clock table (``doc/clock_table.rst``) moved by
 beside the changed ones. The run's ``--record`` wrote the same row into
 ``runs/signoff.csv`` as the development run had.
 
+A second ``make signoff`` ran on a later day in a fresh clone of commit
+``bc8747f``, which differs from the release commit only in records, with
+an empty ``build/`` and four jobs at each level. It took 150 minutes
+(9,011 s, its first 18 minutes beside a CI run) and ended with exit code
+0. It gave the same DEF and database checksums for L6, T14, E10 and E11,
+the same two verdict lines and figure lines as above, every project
+check passed, and its ``--record`` wrote the same row again. The clock
+table that it wrote differs from the committed one only in the commit
+that it names, and is the one now committed.
+
 3. ECO figures
 --------------
 
@@ -155,4 +165,12 @@ No release bar failed, so ``signoff/pending`` stays empty.
 ``make handoff`` built release 1.1.1's hand-off from L6 and E11
 (manifest of 28 files), and both its load check and its view check
 passed in all 12 sessions, with 177 and 179 top ports and 78 and 80 lane
-ports compared in the functional and shift modes.
+ports compared in the functional and shift modes. That first hand-off
+was made in the development tree (commit ``5dfe3f8`` with documents
+changed). The hand-off was made again in the clone of the second clean
+run above, after that run, by ``make handoff handoff-check
+handoff-view-check`` (61 minutes): its manifest names commit ``bc8747f``
+with only the regenerated clock table changed, holds 28 files and gives
+E11's DEF checksum ``f273ded8...``, and the load check and the view
+check passed in all 12 sessions each, twice (once within ``make handoff``
+and once on their own), with the same port counts.
