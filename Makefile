@@ -375,6 +375,52 @@ $(ECO2_ABSTRACT_LEF): $(ECO2_BUILD)/final.gds flow/common/abstract.tcl
 	$(call top_views,$(ECO2_BUILD)/final.odb,$(ECO2_VIEW_DIR))
 
 # ======================================================================
+# Release 1.2
+# ======================================================================
+# Release 1.2's clock gates are patches in lp/, applied after release
+# 1.1.1's whole chain. The gates change the clock tree of both levels,
+# which no ECO can rebuild, so the lane and the top are laid out anew
+# from that tree in build/lp with the same flow scripts and floorplan.
+
+LP_BUILD           := $(CURDIR)/build/lp
+LP_SOURCE          := $(LP_BUILD)/source
+LP_RTL_PATCHES     := $(sort $(wildcard lp/*.patch))
+LP_PATCHES         := $(ECO2_PATCHES) $(LP_RTL_PATCHES)
+LP_LANE_BUILD      := $(LP_BUILD)/trk_lane
+LP_TOP_BUILD       := $(LP_BUILD)/cicely_trk
+LP_LANE_RESULTS    := $(LP_LANE_BUILD)/flow/results/asap7/trk_lane/base
+LP_TOP_RESULTS     := $(LP_TOP_BUILD)/flow/results/asap7/cicely_trk/base
+
+# The level targets above, run on the release 1.2 sources and folders
+LP_LEVELS           = LANE_BUILD=$(LP_LANE_BUILD) TOP_BUILD=$(LP_TOP_BUILD) \
+                      LANE_RTL='$(addprefix $(LP_SOURCE)/,$(LANE_RTL))' \
+                      TOP_RTL='$(addprefix $(LP_SOURCE)/,$(TOP_RTL))'
+
+.PHONY: lp-source lp-synth lp-lane lp-top lp-layouts
+
+lp-source: $(LP_SOURCE)/patched
+
+$(LP_SOURCE).sha256: lp-source-digest
+
+.PHONY: lp-source-digest
+lp-source-digest:
+	$(call source_digest,$(LP_SOURCE),$(LP_PATCHES))
+
+$(LP_SOURCE)/patched: $(LP_SOURCE).sha256
+	$(call patched_source,$(LP_SOURCE),$(LP_PATCHES))
+
+lp-synth: lp-source
+	$(MAKE) --no-print-directory $(LP_LEVELS) synth-lane
+
+lp-lane: lp-source
+	$(MAKE) --no-print-directory $(LP_LEVELS) gds-lane views-lane
+
+lp-top: lp-lane
+	$(MAKE) --no-print-directory $(LP_LEVELS) gds-top views-top
+
+lp-layouts: lp-top
+
+# ======================================================================
 # Pictures and hand-off
 # ======================================================================
 

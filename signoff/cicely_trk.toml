@@ -3,7 +3,8 @@
 # Sign-off configuration of the tracking array top
 # ======================================================================
 
-include  = ["signoff/cicely_trk.limits.toml", "signoff/cicely_trk.common.toml"]
+include  = ["signoff/cicely_trk.limits.toml", "signoff/cicely_trk.common.toml",
+            "signoff/cicely_trk.lane.toml"]
 design   = "designs/cicely_trk.json"
 
 [files]

@@ -4,6 +4,7 @@
 # ======================================================================
 
 include  = ["signoff/cicely_trk.limits.toml", "signoff/cicely_trk.common.toml",
+            "signoff/cicely_trk.lane.toml",
             "signoff/cicely_trk.timeout.toml"]
 design   = "designs/cicely_trk_eco2.json"
 

@@ -1,0 +1,38 @@
+# ======================================================================
+# cicely_trk_lp.toml
+# Sign-off configuration of the release 1.2 top
+# ======================================================================
+
+include  = ["signoff/cicely_trk_lp.limits.toml", "signoff/cicely_trk.common.toml",
+            "signoff/cicely_trk.timeout.toml"]
+design   = "designs/cicely_trk_lp.json"
+
+[files]
+synth = "build/lp/cicely_trk/synth.v"
+def   = "build/lp/cicely_trk/final.def"
+gds   = "build/lp/cicely_trk/final.gds"
+
+# ======================================================================
+# Frozen floorplan
+# ======================================================================
+# The top is laid out anew in release 1.1.1's floorplan: ports, pin
+# shapes, pin order and outline stay those of release 1.1.1's top (E11)
+# as make rebuilds it.
+
+[frozen]
+start  = "build/eco2/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the clock gates change the clock tree of the top and of every lane, which an ECO can't rebuild, so the top is placed and routed again inside the same outline and pins"
+
+# ======================================================================
+# Hardened lane
+# ======================================================================
+# The release 1.2 lane's own run is written to build/signoff_lane_lp by
+# make signoff, and its power is counted for each instance.
+
+[[macro]]
+name   = "trk_lane"
+lef    = "build/lp/trk_lane/abstract/trk_lane.lef"
+gds    = "build/lp/trk_lane/final.gds"
+lib    = { slow = "build/lp/trk_lane/abstract/trk_lane_slow.lib", typical = "build/lp/trk_lane/abstract/trk_lane_typical.lib", fast = "build/lp/trk_lane/abstract/trk_lane_fast.lib" }
+report = "build/signoff_lane_lp/report.json"
