@@ -295,7 +295,8 @@ BASE_SOURCES       := $(TOP_RTL) $(LANE_RTL) $(wildcard model/*.sv tb/*.sv tb/*/
 
 # A source copy is made again when the content of its patches or of the
 # release 1.0 sources changes, not their dates, since a checkout laid
-# anew dates every file afresh.
+# anew dates every file afresh. The digests' rules carry an empty recipe,
+# so that make reads their dates again once the digest has run.
 # $(call source_digest,folder,patches)
 define source_digest
 	mkdir -p $(1)
@@ -320,7 +321,7 @@ source-digests:
 	$(call source_digest,$(ECO_SOURCE),$(ECO_PATCHES))
 	$(call source_digest,$(ECO2_SOURCE),$(ECO2_PATCHES))
 
-$(ECO_SOURCE).sha256 $(ECO2_SOURCE).sha256: source-digests
+$(ECO_SOURCE).sha256 $(ECO2_SOURCE).sha256: source-digests ;
 
 $(ECO_SOURCE)/patched: $(ECO_SOURCE).sha256
 	$(call patched_source,$(ECO_SOURCE),$(ECO_PATCHES))
@@ -400,7 +401,7 @@ LP_LEVELS           = LANE_BUILD=$(LP_LANE_BUILD) TOP_BUILD=$(LP_TOP_BUILD) \
 
 lp-source: $(LP_SOURCE)/patched
 
-$(LP_SOURCE).sha256: lp-source-digest
+$(LP_SOURCE).sha256: lp-source-digest ;
 
 .PHONY: lp-source-digest
 lp-source-digest:
