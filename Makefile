@@ -52,11 +52,14 @@ SRAM_LEF           := $(LEF_DIR)/fakeram_256x64.lef
 # the flow swaps in the first and the RTL instantiates the second.
 FLOW_DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
+# Settings that a release adds to the flow's own
+FLOW_SETTINGS      ?=
+
 # $(call flow,level_build,config,sdc)
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/$(2) WORK_HOME=$(1)/flow \
          LEVEL_BUILD=$(1) LEVEL_SDC=$(abspath $(3)) \
-         NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+         NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_SETTINGS)
 
 lane_flow          = $(call flow,$(LANE_BUILD),flow/trk_lane/config.mk,$(LANE_SDC))
 top_flow           = $(call flow,$(TOP_BUILD),flow/cicely_trk/config.mk,$(TOP_SDC))
@@ -392,8 +395,11 @@ LP_TOP_BUILD       := $(LP_BUILD)/cicely_trk
 LP_LANE_RESULTS    := $(LP_LANE_BUILD)/flow/results/asap7/trk_lane/base
 LP_TOP_RESULTS     := $(LP_TOP_BUILD)/flow/results/asap7/cicely_trk/base
 
-# The level targets above, run on the release 1.2 sources and folders
+# The level targets above, run on the release 1.2 sources and folders.
+# Release 1.2's layouts also repair the scan enable tree's slew after
+# placement, which would change release 1.1.1's layouts.
 LP_LEVELS           = LANE_BUILD=$(LP_LANE_BUILD) TOP_BUILD=$(LP_TOP_BUILD) \
+                      FLOW_SETTINGS=REPAIR_SCAN_ENABLE=1 \
                       LANE_RTL='$(addprefix $(LP_SOURCE)/,$(LANE_RTL))' \
                       TOP_RTL='$(addprefix $(LP_SOURCE)/,$(TOP_RTL))'
 
@@ -420,6 +426,19 @@ lp-top: lp-lane
 	$(MAKE) --no-print-directory $(LP_LEVELS) gds-top views-top
 
 lp-layouts: lp-top
+
+# Release 1.2's power breakdown (runs P3 and P4), on its layouts as make
+# leaves them and on its sign-off runs
+LP_POWER            = POWER_DIR=$(CURDIR)/build/power_lp POWER_SOURCE=$(LP_SOURCE) \
+                      POWER_LANE_DEF=$(LP_LANE_BUILD)/final.def POWER_TOP_DEF=$(LP_TOP_BUILD)/final.def \
+                      POWER_LANE_LEF=$(LP_LANE_BUILD)/abstract/trk_lane.lef \
+                      POWER_LANE_LIB=$(LP_LANE_BUILD)/abstract/trk_lane_typical.lib \
+                      POWER_SIGNOFF_LANE=build/signoff_lane_lp/report.json \
+                      POWER_SIGNOFF_TOP=build/signoff_lp/report.json
+
+.PHONY: lp-power
+lp-power: lp-source
+	$(MAKE) --no-print-directory power-breakdown $(LP_POWER) POWER_RUN=P3
 
 # ======================================================================
 # Pictures and hand-off
@@ -702,35 +721,63 @@ $(HANDOFF_VIEW_DIR)/%.log:
 # runs every line that names $(MAKE) even under -n.
 SIGNOFF_FAILED     := build/signoff.failed
 
-# The starts' checksums, to be compared with those of their releases
+# The checksums of release 1.1.1's layouts, to be compared with those of
+# their releases, and of release 1.2's
 define layout_checksums
 	cd $(LANE_BUILD) && sha256sum final.def
 	cd $(TOP_BUILD) && sha256sum final.def
 	cd $(ECO_BUILD) && sha256sum final.def
+	cd $(ECO2_BUILD) && sha256sum final.def
 endef
 
+# make signoff judges release 1.2. Release 1.1.1's layouts are rebuilt
+# first, since release 1.2's sign-off holds its ports, pins and outline
+# against them.
 signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory gds-lane views-lane gds-top
+	$(MAKE) --no-print-directory eco-start eco-layout
+	$(MAKE) --no-print-directory eco2-start eco2-layout
+	$(MAKE) --no-print-directory lp-layouts
+	$(layout_checksums)
+	cd $(LP_LANE_BUILD) && sha256sum final.def
+	cd $(LP_TOP_BUILD) && sha256sum final.def
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/trk_lane_lp.toml --record --out build/signoff_lane_lp -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cicely_trk_lp.toml --record --out build/signoff_lp -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks $(LP_CHECKS) || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
+
+# The earlier releases, each rebuilt and judged as it was signed off.
+# Release 1.1's timeout_edge run fails, as that release's known fault.
+signoff-1.1.1:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds-lane views-lane gds-top
 	$(MAKE) --no-print-directory eco-start eco-layout
 	$(MAKE) --no-print-directory eco2-start eco2-layout
 	$(layout_checksums)
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/trk_lane.toml --record --out build/signoff_lane -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/cicely_trk_eco2.toml --record --out build/signoff_eco2 -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/trk_lane.toml --out build/signoff_lane -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cicely_trk_eco2.toml --out build/signoff_eco2 -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory checks $(ECO2_CHECKS) || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
 # The project's checks judge a release's top: its views, its sign-off run
 # and its RTL. Release 1.0's top has no fill timeout, so the benches of
 # the timeout are left out there.
+LP_CHECKS           = $(LP_LEVELS) LANE_SIGNOFF_DIRS=build/signoff_lane_lp TOP_SIGNOFF_DIRS=build/signoff_lp \
+                      FOUR_STATE_RTL_DIR=$(LP_SOURCE)/rtl CHECK_SOURCE=$(LP_SOURCE) \
+                      CHECK_NAMES='$(CHECK_NAMES) $(LP_CHECK_NAMES)'
 ECO2_CHECKS         = TOP_RESULTS=$(ECO2_RESULTS) TOP_SIGNOFF_DIRS=build/signoff_eco2 \
                       FOUR_STATE_RTL_DIR=$(ECO2_SOURCE)/rtl CHECK_SOURCE=$(ECO2_SOURCE)
 ECO_CHECKS          = TOP_RESULTS=$(ECO_RESULTS) TOP_SIGNOFF_DIRS=build/signoff_eco \
                       FOUR_STATE_RTL_DIR=$(ECO_SOURCE)/rtl CHECK_SOURCE=$(ECO_SOURCE)
 BASE_CHECKS         = CHECK_NAMES='$(filter-out link-fault collector-unit timeout-edge,$(CHECK_NAMES))'
 
-.PHONY: eco-checks eco2-checks signoff-1.0 signoff-1.1
+.PHONY: lp-checks eco-checks eco2-checks signoff-1.0 signoff-1.1 signoff-1.1.1
+
+lp-checks: lp-source
+	$(MAKE) --no-print-directory checks $(LP_CHECKS)
 
 eco2-checks: eco2-source
 	$(MAKE) --no-print-directory checks $(ECO2_CHECKS)
@@ -738,8 +785,6 @@ eco2-checks: eco2-source
 eco-checks: eco-source
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
-# The earlier releases, each rebuilt and judged as it was signed off.
-# Release 1.1's timeout_edge run fails, as that release's known fault.
 signoff-1.1:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds-lane views-lane gds-top
@@ -795,27 +840,27 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-checks-lane check-floorplan-lane
 	$(MAKE) --no-print-directory equivalence-lane
 
-# Continuous integration judges the newest release: the lock, the design
-# files, the bench with its coverage and mutants of release 1.1.1's top,
-# the lane's coverage and mutants, the lane's flow through global
-# placement with its checks and equivalence, and the early sign-off of
-# both levels (constraints and taps).
+# Continuous integration judges the newest release, release 1.2: the
+# lock, the design files, the bench with its coverage and mutants at both
+# levels, the lane's flow through global placement with its checks and
+# equivalence, and the early sign-off of both levels (constraints and
+# taps).
 CI_OUT             := build/ci
 CI_CORES           := $(shell nproc)
 
 ci:
 	status=0; \
-	$(MAKE) --no-print-directory eco2-source || status=1; \
-	signoff run signoff/cicely_trk_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top -j $(CI_CORES) || status=1; \
-	signoff run signoff/trk_lane.toml --only lock,design,coverage,mutants --out $(CI_OUT)/lane -j $(CI_CORES) || status=1; \
-	$(MAKE) --no-print-directory ci-flow || status=1; \
-	$(MAKE) --no-print-directory eco2-synth || status=1; \
-	signoff run signoff/trk_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/lane_early -j $(CI_CORES) || status=1; \
-	signoff run signoff/cicely_trk_eco2.toml --early $(ECO2_BUILD)/synth.v --out $(CI_OUT)/top_early -j $(CI_CORES) || status=1; \
+	$(MAKE) --no-print-directory lp-source || status=1; \
+	signoff run signoff/cicely_trk_lp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top -j $(CI_CORES) || status=1; \
+	signoff run signoff/trk_lane_lp.toml --only lock,design,coverage,mutants --out $(CI_OUT)/lane -j $(CI_CORES) || status=1; \
+	$(MAKE) --no-print-directory $(LP_LEVELS) ci-flow || status=1; \
+	$(MAKE) --no-print-directory $(LP_LEVELS) synth-top || status=1; \
+	signoff run signoff/trk_lane_lp.toml --early $(LP_LANE_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/lane_early -j $(CI_CORES) || status=1; \
+	signoff run signoff/cicely_trk_lp.toml --early $(LP_TOP_BUILD)/synth.v --out $(CI_OUT)/top_early -j $(CI_CORES) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(LANE_BUILD) $(TOP_BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(HANDOFF)
+	rm -rf $(LANE_BUILD) $(TOP_BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(LP_BUILD) $(HANDOFF)
 
 # ======================================================================
 # Project checks

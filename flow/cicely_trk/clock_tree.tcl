@@ -172,6 +172,18 @@ foreach inst [$block getInsts] {
     continue
   }
   set iterm [$inst findITerm clk]
+
+  # A gated SRAM stays on its clock gate, which the builder clocks as a
+  # sink beside the flops.
+  set gated 0
+  foreach driver [[$iterm getNet] getITerms] {
+    if { [$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      set gated 1
+    }
+  }
+  if { $gated } {
+    continue
+  }
   lappend ::sram_clock_nets [list [$inst getName] [[$iterm getNet] getName]]
   $iterm disconnect
 }
