@@ -396,10 +396,11 @@ LP_LANE_RESULTS    := $(LP_LANE_BUILD)/flow/results/asap7/trk_lane/base
 LP_TOP_RESULTS     := $(LP_TOP_BUILD)/flow/results/asap7/cicely_trk/base
 
 # The level targets above, run on the release 1.2 sources and folders.
-# Release 1.2's layouts also repair the scan enable tree's slew after
-# placement, which would change release 1.1.1's layouts.
+# The lane keeps release 1.1.1's outline (L6, 83.808 x 95.040 um), and
+# both levels also repair the scan enable tree's slew after placement,
+# which would change release 1.1.1's layouts.
 LP_LEVELS           = LANE_BUILD=$(LP_LANE_BUILD) TOP_BUILD=$(LP_TOP_BUILD) \
-                      FLOW_SETTINGS=REPAIR_SCAN_ENABLE=1 \
+                      FLOW_SETTINGS='REPAIR_SCAN_ENABLE=1 LANE_DIE_WIDTH=83.808 LANE_DIE_HEIGHT=95.040' \
                       LANE_RTL='$(addprefix $(LP_SOURCE)/,$(LANE_RTL))' \
                       TOP_RTL='$(addprefix $(LP_SOURCE)/,$(TOP_RTL))'
 

@@ -34,6 +34,14 @@ set core_height [expr { ceil($core_area / $core_width / $row_height) * $row_heig
 # ----------------------------------------------------------------------
 
 set margin      $::env(LANE_MARGIN)
+
+# A later release keeps the outline of the lane that the chip already
+# holds, whatever its own cell area would give.
+if { [info exists ::env(LANE_DIE_WIDTH)] } {
+  set core_width  [expr { $::env(LANE_DIE_WIDTH) - 2 * $margin }]
+  set core_height [expr { $::env(LANE_DIE_HEIGHT) - 2 * $margin }]
+}
+
 set die_width   [expr { $core_width + 2 * $margin }]
 set die_height  [expr { $core_height + 2 * $margin }]
 
@@ -44,7 +52,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 set report [open $::env(LEVEL_BUILD)/reports/outline.rpt w]
 puts $report [format "%-22s %10.1f um2" "scan cell area" $cell_area]
 puts $report [format "%-22s %10.2f" "utilization" $::env(LANE_UTILIZATION)]
-puts $report [format "%-22s %10.1f um2" "core area" $core_area]
+puts $report [format "%-22s %10.1f um2" "core area" [expr { $core_width * $core_height }]]
 puts $report [format "%-22s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $report [format "%-22s %10.3f x %.3f um" "die" $die_width $die_height]
 close $report
