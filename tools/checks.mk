@@ -449,3 +449,55 @@ collector-unit: $(if $(filter $(CHECK_SOURCE),$(COLLECTOR_SOURCE)),$(CHECK_SOURC
 	  echo "FAIL  collector unit: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $(COLLECTOR_DIR)/sim.log || tail -1 $(COLLECTOR_DIR)/sim.log)"; \
 	  false; \
 	fi
+
+# ======================================================================
+# Clock gate cases
+# ======================================================================
+# Release 1.2's directed cases of its clock gates, on the RTL and on the
+# final netlists of both levels, the top with all eight lanes. Where
+# GATING_PATCH names a patch of tests/cases, the RTL run reads a copy of
+# the RTL with it applied and must fail.
+
+GATING_DIR         := $(CHECKS_DIR)/gating
+GATING_SOURCE      ?= $(CHECK_SOURCE)
+GATING_PATCH       ?=
+GATING_CASES       := stop_one bias_frames all_lanes table_read first_report epoch_phases restart_doppler
+GATING_BENCH       := model/trk_model_pkg.sv tb/trk_bench_pkg.sv tb/trk_bench_if.sv tb/ring_host.sv \
+                      tb/stream_monitor.sv tb/trk_bench_tests.sv
+GATING_TESTS       := tests/gating/gating_tests.sv tests/gating/cicely_trk_gating_tb.sv
+GATING_NETLIST     ?= 1
+
+# $(call gating_run,name,design files) runs every case, also after one
+# has failed
+define gating_run
+	mkdir -p $(GATING_DIR)/$(1); \
+	{ cat $(MODELS_DIR)/models.f; echo $(GATING_SOURCE)/tb/models/fakeram_256x64.sv; \
+	  for file in $(2); do echo $$file; done; \
+	  for file in $(GATING_BENCH); do echo $(GATING_SOURCE)/$$file; done; \
+	  for file in $(GATING_TESTS); do echo $(CURDIR)/$$file; done; } > $(GATING_DIR)/$(1)/files.f; \
+	failed=0; \
+	for name in $(GATING_CASES); do \
+	  ( cd $(GATING_DIR)/$(1) && $(SIMULATOR) sim -f files.f --top cicely_trk_gating_tb -nospecify \
+	      --threads $(NUM_CORES) --seed 1 +case=$$name > $$name.log 2>&1 ) || true; \
+	  log=$(GATING_DIR)/$(1)/$$name.log; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS  $(1) $$name"; \
+	  else \
+	    echo "FAIL  $(1) $$name: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log || tail -1 $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+.PHONY: gating-cases
+
+gating-cases: $(if $(filter 1,$(GATING_NETLIST)),views) sim-models $(GATING_SOURCE)/patched
+	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)/source
+	cp -r $(GATING_SOURCE)/rtl $(GATING_DIR)/source/
+	$(if $(GATING_PATCH),patch -s -d $(GATING_DIR)/source -p1 < $(GATING_PATCH))
+	@status=0; \
+	( $(call gating_run,rtl,$(addprefix $(GATING_DIR)/source/,$(FOUR_STATE_RTL))) ) || status=1; \
+	$(if $(filter 1,$(GATING_NETLIST)),( $(call gating_run,netlist,$(GATING_DIR)/source/rtl/common/trk_pkg.sv \
+	    $(VIEWS_DIR)/trk_lane/netlist.v $(VIEWS_DIR)/cicely_trk/netlist.v) ) || status=1;) \
+	exit $$status
