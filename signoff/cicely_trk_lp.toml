@@ -36,3 +36,23 @@ lef    = "build/lp/trk_lane/abstract/trk_lane.lef"
 gds    = "build/lp/trk_lane/final.gds"
 lib    = { slow = "build/lp/trk_lane/abstract/trk_lane_slow.lib", typical = "build/lp/trk_lane/abstract/trk_lane_typical.lib", fast = "build/lp/trk_lane/abstract/trk_lane_fast.lib" }
 report = "build/signoff_lane_lp/report.json"
+
+# ======================================================================
+# Clock gate cases
+# ======================================================================
+# The directed cases of the gates run beside the bench in the mutant and
+# coverage checks.
+
+[[extra_bench]]
+top       = "cicely_trk_gating_tb"
+files     = ["build/lp/source/model/trk_model_pkg.sv",
+             "build/lp/source/tb/trk_bench_pkg.sv",
+             "build/lp/source/tb/trk_bench_if.sv",
+             "build/lp/source/tb/ring_host.sv",
+             "build/lp/source/tb/stream_monitor.sv",
+             "build/lp/source/tb/trk_bench_tests.sv",
+             "tests/gating/gating_tests.sv",
+             "tests/gating/cicely_trk_gating_tb.sv"]
+plusargs  = ["+case=stop_one", "+case=bias_frames", "+case=all_lanes", "+case=table_read",
+             "+case=first_report", "+case=epoch_phases", "+case=restart_doppler"]
+timescale = "1ns/1ps"

@@ -22,3 +22,35 @@ gds   = "build/lp/trk_lane/final.gds"
 start  = "build/trk_lane/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the clock gates change the lane's clock tree, so it is placed and routed again inside the same outline and pins"
+
+# ======================================================================
+# Clock gate cases
+# ======================================================================
+# The directed cases of the gates run beside the bench in the mutant and
+# coverage checks, with the top around the lane as in the bench.
+
+[[extra_bench]]
+top       = "cicely_trk_gating_tb"
+files     = ["build/lp/source/rtl/common/sram_256x64.sv",
+             "build/lp/source/rtl/top/bias_engine.sv",
+             "build/lp/source/rtl/top/bias_sender.sv",
+             "build/lp/source/rtl/top/cicely_trk.sv",
+             "build/lp/source/rtl/top/divider_check.sv",
+             "build/lp/source/rtl/top/dump_buffer.sv",
+             "build/lp/source/rtl/top/dump_collector.sv",
+             "build/lp/source/rtl/top/epoch_fanout.sv",
+             "build/lp/source/rtl/top/reset_control.sv",
+             "build/lp/source/rtl/top/sample_fanout.sv",
+             "build/lp/source/rtl/top/stream_out.sv",
+             "build/lp/source/rtl/top/top_ring_node.sv",
+             "build/lp/source/model/trk_model_pkg.sv",
+             "build/lp/source/tb/trk_bench_pkg.sv",
+             "build/lp/source/tb/trk_bench_if.sv",
+             "build/lp/source/tb/ring_host.sv",
+             "build/lp/source/tb/stream_monitor.sv",
+             "build/lp/source/tb/trk_bench_tests.sv",
+             "tests/gating/gating_tests.sv",
+             "tests/gating/cicely_trk_gating_tb.sv"]
+plusargs  = ["+case=stop_one", "+case=bias_frames", "+case=all_lanes", "+case=table_read",
+             "+case=first_report", "+case=epoch_phases", "+case=restart_doppler"]
+timescale = "1ns/1ps"
