@@ -428,6 +428,14 @@ lp-top: lp-lane
 
 lp-layouts: lp-top
 
+# Each unit that release 1.2 changes is proven equal to release 1.1.1's
+LP_BASE_SOURCE     := $(ECO2_SOURCE)
+
+-include tools/lp_equivalence.mk
+
+# Release 1.2's own project checks, beside those of every release
+LP_CHECK_NAMES     := gating-cases lp-equivalence-lane
+
 # Release 1.2's power breakdown (runs P3 and P4), on its layouts as make
 # leaves them and on its sign-off runs
 LP_POWER            = POWER_DIR=$(CURDIR)/build/power_lp POWER_SOURCE=$(LP_SOURCE) \
@@ -437,9 +445,41 @@ LP_POWER            = POWER_DIR=$(CURDIR)/build/power_lp POWER_SOURCE=$(LP_SOURC
                       POWER_SIGNOFF_LANE=build/signoff_lane_lp/report.json \
                       POWER_SIGNOFF_TOP=build/signoff_lp/report.json
 
-.PHONY: lp-power
+.PHONY: lp-power lp-power-tracking lp-power-gates
 lp-power: lp-source
 	$(MAKE) --no-print-directory power-breakdown $(LP_POWER) POWER_RUN=P3
+
+# Run P4 takes the activity from the edge at which lane 0 runs all four
+# band-channels to the end, the span of release 1.1's run P2.
+LP_TRACKING_FROM_PS := 48082977
+
+lp-power-tracking: lp-source
+	$(MAKE) --no-print-directory power-breakdown $(LP_POWER) POWER_DIR=$(CURDIR)/build/power_lp_p4 \
+	  POWER_RUN=P4 POWER_FROM_PS=$(LP_TRACKING_FROM_PS)
+
+# The gates' table compares release 1.1's run (P1) with release 1.2's
+# (P3) as both stand, and runs P2 and P4 with LP_GATES_BEFORE and
+# LP_GATES_AFTER set to their folders. It starts no power run, since
+# either folder may be in use by another run of the breakdown. Where
+# LP_GATES_EDIT names a sed script of tests/cases, the table reads edited
+# copies of the later run's lane netlist and power report and must fail.
+LP_GATES_BEFORE    ?= $(CURDIR)/build/power
+LP_GATES_AFTER     ?= $(CURDIR)/build/power_lp
+LP_GATES_EDIT      ?=
+LP_GATES_EDITED     = $(LP_GATES_AFTER)/edited
+
+lp-power-gates:
+	@for run in $(LP_GATES_BEFORE) $(LP_GATES_AFTER); do \
+	  test -f $$run/tables.rst || { echo "clock gates: $$run holds no finished power run"; exit 1; }; \
+	done
+	$(if $(LP_GATES_EDIT),mkdir -p $(LP_GATES_EDITED) && \
+	  sed -f $(CURDIR)/$(LP_GATES_EDIT) $(LP_GATES_AFTER)/trk_lane/trk_lane.v > $(LP_GATES_EDITED)/trk_lane.v && \
+	  sed -f $(CURDIR)/$(LP_GATES_EDIT) $(LP_GATES_AFTER)/trk_lane/instances.tsv > $(LP_GATES_EDITED)/instances.tsv)
+	python3 scripts/power_breakdown.py gates --before $(LP_GATES_BEFORE) --after $(LP_GATES_AFTER) \
+	  $(if $(LP_GATES_EDIT),--lane-netlist $(LP_GATES_EDITED)/trk_lane.v \
+	    --lane-instances $(LP_GATES_EDITED)/instances.tsv) \
+	  $(foreach lef,$(POWER_CELL_LEFS) $(SRAM_LEF) $(LP_LANE_BUILD)/abstract/trk_lane.lef,--lef $(lef)) \
+	  --out $(if $(LP_GATES_EDIT),$(LP_GATES_EDITED),$(LP_GATES_AFTER))/gates.rst
 
 # ======================================================================
 # Pictures and hand-off

@@ -698,7 +698,7 @@ def activity_length_ns(path):
 
 
 class Level:
-    def __init__(self, name, folder, directions, scope_name, instances_path=None):
+    def __init__(self, name, folder, directions, scope_name, instances_path=None, netlist_path=None):
         self.name = name
         self.instances = read_instances(instances_path or "%s/instances.tsv" % folder)
         self.tree = read_clock_tree("%s/clock_tree.tsv" % folder)
@@ -706,7 +706,7 @@ class Level:
         if scope_name not in self.scopes:
             fail("%s/scopes.tsv: no scope %s" % (folder, scope_name))
         self.scope_name = scope_name
-        netlist = Netlist("%s/%s.v" % (folder, name))
+        netlist = Netlist(netlist_path or "%s/%s.v" % (folder, name))
         for instance in self.instances:
             if instance not in netlist.cells:
                 fail("%s: instance %s of the power report is not in the netlist" % (netlist.path, instance))
@@ -1016,6 +1016,313 @@ def command_tables(args):
 
 
 # ======================================================================
+# Clock gates of release 1.2
+# ======================================================================
+# Each gate cell of release 1.2 serves one gate ID, found by the
+# instance path of its wrapper. The plans are the planned savings in uW,
+# a lane's for the lane's gates. CG-T5 is planned without a gate.
+
+GATE_PLANS = [
+    ("trk_lane", "CG-L1", 499, [r"u_correlator\.g_bank\[\d\]\.u_shadow_gate"]),
+    ("trk_lane", "CG-L2", 362, [r"u_correlator\.g_bank\[\d\]\.g_group\[\d\]\.u_group_gate"]),
+    ("trk_lane", "CG-L3", 866, [r"u_channel_control\.g_satellite\[\d\]\.u_(config|start)_gate"]),
+    ("trk_lane", "CG-L4", 582, [r"u_channel_control\.g_satellite\[\d\]\.u_boundary_gate"]),
+    ("trk_lane", "CG-L5", 350, [r"u_lane_ring_node\.u_status_snapshot\.g_gated\.u_snapshot_gate"]),
+    ("trk_lane", "CG-L6", 752, [r"g_channel\[\d\]\.g_l[12]\.u_carrier_nco\.u_phase_gate",
+                                r"g_code\[\d\]\.u_code_nco\.u_code_gate"]),
+    ("trk_lane", "CG-L7", 326, [r"u_channel_control\.u_(strobe|step|prepare)_gate",
+                                r"u_correlator\.u_operand_gate"]),
+    ("trk_lane", "CG-L8", 290, [r"u_loop_engine\.g_satellite\[\d\]\.u_sat_gate"]),
+    ("trk_lane", "CG-L9", 283, [r"u_loop_engine\.u_datapath_gate"]),
+    ("trk_lane", "CG-L10", 145, [r"u_loop_engine\.u_bias_gate"]),
+    ("trk_lane", "CG-L11", 290, [r"u_correlator\.g_unit\[\d\]\.u_(read|sum)_gate"]),
+    ("cicely_trk", "CG-T1", 4100, [r"u_dump_buffer\.u_buffer_[ab]_gate",
+                                   r"u_bias_engine\.u_(table|accumulator)_gate"]),
+    ("cicely_trk", "CG-T2", 223, [r"u_top_ring_node\.u_table_gate"]),
+    ("cicely_trk", "CG-T3", 136, [r"u_top_ring_node\.u_status_snapshot\.g_gated\.u_snapshot_gate"]),
+    ("cicely_trk", "CG-T4", 113, [r"u_bias_engine\.u_bias_sender\.u_output_gate"]),
+    ("cicely_trk", "CG-T5", 0, []),
+    ("cicely_trk", "CG-T6", 349, [r"u_sample_fanout\.u_(west|central|column)_gate"]),
+    ("cicely_trk", "CG-T7", 339, [r"u_bias_engine\.u_(queue|m|capture)_gate",
+                                  r"u_bias_engine\.u_bias_sender\.u_frame_gate"]),
+    ("cicely_trk", "CG-T8", 182, [r"u_dump_collector\.g_link\[\d\]\.u_word_gate"]),
+]
+
+DIVIDER_GATES = r"u_clock_divider\.u_(half|qtr)_gate"
+
+# Planned saving of the smaller tree above the gates, uW
+PLANNED_TREE_UW = {"trk_lane": 250.0, "cicely_trk": 110.0}
+
+CLOCK_PINS = {"register": "CLK", "macro": "clk"}
+
+
+def gate_plan(level, cell):
+    if re.fullmatch(r"(%s)\.u_icg" % DIVIDER_GATES, cell):
+        return None
+    found = [plan for plan in GATE_PLANS
+             if plan[0] == level and any(re.fullmatch(r"(%s)\.u_icg" % pattern, cell) for pattern in plan[3])]
+    if len(found) != 1:
+        fail("clock gate %s of %s matches %s of the gate patterns" % (cell, level, len(found) or "none"))
+    return found[0][1]
+
+
+def read_densities(path):
+    densities = {}
+    with open_input(path) as stream:
+        for line_number, line in enumerate(stream, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                fail("%s:%d: unreadable line: %s" % (path, line_number, line.rstrip()[:120]))
+            densities[fields[0]] = number(path, line_number, fields[1])
+    if not densities:
+        fail("%s: no nets" % path)
+    return densities
+
+
+def read_summary(folder):
+    path = "%s/summary.json" % folder
+    with open_input(path) as stream:
+        try:
+            summary = json.load(stream)
+        except ValueError:
+            fail("%s: unreadable" % path)
+    for key in ("run", "span", "cycles"):
+        if key not in summary:
+            fail("%s: no %s" % (path, key))
+    return summary
+
+
+def clock_sink(record):
+    return record["kind"] in CLOCK_PINS and record["master"] != "trk_lane"
+
+
+def sink_clock_power(record):
+    if record["kind"] == "register":
+        return record["clock_pin"]
+    return record["internal"]
+
+
+# A sink's leaf is the switching power of the net at its clock pin,
+# shared evenly among the net's loads, as for the register groups.
+def leaf_share(level, sink):
+    record = level.instances[sink]
+    net = level.graph.cells[sink][1].get(CLOCK_PINS[record["kind"]])
+    source = level.graph.driver.get(net)
+    if source is None or source[0] not in level.instances:
+        return 0.0
+    return level.instances[source[0]]["switching"] / len(level.graph.loads[net])
+
+
+def gate_fanout(level, gate):
+    sinks, below = [], []
+    pending = [gate]
+    while pending:
+        name = pending.pop()
+        for net in level.graph.outputs.get(name, []):
+            for load, pin in level.graph.loads.get(net, []):
+                record = level.instances.get(load)
+                if record is None:
+                    fail("%s below clock gate %s of %s has no power" % (load, gate, level.name))
+                if record["kind"] == "tree":
+                    below.append(load)
+                    pending.append(load)
+                elif clock_sink(record) and pin == CLOCK_PINS[record["kind"]]:
+                    sinks.append(load)
+                else:
+                    fail("clock gate %s of %s reaches pin %s of %s" % (gate, level.name, pin, load))
+    if not sinks:
+        fail("clock gate %s of %s clocks nothing" % (gate, level.name))
+    return sinks, below
+
+
+# A clock cell's power counts without its leaf nets' share, which goes
+# with the sinks.
+def cell_power(level, name):
+    record = level.instances[name]
+    watts = record["internal"] + record["switching"] + record["leakage"]
+    for net in level.graph.outputs.get(name, []):
+        loads = level.graph.loads.get(net, [])
+        sinks = sum(1 for load, _ in loads if clock_sink(level.instances.get(load, {"kind": None})))
+        watts -= record["switching"] * sinks / max(1, len(loads))
+    return watts
+
+
+def sink_power(level, sink):
+    return sink_clock_power(level.instances[sink]) + leaf_share(level, sink)
+
+
+def register_name(name):
+    return re.sub(r"\$_.*$", "", name)
+
+
+# The clock network of one run split into the gated sinks with the gates
+# and buffers below them, the other sinks, the shared tree and the rest
+def network_parts(level, gated_sinks, gated_cells):
+    parts = defaultdict(float)
+    for name, record in level.instances.items():
+        if record["kind"] in ("tree", "gate"):
+            if name in gated_cells:
+                part = "gated"
+            elif record["kind"] == "tree" and level.units[name] == SHARED_TREE:
+                part = "shared"
+            else:
+                part = "other"
+            parts[part] += cell_power(level, name)
+        elif clock_sink(record):
+            parts["gated" if name in gated_sinks else "ungated"] += sink_power(level, name)
+    parts["network"] = sum(parts.values())
+    return parts
+
+
+def measure_gates(before, after, activity):
+    by_name = {}
+    for name, record in before.instances.items():
+        if clock_sink(record):
+            by_name[register_name(name)] = name
+    densities = read_densities(activity)
+    gates = []
+    claimed = {}
+    gated_cells = set()
+    matched = set()
+    for cell, record in sorted(after.instances.items()):
+        if record["kind"] != "gate":
+            continue
+        gate_id = gate_plan(after.name, cell)
+        if gate_id is None:
+            continue
+        sinks, below = gate_fanout(after, cell)
+        gated_cells |= set([cell] + below)
+        for sink in sinks:
+            if sink in claimed:
+                fail("%s of %s is clocked by both %s and %s" % (sink, after.name, claimed[sink], cell))
+            claimed[sink] = cell
+        earlier = [by_name[register_name(sink)] for sink in sinks if register_name(sink) in by_name]
+        matched |= set(earlier)
+        net_in = after.graph.cells[cell][1].get("CLK")
+        net_out = after.graph.outputs[cell][0]
+        for net in (net_in, net_out):
+            if net not in densities:
+                fail("%s: no activity of net %s at clock gate %s" % (activity, net, cell))
+        gates.append(dict(
+            cell=cell, gate=gate_id, master=record["master"], clock=after.gate_domain.get(cell, record["domain"]),
+            sinks=len(sinks), new=len(sinks) - len(earlier),
+            open=densities[net_out] / densities[net_in] if densities[net_in] else 0.0,
+            before=sum(sink_power(before, name) for name in earlier),
+            after=sum(sink_power(after, sink) for sink in sinks),
+            gate_power=cell_power(after, cell), below_power=sum(cell_power(after, name) for name in below)))
+    for gate in gates:
+        gate["saving"] = gate["before"] - gate["after"] - gate["gate_power"] - gate["below_power"]
+    parts = (network_parts(before, matched, set()), network_parts(after, set(claimed), gated_cells))
+    return gates, parts
+
+
+def percent(part, whole):
+    if not whole:
+        return "-"
+    return "%.0f" % (100.0 * part / whole) if round(100.0 * part / whole) != 0 else "0"
+
+
+def command_gates(args):
+    directions = read_lef_directions(args.lef)
+    runs = {label: read_summary(folder) for label, folder in (("before", args.before), ("after", args.after))}
+    names = {label: summary["run"] for label, summary in runs.items()}
+    rows, tree_rows, gate_rows = [], [], []
+    totals = {}
+    for level_name, scope, netlist, instances, activity in (
+            ("trk_lane", "u_lane0", args.lane_netlist, args.lane_instances,
+             "%s/trk_lane/activity_lane0.tsv" % args.after),
+            ("cicely_trk", "dut", None, None, "%s/cicely_trk/activity.tsv" % args.after)):
+        before = Level(level_name, "%s/%s" % (args.before, level_name), directions, scope)
+        after = Level(level_name, "%s/%s" % (args.after, level_name), directions, scope, instances, netlist)
+        gates, parts = measure_gates(before, after, activity)
+
+        level_total = defaultdict(float)
+        for _, gate_id, plan, _ in (plan for plan in GATE_PLANS if plan[0] == level_name):
+            members = [gate for gate in gates if gate["gate"] == gate_id]
+            sinks = sum(gate["sinks"] for gate in members)
+            opened = sum(gate["open"] * gate["sinks"] for gate in members) / sinks if sinks else 0.0
+            sums = {key: sum(gate[key] for gate in members)
+                    for key in ("before", "after", "gate_power", "below_power", "saving")}
+            for key, value in sums.items():
+                level_total[key] += value
+            level_total["plan"] += plan
+            level_total["gates"] += len(members)
+            level_total["sinks"] += sinks
+            level_total["new"] += sum(gate["new"] for gate in members)
+            rows.append([gate_id, len(members), sinks, sum(gate["new"] for gate in members),
+                         "%.1f" % (100.0 * opened) if members else "-",
+                         "%.1f" % (sums["before"] * 1e6), "%.1f" % (sums["after"] * 1e6),
+                         "%.1f" % (sums["gate_power"] * 1e6), "%.1f" % (sums["below_power"] * 1e6),
+                         "%.1f" % (sums["saving"] * 1e6), "%.0f" % plan,
+                         percent(sums["saving"] * 1e6, plan)])
+        rows.append(["%s, all" % level_name, int(level_total["gates"]), int(level_total["sinks"]),
+                     int(level_total["new"]), "-"]
+                    + ["%.1f" % (level_total[key] * 1e6) for key in ("before", "after", "gate_power",
+                                                                     "below_power", "saving")]
+                    + ["%.0f" % level_total["plan"], percent(level_total["saving"] * 1e6, level_total["plan"])])
+        totals[level_name] = level_total
+
+        earlier, later = parts
+        planned = {"gated": level_total["plan"], "shared": PLANNED_TREE_UW[level_name],
+                   "network": level_total["plan"] + PLANNED_TREE_UW[level_name]}
+        for part, title in (("gated", "gated sinks, gates, buffers"), ("ungated", "ungated sinks"),
+                            ("shared", "shared tree"), ("other", "other clock cells"),
+                            ("network", "clock network")):
+            plan = planned.get(part)
+            tree_rows.append([level_name, title, "%.1f" % (earlier[part] * 1e6), "%.1f" % (later[part] * 1e6),
+                              "%.1f" % ((earlier[part] - later[part]) * 1e6), "%.0f" % plan if plan else "-"])
+
+        for gate in sorted(gates, key=lambda gate: (int(gate["gate"][4:]), gate["cell"])):
+            gate_rows.append([level_name, gate["cell"], gate["gate"], gate["master"], gate["clock"],
+                              gate["sinks"], "%.1f" % (100.0 * gate["open"]), "%.1f" % (gate["gate_power"] * 1e6),
+                              "%.1f" % (gate["below_power"] * 1e6), "%.1f" % (gate["before"] * 1e6),
+                              "%.1f" % (gate["after"] * 1e6), "%.1f" % (gate["saving"] * 1e6)])
+
+    first, second = names["before"], names["after"]
+    if runs["before"]["span"] == runs["after"]["span"]:
+        spans = "runs %s and %s, both %s" % (first, second, runs["after"]["span"])
+    else:
+        spans = "run %s %s and run %s %s" % (first, runs["before"]["span"], second, runs["after"]["span"])
+    out = [".. Generated by scripts/power_breakdown.py gates from runs %s and %s." % (first, second), ""]
+    out.append("The saving of each clock gate of the specification is given in the following table, in uW at "
+               "TT, mode func, between %s, lane 0's for the lane. The sinks are the registers behind the gates "
+               "(the SRAMs for CG-T1), of which the new ones have no register of the same name in run %s. "
+               "The columns of each run hold the sinks' clock pins and their share of the leaf clock nets, "
+               "and those of run %s also the gates and the clock buffers below them, without the leaf nets. "
+               "The saving is the first of these columns less the other three. The open share is that of the "
+               "clock's edges that the gates pass in run %s, weighted by sinks." % (spans, first, second, second))
+    out.append("")
+    out.append(rst_table(["gate", "gates", "sinks", "new", "open %", "%s pins+leaf" % first,
+                          "%s pins+leaf" % second, "%s gates" % second, "%s buffers" % second, "saving", "plan",
+                          "% of plan"], rows))
+    out.append("")
+    out.append("The clock network of each level is split in the following table, in uW, into the sinks behind "
+               "the gates of run %s with those gates and the buffers below them (the sum of the table above), "
+               "the other sinks, the shared tree, whose cells serve more than one unit, and the other clock "
+               "cells, among them the divider gates and the units' own trees above the gates. Clock cells count "
+               "without their leaf nets, which go with the sinks. The plans are the gates' and the smaller "
+               "tree's." % second)
+    out.append("")
+    out.append(rst_table(["level", "part", "run %s" % first, "run %s" % second, "saving", "plan"], tree_rows,
+                         ["l", "l", "r", "r", "r", "r"]))
+    out.append("")
+    out.append("Every gate cell of run %s is given in the following table with its sinks, its open share, its own "
+               "power and that of the buffers below it, in uW." % second)
+    out.append("")
+    out.append(rst_table(["level", "cell", "gate", "master", "clock", "sinks", "open %", "gate", "buffers",
+                          "%s pins+leaf" % first, "%s pins+leaf" % second, "saving"], gate_rows,
+                         ["l", "l", "l", "l", "l"] + ["r"] * 7))
+    with open(args.out, "w") as stream:
+        stream.write("\n".join(out) + "\n")
+    for level_name, total in totals.items():
+        print("clock gates of %s: %d gates, saving %.1f uW against %.0f planned (runs %s and %s)"
+              % (level_name, total["gates"], total["saving"] * 1e6, total["plan"], first, second))
+    print("clock gates: %s" % args.out)
+
+
+# ======================================================================
 # Main
 # ======================================================================
 
@@ -1057,6 +1364,15 @@ def main():
     tables.add_argument("--out", required=True)
     tables.add_argument("--summary", required=True)
     tables.set_defaults(command_function=command_tables)
+
+    gates = commands.add_parser("gates")
+    gates.add_argument("--before", required=True, help="release 1.1's power run")
+    gates.add_argument("--after", required=True, help="release 1.2's power run")
+    gates.add_argument("--lane-netlist", help="the lane's netlist of the later run, if not the run's own")
+    gates.add_argument("--lane-instances", help="the lane's power report of the later run, if not the run's own")
+    gates.add_argument("--lef", action="append", required=True)
+    gates.add_argument("--out", required=True)
+    gates.set_defaults(command_function=command_gates)
 
     args = parser.parse_args()
     try:
