@@ -823,15 +823,21 @@ the specification, section 6.2.
 | A command meets an epoch         | A command acts at the first boundary whose sample-0    |
 | boundary.                        | strobe reaches the lane's port register at least four  |
 |                                  | core cycles after the command reached the core domain  |
-|                                  | (specification section 6.1). Seen from the pins, a     |
-|                                  | command whose packet enters ring_in at least 2 us      |
-|                                  | before an accepted epoch strobe acts at that strobe's  |
-|                                  | boundary, and one whose packet enters after the strobe |
-|                                  | acts at a later boundary. In the 2 us before a strobe  |
-|                                  | the order is free. This holds while the sample strobes |
-|                                  | do not pause. If they pause after an accepted strobe,  |
-|                                  | the boundary is the delivery (STATUS bit 6 falls), and |
-|                                  | a command that reaches the lane before it acts there.  |
+|                                  | (specification section 6.1). The lane takes the status |
+|                                  | byte 2 to 4 core cycles before that (section 7.2), so  |
+|                                  | a command whose status byte the lane takes 8 or more   |
+|                                  | core cycles before cycle 0 acts at that boundary, one  |
+|                                  | taken fewer than 6 core cycles before cycle 0 acts at  |
+|                                  | the next, and only between 6 and 8 core cycles is the  |
+|                                  | order free. A host that can't place the lane's ring    |
+|                                  | edge that closely keeps to a margin: a packet that     |
+|                                  | enters ring_in at least 2 us before an accepted epoch  |
+|                                  | strobe acts at that strobe's boundary, and one that    |
+|                                  | enters after the strobe acts at a later boundary. This |
+|                                  | holds while the sample strobes do not pause. If they   |
+|                                  | pause after an accepted strobe, the boundary is the    |
+|                                  | delivery (STATUS bit 6 falls), and a command that      |
+|                                  | reaches the lane before it acts there.                 |
 +----------------------------------+--------------------------------------------------------+
 
 10.4 Resets
