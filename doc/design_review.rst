@@ -511,3 +511,56 @@ specification again for that correction.
 |        | timed out, and its report window |             |                                | and passes on 1.1.1.   |
 |        | ended, one cycle late.           |             |                                |                        |
 +--------+----------------------------------+-------------+--------------------------------+------------------------+
+
+Findings in building release 1.2
+--------------------------------
+
+Building the gates, proving them and laying out release 1.2 found the
+points in the following table (P for power recovery). None changes the
+function at the ports. P1 to P5 change what the plan of section 18 says,
+and P6 to P8 the flow.
+
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| ID     | Finding                          | Severity    | Fix                            | Test or run                  |
++========+==================================+=============+================================+==============================+
+| P1     | CG-T1 can't be proven equal with | low         | The plan lists CG-T1 among the | ``runs/lp_equivalence_top``, |
+|        | the SRAMs as boxes, since the    |             | exceptions. Every other pin of | section 4. A proof with the  |
+|        | gate changes the macro's clock   |             | the macros is proven equal,    | macro's model as registers   |
+|        | pin, yet the plan did not list   |             | and the gate passes every edge | had no answer after 2,444 s. |
+|        | it as an exception.              |             | with the chip enable set.      |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P2     | CG-T4 was listed as an exception | low         | CG-T4 is proven from a core    | ``runs/lp_equivalence_top``, |
+|        | but proves equal from a core     |             | reset, and a copy without its  | section 3.                   |
+|        | reset.                           |             | valid-bit term fails.          |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P3     | CG-T7's 423 flops include the    | low         | Those registers stay ungated.  | ``runs/lp_equivalence_top``, |
+|        | bias engine's write-back stage,  |             | CG-T7 gates 355 flops with     | section 1. Run P3 measures   |
+|        | which loads on every clk_half    |             | five gates, for about 58 uW    | the gate's saving.           |
+|        | edge and changes in idle cycles  |             | less saving.                   |                              |
+|        | of normal runs, so an enable of  |             |                                |                              |
+|        | stage valid bits is not equal.   |             |                                |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P4     | CG-T8's word counts also clear   | low         | CG-T8 gates 496 of the 512     | ``runs/lp_equivalence_top``, |
+|        | on the epoch's acceptance, which |             | flops.                         | section 1.                   |
+|        | is not among its enable terms.   |             |                                |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P5     | CG-L11's plan counted no leaf    | low         | Recorded. The lane's gates     | Run P3                       |
+|        | buffers below its eight gates,   |             | save 4,563 of the planned      | (``runs/power_release_1_2``).|
+|        | which draw 141 uW, so it saves   |             | 4,745 uW, and the lane meets   |                              |
+|        | 120 of the planned 290 uW.       |             | its target.                    |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P6     | A gated SRAM's clock net has no  | medium      | An SRAM behind its own gate    | T15 stopped, T16 on passed   |
+|        | register leaf, so the flow's     |             | stays on it through the tree.  | (``runs/lp_layout.rst``).    |
+|        | move of SRAM clock pins beside a |             |                                |                              |
+|        | leaf stopped the top's tree.     |             |                                |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P7     | Case analysis on ``scan_en``     | medium      | Release 1.2's layouts size the | L7 failed ``electrical``,    |
+|        | hides the scan enable tree's     |             | tree's weak inverters and      | L9 and L10 passed.           |
+|        | slew from repair, and an INVx1   |             | buffers up after placement.    |                              |
+|        | read 323.8 ps against 320 ps.    |             |                                |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P8     | The lane's core was sized from   | medium      | Release 1.2's lane keeps L6's  | L8 failed ``frozen``, L9 and |
+|        | its cell area, which the gates   |             | outline.                       | L10 passed.                  |
+|        | raised, so the outline grew by   |             |                                |                              |
+|        | 0.3 um and 82 pins moved.        |             |                                |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+

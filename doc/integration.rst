@@ -663,6 +663,32 @@ Release  Change for the chip
 1.1.1    correction of release 1.1's fill age, with no new register
 =======  =====================================================================
 
+Release 1.2, in development, stops the clock of register groups and
+SRAMs that hold their value (specification, section 18). For the chip,
+it keeps the pins, pin order, outline, clocks, modes, port budgets,
+registers, their addresses and the function at the ports, cycle for
+cycle, so it too drops in for an earlier release. What changes is given
+in the following table.
+
+==================  ========================================================================
+Item                Change in release 1.2
+==================  ========================================================================
+power               The lane's and the block's power on the workload run fall to about a
+                    third (specification, section 18.8), which leaves the chip's supply
+                    and IR budgets more margin.
+lane Liberty        The lanes' timing views carry the lower internal and clock power of
+                    the gated lane, which a chip-level power analysis reads.
+timing views        Both levels have new clock trees, with a clock gate and one leaf
+                    level below it in place of a tree level. Latencies and port arcs in
+                    the views change, so the chip's timing reads release 1.2's views
+                    and never mixes them with an earlier release's.
+scan                Each new gate's test enable is on ``scan_en``, so shift clocks every
+                    flop as before. The chains hold the few new registers, and their
+                    lengths change.
+SRAM clocks         Each SRAM's clock pin is behind its own gate, which is open in the
+                    cycles of the macro's chip enable.
+==================  ========================================================================
+
 In release 1.1 the collector started the fill age one ``clk_qtr`` edge
 after the edge that captures the epoch strobe, so a fill that waited for
 its sample timed out at ``FILL_TIMEOUT`` + 1 cycles after the capture,

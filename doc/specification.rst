@@ -1588,7 +1588,11 @@ CG-T8   collector word registers (clk_qtr)      512    the link's valid bit, a b
                                                        other than 0, a completed word
 ======  ======================================  =====  ===================================  =======  =====  ===========
 
-Besides CG-T1, the top's gates save 1,342 uW. CG-T1 rests on the SRAM's
+As built, CG-T7 gates 355 flops with five gates, because the bias
+engine's write-back stage loads on every clk_half edge and changes in
+idle cycles, so it stays ungated. CG-T8 gates 496 flops, because the
+word counts also clear on the epoch's acceptance (design review, P3 and
+P4). Besides CG-T1, the top's gates save 1,342 uW. CG-T1 rests on the SRAM's
 Liberty view (section 18.1). The chip enable is high in 15% and 8% of
 the dump buffers' cycles and below 1% of the bias SRAMs' (run P1), so
 0.19 mW of the 4.29 mW at the clock pins remains, and the 0.52 mW of
@@ -1788,9 +1792,11 @@ release 1.2 on the same workload run when its layouts are given.
 Each changed unit is proven equal to release 1.1.1's by equivalence, as
 the bias receiver's change was ("Bias receiver bytes at constant
 offsets", section 3). The exceptions are CG-L11 and CG-T6, whose
-registers hold other values in idle cycles, and CG-T4, whose registers
-differ only in states that no run from reset reaches. These are judged
-at the ports by the bench and by a new test of release 1.2.
+registers hold other values in idle cycles, and CG-T1, which changes the
+clock pins of the SRAMs, which the proof keeps as boxes. These are judged
+at the ports by the bench and by a new test of release 1.2. CG-T4's
+registers differ only in states that no run from reset reaches, so its
+unit is proven equal from a core reset (design review, P1 and P2).
 
 Release 1.1.1's testbench and its existing runs stay as they are, and
 the workload run gives the release's power. The new test adds directed cases written
