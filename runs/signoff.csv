@@ -55,3 +55,17 @@ trk_lane,setup_slack_ns,0.075118
 trk_lane,synth_cells,24049
 trk_lane,timed_endpoints,27318
 trk_lane,wire_length_um,159314
+trk_lane_lp,bench_core_cycles_per_sample,8
+trk_lane_lp,cell_area_um2,4488.22
+trk_lane_lp,core_area_um2,7583.47
+trk_lane_lp,die_area_um2,7965.11
+trk_lane_lp,excepted_endpoints,2540
+trk_lane_lp,exceptions,15
+trk_lane_lp,hold_slack_ns,0.008564
+trk_lane_lp,max_delays_ns,0.94117
+trk_lane_lp,period_ns,0.94117
+trk_lane_lp,power_mw,2.59247
+trk_lane_lp,setup_slack_ns,0.061045
+trk_lane_lp,synth_cells,24392
+trk_lane_lp,timed_endpoints,27439
+trk_lane_lp,wire_length_um,168004
