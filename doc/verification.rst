@@ -1678,3 +1678,258 @@ second, ``signoff run --only bench`` of commit ``bc8747f``), and far
 longer in the gate-level runs and in each mutant. The bench is
 therefore left as it is, and the line stays uncovered at the top.
 Branch coverage, 97.93%, is above 97.9%.
+
+-----------------------------------
+11 Clock gate cases of release 1.2
+-----------------------------------
+
+The clock gates of release 1.2 (Cicely-TRK tracking array specification,
+section 18.3) must leave the function at the ports as it is. Release
+1.1.1's runs judge most of it, and the directed cases that the
+specification lists for the gates (section 18.7) form a testbench of their
+own, ``cicely_trk_gating_tb`` in ``tests/gating``. Its case class extends
+release 1.1.1's ``trk_bench``, whose files it uses unchanged, so the
+checks of section 1 run in every case and every packet is compared with
+the model word for word. The design stands once as ``dut``, with the
+clocks and resets of ``cicely_trk_tb``. A case is chosen with ``+case=``
+and runs from seed 1. Its watchdog is 200 us, and ``+watchdog_us=``
+changes it.
+
+The testbench module can delay the sample port by zero to three core
+cycles, so that the tagged sample reaches the west register at any core
+phase of ``clk_qtr``. A case that finds a wrong value prints ``BENCH
+FAIL:`` with the case, the time and the expected value, and ends with
+``$fatal``. A passing case prints ``BENCH PASS``.
+
+11.1 Signals
+~~~~~~~~~~~~
+
+Cases that need L1 and L2 locked track probes instead of the bench's
+random satellites. A probe is a signal of amplitude 1.5 with noise of
+standard deviation 0.5, and all probes of a case share one code state on slots four or
+more apart. Over the 496 samples of an epoch at the minimum interval, a
+signal of an unrelated code state leaks 10 to 20% of its prompt into the
+channel of a slot one or two away (measured with that signal alone).
+Seven of sixteen random satellites then failed to lock on their first
+whole epoch, and four of fourteen on fourteen different slots. Between
+probes the leak is bounded by the carrier offset alone, about 4% at
+2.25 MHz, so every channel locks on its first whole epoch in both
+simulators, whose random streams differ. Satellites A and B of one lane
+always track different probes, so that an exchange of their banks
+shows.
+
+11.2 Cases
+~~~~~~~~~~
+
+The cases are listed in the following table with the gates that each
+exercises and what it checks beyond section 1. Section numbers refer to
+the Cicely-TRK tracking array specification, and "interface" to the
+Cicely-TRK interface specification.
+
++-----------------+---------------+--------------------------------------------------------+-----------------+
+| Case            | Gates         | Checks                                                 | Sections        |
++=================+===============+========================================================+=================+
+| stop_one        | CG-L2, CG-L11 | Satellites A and B of lanes 0 and 5 run on L1 and L2.  | 4.5, 6.2, 5.1   |
+|                 |               | STOP acts on B of lane 0 and A of lane 5 at one        |                 |
+|                 |               | boundary. That boundary's packet holds sums in all 8   |                 |
+|                 |               | band-channels, and in the packets of the next two      |                 |
+|                 |               | boundaries every tap of the 4 stopped band-channels    |                 |
+|                 |               | is 0 while the 4 running ones hold sums.               |                 |
++-----------------+---------------+--------------------------------------------------------+-----------------+
+| bias_frames     | CG-T4, CG-L10 | Satellites A and B of lane 0 run on L1 and L2, B of    | 7, 8.2,         |
+|                 |               | lane 6 on L1. In three epochs the table entry of A, of | interface 6.2   |
+|                 |               | B and of both changes after lane 0 has reported, with  |                 |
+|                 |               | new code and carrier biases on both bands and a last   |                 |
+|                 |               | byte that is never 0. The packets two boundaries on    |                 |
+|                 |               | show each frame's biases.                              |                 |
++-----------------+---------------+--------------------------------------------------------+-----------------+
+| all_lanes       | CG-T4, CG-T7, | All 16 satellites run on L1 and L2 on four probes,     | 5.2, 5.5, 10,   |
+|                 | CG-T8         | with the workload's two short loop gains swapped       | interface 10.1  |
+|                 |               | between even and odd lanes. Every satellite gives a    |                 |
+|                 |               | valid estimate in two epochs at the minimum interval.  |                 |
+|                 |               | The four accumulator entries equal the model's, with a |                 |
+|                 |               | count of 8 and sums that are not 0, from an L2 code    |                 |
+|                 |               | bias one sample off L1's. After the next update every  |                 |
+|                 |               | satellite's ``STATUS`` and words equal the model's.    |                 |
++-----------------+---------------+--------------------------------------------------------+-----------------+
+| table_read      | CG-T2         | A read returns a nonzero bias table entry. After a     | 10, 12.1, 12.2, |
+|                 |               | ring reset alone, ``TBL_RDATA`` reads 0 as the first   | interface 9,    |
+|                 |               | access, and again after a table write. The next read   | 10.1            |
+|                 |               | returns its entry, which a core reset keeps. A read    |                 |
+|                 |               | posted during the next clear sweep, while lane 0's two |                 |
+|                 |               | reports wait in the queue, is seen pending with the    |                 |
+|                 |               | sweep running and returns its entry. The accumulator   |                 |
+|                 |               | entry written before reads 0.                          |                 |
++-----------------+---------------+--------------------------------------------------------+-----------------+
+| first_report    | CG-T7, CG-T8  | The first epoch strobe after a core reset is captured  | 5.5, 7, 9.1,    |
+|                 |               | at R + 20, so lane 0's satellite words reach the       | 10, 12.1        |
+|                 |               | engine during the clear sweep. Its report fetches the  |                 |
+|                 |               | slot 0 entry for every satellite. A and B of lane 0    |                 |
+|                 |               | and A of lane 7 start at the next boundary and run on  |                 |
+|                 |               | those biases. The first packet (tag 0) holds only      |                 |
+|                 |               | zeros.                                                 |                 |
++-----------------+---------------+--------------------------------------------------------+-----------------+
+| epoch_phases    | CG-T8         | One satellite per lane on L1. Four boundaries at the   | 3.1, 8.1, 9.4   |
+|                 |               | minimum interval take their sample strobe one, two,    |                 |
+|                 |               | three and four core cycles after a ``clk_qtr`` edge.   |                 |
+|                 |               | ``TIMEOUT_COUNT``, ``MISSING_LANES``,                  |                 |
+|                 |               | ``EPOCH_IGNORED`` and ``OVERRUN`` read 0 at the end.   |                 |
++-----------------+---------------+--------------------------------------------------------+-----------------+
+| restart_doppler | CG-L6, CG-L8  | Satellite A of lane 0 tracks for two updates, stops,   | 5.2, 5.4, 6.2   |
+|                 |               | and starts again with another Doppler and other loop   |                 |
+|                 |               | gains while B runs. After sample 32 of the start       |                 |
+|                 |               | epoch ``L1_WORD`` is the start word and ``CODE_WORD``  |                 |
+|                 |               | is ``CODE_RATE``. After sample 32 of the next epoch    |                 |
+|                 |               | both equal the words computed from that epoch's dumps  |                 |
+|                 |               | in the packet, the new Doppler and the new gains.      |                 |
++-----------------+---------------+--------------------------------------------------------+-----------------+
+
+In ``epoch_phases`` the lanes count their ``clk_qtr`` cycle 0 at D + 1
+for the first two phases and at D for the last two, as a probe of
+release 1.1.1's RTL showed (lane 0's first beat six and five cycles after
+D). In ``table_read`` the same probe showed both satellite words of lane
+0 arriving with the sweep running, the engine issuing them in the two
+half cycles after it, and the host granted in the next, after 143 half
+cycles of waiting.
+
+11.3 Running
+~~~~~~~~~~~~
+
+In the sign-off configurations of release 1.2 the testbench is an
+``[[extra_bench]]``, so the coverage and mutant checks run it with the
+main testbench. The top's entry is the following.
+
+::
+
+    [[extra_bench]]
+    top       = "cicely_trk_gating_tb"
+    files     = ["build/lp/source/model/trk_model_pkg.sv",
+                 "build/lp/source/tb/trk_bench_pkg.sv",
+                 "build/lp/source/tb/trk_bench_if.sv",
+                 "build/lp/source/tb/ring_host.sv",
+                 "build/lp/source/tb/stream_monitor.sv",
+                 "build/lp/source/tb/trk_bench_tests.sv",
+                 "tests/gating/gating_tests.sv",
+                 "tests/gating/cicely_trk_gating_tb.sv"]
+    plusargs  = ["+case=stop_one", "+case=bias_frames", "+case=all_lanes", "+case=table_read",
+                 "+case=first_report", "+case=epoch_phases", "+case=restart_doppler"]
+    timescale = "1ns/1ps"
+
+The lane's entry adds the top's RTL ahead of the model, as the lane's
+design description does for its own bench: ``rtl/common/sram_256x64.sv``
+and every file of ``rtl/top`` under ``build/lp/source``.
+
+Alone, the testbench is built from the release's RTL (``trk_pkg.sv``
+first), the SRAM model ``tb/models/fakeram_256x64.sv``, the six bench
+files above and the two files of ``tests/gating``, with the top module
+``cicely_trk_gating_tb``. Verilator does not take the kit's primitives,
+so a behavioural model of the clock gate cell ``ICGx1_ASAP7_75t_R`` (a
+latch open while the clock is low, then an AND) is added, and each case
+runs from the built binary as in the following lines, where ``FILES``
+stands for the list above.
+
+::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+      --top-module cicely_trk_gating_tb -o gating_tb icg_model.sv FILES
+    obj_dir/gating_tb +case=stop_one +period_ns=0.94118
+
+In the team's simulator the kit models of ``make sim-models`` come
+first in the file list, and each case runs in four states with seed 1
+and ``+case=``.
+
+11.4 Results
+~~~~~~~~~~~~
+
+The seven cases on release 1.1.1's RTL, on the gated RTL (release 1.1.1
+with the lane's and the top's gate patches of release 1.2, in that
+order) and on the gated RTL with
+``tests/cases/gating_enable_no_return.patch`` are given in the following
+table. The wall times are Verilator's on the development machine, beside
+a layout run and a mutant check on two more cores.
+
+=================  ==========  =========  ==============  ============  ===============
+Case               Simulated   Packets    Release 1.1.1   Gated RTL     Bad input
+=================  ==========  =========  ==============  ============  ===============
+stop_one           37 us       7          pass, 1.5 s     pass, 2.1 s   pass
+bias_frames        42 us       9          pass, 1.3 s     pass, 1.8 s   fail
+all_lanes          53 us       8          pass, 1.8 s     pass, 2.5 s   fail
+table_read         17 us       2          pass, 0.6 s     pass, 0.8 s   pass
+first_report       18 us       3          pass, 0.5 s     pass, 0.8 s   fail
+epoch_phases       37 us       6          pass, 1.3 s     pass, 1.7 s   pass
+restart_doppler    39 us       8          pass, 1.6 s     pass, 1.8 s   pass
+all seven          243 us      43         8.6 s           11.5 s        3 fail
+=================  ==========  =========  ==============  ============  ===============
+
+The team's simulator gave the same verdicts in four states. The bad
+input drops the link valid bits from the enable of the bias link's
+output gate (CG-T4), so a link's last byte stays valid after its frame.
+The lane then takes frames of that byte until the sender's next frame,
+for the satellite that the byte's bit 0 names, and
+``bias_frames`` fails with
+
+::
+
+    BENCH FAIL: bias_frames at 34524.3 ns: packet tag 6 word 0 (lane 0 band-channel 0 tap 0): got tag 6 index 0 I 3193 Q -123, expected tag 6 index 0 I 2543 Q -1399
+
+The cases whose table entries are all 0 pass on it, because those
+frames carry only zero bytes.
+
+Single enable faults were also planted in copies of the gated RTL, one
+at a time, to see which case finds each. They are listed in the
+following table.
+
+================================================  ================================================
+Fault                                             Cases that fail
+================================================  ================================================
+CG-L11 read stage without the epoch sample        all but table_read
+CG-L2 tap group only for a running channel        stop_one, restart_doppler
+CG-L6 carrier NCO without the start load          all but table_read
+CG-L8 satellite gate shut in the start pass       all but table_read and first_report
+CG-T2 without the ring reset                      table_read (after the table write)
+CG-T2 without the read's return                   table_read, all_lanes
+CG-T7 queue shut to arrivals during the sweep     first_report
+CG-T7 without the host read's capture             table_read, all_lanes
+CG-T7 queue without its valid head                all, first by an assertion of the engine
+CG-T8 without the completed word                  all, first by an assertion of the engine
+CG-T8 without the beat count                      none
+================================================  ================================================
+
+The last changes no port, because a beat count other than 0 with the
+link's valid bit low comes only from a slot cut in the middle of a
+word.
+
+With the scratch configuration of release 1.1.1 (its design description
+pointed at a copy of release 1.1.1, the top's included settings and the
+entry above), coverage gave 99.477% of lines and 97.933% of branches
+and the mutant draw 28 of 30 and 18 of 20, the figures of the main
+testbench alone. The survivors are the four of section 4.
+
+11.5 Limits
+~~~~~~~~~~~
+
+Every lane's report brings its two frames back to back, because the
+satellite words come 16 core cycles apart and a frame takes 18. No
+stimulus at the ports gives a lone frame or two frames of one report
+with a gap between them. ``bias_frames`` therefore reads the single
+frame followed by idle of the specification's section 18.7 as the
+report's last frame, after which the link idles, and its two frames
+with a gap as the frames of one link in consecutive epochs. Each
+round changes only A's or B's entry, so that each frame is judged on its
+own. A gap inside a frame, which restarts the lane's framing, and the
+byte index term of CG-L10 that serves it, are not reached.
+
+The host read "while the engine delays the grant" of section 18.7 is
+placed in the clear sweep, where it waits 143 half cycles and then behind lane 0's
+two queued reports. A grant delayed by a single lookup in normal
+operation is one half cycle long, and the ring can't place a request on
+it.
+
+The cases judge the gates only where they change what the ports show.
+The clock pulses themselves, the saving, and registers that hold other
+values in idle cycles without reaching a port (CG-L11's read stage,
+CG-T6) are not checked here. Scan, and the gates' test enables, are not
+exercised, since ``scan_en`` stays 0. CG-L1, CG-L3 to CG-L5, CG-L7,
+CG-L9, CG-T1, CG-T3 and CG-T6 get no case of their own and are covered
+only as every packet and read is.
