@@ -1,0 +1,126 @@
+.. ======================================================================
+.. lp_layout.rst
+.. Release 1.2 lane and top layouts
+.. ======================================================================
+
+Release 1.2 layouts
+===================
+
+1. Builds
+---------
+
+Release 1.2's clock gates change the clock tree of both levels, so the
+lane and the top are laid out anew (specification, section 18.7).
+``make lp-layouts`` applies the patches of ``lp/`` after release 1.1.1's
+chain to a copy of the tree in ``build/lp/source`` and runs the lane's
+and the top's flow targets on it in ``build/lp``, with the same flow
+scripts, floorplan, power grid and pin placement as L6 and T14. The
+layouts of this release are named L7 to L10 (lane) and T15 to T18 (top).
+The following table lists them. Setup is the worst clk_core slack at the
+slow corner on extracted wires (``reports/final_timing.rpt``).
+
+======  ==========  ==============  ========  ======================================================
+Run     Level       Stage reached   WNS (ps)  Result
+======  ==========  ==============  ========  ======================================================
+L7      trk_lane    sign-off, part  +51.4     outline 0.3 um wider and taller than L6, scan enable
+                                              inverter over the slew limit
+T15     cicely_trk  clock tree      --        stopped: a gated SRAM clock net has no register leaf
+T16     cicely_trk  sign-off, part  +115.0    power, slack, clocks and electrical passed
+L8      trk_lane    sign-off, part  +52.6     scan enable tree sized, outline still L7's
+L9      trk_lane    sign-off        +55.5     L6's outline, every check passed but ``record``
+T17     cicely_trk  GDS             +132.0    not judged, built on L9
+L10     trk_lane    sign-off        +31.9     the gates as committed, section 4
+T18     cicely_trk  sign-off        +132.0    the gates as committed, section 4
+======  ==========  ==============  ========  ======================================================
+
+2. Causes and fixes
+-------------------
+
+The first top (T15) stopped after the clock tree. The flow takes every
+SRAM's clock pin off its net before the tree and joins it to a buffer
+beside the nearest register leaf afterwards, since the builder would
+otherwise clock the SRAMs on a tree of their own, well before their
+flops (``top_clock_roots.rst``). With CG-T1 an SRAM's clock net is the
+output of its own gate, which has no other sink, so no leaf was found
+(``FLW-9703``). An SRAM behind a clock gate now stays on it, and the
+builder clocks the gate as a sink beside the flops
+(``flow/cicely_trk/clock_tree.tcl``).
+
+L7's sign-off found one inverter of the scan enable tree at a slew of
+323.8 ps against 320 ps (``rebuffer2033/A``, an INVx1 driving eight
+inverters). The flow's constraints hold ``scan_en`` at 0 by case
+analysis, which hides the tree's slew from repair, and the placement's
+timing repair had left that branch on INVx1. With ``scan_en`` free, the
+same layout read 330 ps. Release 1.2's layouts now give every inverter
+and buffer of the scan enable tree below size 3 size 3 (INV) or 4 (BUF)
+after the placement's repair (``flow/common/place_timing.tcl``, nine
+cells in L8). The setting stays off for L6 and T14, which must rebuild
+unchanged.
+
+L7's and L8's outline was 84.132 x 95.310 um against L6's 83.808 x
+95.040 um, so ``frozen`` failed on the outline and 82 pins. The lane's
+floorplan sizes its core from the scan netlist's cell area, which the
+gates raised from 4,384 to 4,422 um2. Release 1.2's lane now keeps L6's
+outline (``flow/trk_lane/floorplan.tcl``, ``LANE_DIE_WIDTH`` and
+``LANE_DIE_HEIGHT``). The scan netlist's cells fill 58.3% of its core,
+against 57.8% in L6, and 60% after routing.
+
+3. Clock tree
+-------------
+
+The stock builder places each gate as a sink of the tree above it and
+builds a tree below each gate. The lane's insertion came out as L6's, so
+the gate took the place of a level without a change to the flow. The
+clock reports of L10 and T18 give the following figures, in ps.
+
+==========  ========  ======================  ======================  ======================
+Level       Clock     Slow: min/max (skew)    Fast: min/max (skew)    L6 and E11, slow mean
+==========  ========  ======================  ======================  ======================
+trk_lane    clk_core  194.4/206.2 (11.8)      106.3/120.5 (14.3)      198.0
+trk_lane    clk_half  195.1/201.9 (6.8)       107.0/114.5 (7.5)       197.9
+trk_lane    clk_qtr   189.3/198.9 (9.5)       100.8/107.2 (6.4)       200.3
+cicely_trk  clk_core  426.7/446.4 (19.8)      268.7/289.6 (20.9)      --
+cicely_trk  clk_half  426.8/444.8 (18.1)      271.3/286.1 (14.8)      --
+cicely_trk  clk_qtr   428.5/448.0 (19.6)      267.6/282.9 (15.3)      --
+==========  ========  ======================  ======================  ======================
+
+The lanes' clock pins are reached at 230.5 to 276.3 ps at the slow
+corner. The insertion, skew and offset of the whole block are the clock
+table's, from the flat timing of the signed-off layouts.
+
+4. Sign-off of L10
+------------------
+
+L10 was judged by a whole development run of the sign-off command
+(``signoff run signoff/trk_lane_lp.toml --record --out
+build/signoff_lane_lp -j 6``), on the patches of commit ``a0706e4``. Its
+verdict line was::
+
+    SIGNOFF PASS trk_lane_lp: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Its main figures are given in the following table against L6's, from
+the clean run of release 1.1.1.
+
+==================================  ==============  ==============
+Figure                              L6              L10
+==================================  ==============  ==============
+Power, workload run (TT, func)      7.62 mW         2.59 mW
+Setup, func, SS / TT / FF (ps)      +75.1 / +112.2  +61.0 / +108.9
+                                    / +133.4        / +130.1
+Setup, shift, SS (ps)               +424.8          +515.0
+Hold, SS / TT / FF (ps)             +24.8 / +15.3   +23.5 / +13.5
+                                    / +8.4          / +8.6
+Synthesized cells                   24,049          24,392
+Cell area, routed                   4,452 um2       4,488 um2
+IR drop, VDD / VSS                  0.10% / 0.10%   0.13% / 0.09%
+Skew at the registers               14.1 ps         14.6 ps
+Mutants, all / control              27/30, 19/20    28/30, 17/20
+Coverage, lines / branches          99.1% / 97.1%   98.9% / 93.3%
+==================================  ==============  ==============
+
+The lane's power goal of 3.2 mW is met with 0.61 mW to spare. The gated
+lane's coverage is lower because a register behind a gate that opens
+only when it loads never takes its hold branch, so each such ``else``
+is now unreachable. These branches are not yet excluded with their
+reason, and the coverage of release 1.1.1 is not reached. The mutant
+figures count the clock gate cases beside the bench.
