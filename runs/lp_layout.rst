@@ -28,7 +28,7 @@ T15     cicely_trk  clock tree      --        stopped: a gated SRAM clock net ha
 T16     cicely_trk  sign-off, part  +115.0    power, slack, clocks and electrical passed
 L8      trk_lane    sign-off, part  +52.6     scan enable tree sized, outline still L7's
 L9      trk_lane    sign-off        +55.5     L6's outline, every check passed but ``record``
-T17     cicely_trk  GDS             +132.0    not judged, built on L9
+T17     cicely_trk  GDS             --        not judged, built on L9
 L10     trk_lane    sign-off        +31.9     the gates as committed, section 4
 T18     cicely_trk  sign-off        +132.0    the gates as committed, section 4
 ======  ==========  ==============  ========  ======================================================

@@ -48,6 +48,14 @@ E8      cicely_trk  ECO, GDS        +36.1     0.0     +9.6    0         0      n
 E9      cicely_trk  ECO, part       +130.1    0.0     +9.6    0         0      n/r         ``eco_layout.rst``
 E10     cicely_trk  ECO, sign-off   +130.3    0.0     +9.7    0         0      1,934       ``eco_layout.rst``
 E11     cicely_trk  ECO, sign-off   +130.4    0.0     +9.8    0         0      1,935       ``eco2_layout.rst``
+L7      trk_lane    sign-off, part  +51.4     0.0     n/r     0         0      n/r         ``lp_layout.rst``
+T15     cicely_trk  clock tree      n/r       n/r     n/r     --        --     n/r         ``lp_layout.rst``
+T16     cicely_trk  sign-off, part  +115.0    0.0     n/r     0         0      n/r         ``lp_layout.rst``
+L8      trk_lane    sign-off, part  +52.6     0.0     n/r     0         0      n/r         ``lp_layout.rst``
+L9      trk_lane    sign-off        +55.5     0.0     n/r     0         0      4,543       ``lp_layout.rst``
+T17     cicely_trk  GDS             n/r       n/r     n/r     0         0      n/r         ``lp_layout.rst``
+L10     trk_lane    sign-off        +31.9     0.0     n/r     0         0      4,488       ``lp_layout.rst``
+T18     cicely_trk  sign-off, part  +132.0    0.0     n/r     0         0      n/r         ``lp_layout.rst``
 ======  ==========  ==============  ========  ======  ======  ========  =====  ==========  ================================
 
 L1's figures are from global route, since its flow had no final timing
