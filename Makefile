@@ -432,9 +432,10 @@ lp-layouts: lp-top
 LP_BASE_SOURCE     := $(ECO2_SOURCE)
 
 -include tools/lp_equivalence.mk
+-include tools/lp_equivalence_top.mk
 
 # Release 1.2's own project checks, beside those of every release
-LP_CHECK_NAMES     := gating-cases lp-equivalence-lane
+LP_CHECK_NAMES     := gating-cases lp-equivalence-lane lp-equivalence-top
 
 # Release 1.2's power breakdown (runs P3 and P4), on its layouts as make
 # leaves them and on its sign-off runs
@@ -817,7 +818,7 @@ BASE_CHECKS         = CHECK_NAMES='$(filter-out link-fault collector-unit timeou
 
 .PHONY: lp-checks eco-checks eco2-checks signoff-1.0 signoff-1.1 signoff-1.1.1
 
-lp-checks: lp-source
+lp-checks: lp-source eco2-source
 	$(MAKE) --no-print-directory checks $(LP_CHECKS)
 
 eco2-checks: eco2-source
