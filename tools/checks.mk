@@ -462,13 +462,17 @@ GATING_DIR         := $(CHECKS_DIR)/gating
 GATING_SOURCE      ?= $(CHECK_SOURCE)
 GATING_PATCH       ?=
 GATING_CASES       := stop_one bias_frames all_lanes table_read first_report epoch_phases restart_doppler
+
+# With scan_en high the netlists' scan multiplexers take scan_in, so the
+# case of the gates' test enables runs on the RTL alone.
+GATING_RTL_CASES   := test_enable
 GATING_BENCH       := model/trk_model_pkg.sv tb/trk_bench_pkg.sv tb/trk_bench_if.sv tb/ring_host.sv \
                       tb/stream_monitor.sv tb/trk_bench_tests.sv
 GATING_TESTS       := tests/gating/gating_tests.sv tests/gating/cicely_trk_gating_tb.sv
 GATING_NETLIST     ?= 1
 
-# $(call gating_run,name,design files) runs every case, also after one
-# has failed
+# $(call gating_run,name,design files,cases) runs every case, also after
+# one has failed
 define gating_run
 	mkdir -p $(GATING_DIR)/$(1); \
 	{ cat $(MODELS_DIR)/models.f; echo $(GATING_SOURCE)/tb/models/fakeram_256x64.sv; \
@@ -476,7 +480,7 @@ define gating_run
 	  for file in $(GATING_BENCH); do echo $(GATING_SOURCE)/$$file; done; \
 	  for file in $(GATING_TESTS); do echo $(CURDIR)/$$file; done; } > $(GATING_DIR)/$(1)/files.f; \
 	failed=0; \
-	for name in $(GATING_CASES); do \
+	for name in $(3); do \
 	  ( cd $(GATING_DIR)/$(1) && $(SIMULATOR) sim -f files.f --top cicely_trk_gating_tb -nospecify \
 	      --threads $(NUM_CORES) --seed 1 +case=$$name > $$name.log 2>&1 ) || true; \
 	  log=$(GATING_DIR)/$(1)/$$name.log; \
@@ -497,7 +501,7 @@ gating-cases: $(if $(filter 1,$(GATING_NETLIST)),views) sim-models $(GATING_SOUR
 	cp -r $(GATING_SOURCE)/rtl $(GATING_DIR)/source/
 	$(if $(GATING_PATCH),patch -s -d $(GATING_DIR)/source -p1 < $(GATING_PATCH))
 	@status=0; \
-	( $(call gating_run,rtl,$(addprefix $(GATING_DIR)/source/,$(FOUR_STATE_RTL))) ) || status=1; \
+	( $(call gating_run,rtl,$(addprefix $(GATING_DIR)/source/,$(FOUR_STATE_RTL)),$(GATING_CASES) $(GATING_RTL_CASES)) ) || status=1; \
 	$(if $(filter 1,$(GATING_NETLIST)),( $(call gating_run,netlist,$(GATING_DIR)/source/rtl/common/trk_pkg.sv \
-	    $(VIEWS_DIR)/trk_lane/netlist.v $(VIEWS_DIR)/cicely_trk/netlist.v) ) || status=1;) \
+	    $(VIEWS_DIR)/trk_lane/netlist.v $(VIEWS_DIR)/cicely_trk/netlist.v,$(GATING_CASES)) ) || status=1;) \
 	exit $$status
