@@ -1783,6 +1783,14 @@ Cicely-TRK interface specification.
 |                 |               | both equal the words computed from that epoch's dumps  |                 |
 |                 |               | in the packet, the new Doppler and the new gains.      |                 |
 +-----------------+---------------+--------------------------------------------------------+-----------------+
+| test_enable     | all, test     | ``all_lanes`` with ``scan_en`` high from the start.    | 18.3, 18.6      |
+|                 | enables       | Every gate then passes each clock edge and each        |                 |
+|                 |               | register is left to its own load condition, as with    |                 |
+|                 |               | release 1.1.1's clocks, so every packet and read must  |                 |
+|                 |               | be as in ``all_lanes``. RTL only, since the netlists'  |                 |
+|                 |               | scan multiplexers take ``scan_in`` while ``scan_en``   |                 |
+|                 |               | is high.                                               |                 |
++-----------------+---------------+--------------------------------------------------------+-----------------+
 
 In ``epoch_phases`` the lanes count their ``clk_qtr`` cycle 0 at D + 1
 for the first two phases and at D for the last two, as a probe of
@@ -1929,7 +1937,37 @@ it.
 The cases judge the gates only where they change what the ports show.
 The clock pulses themselves, the saving, and registers that hold other
 values in idle cycles without reaching a port (CG-L11's read stage,
-CG-T6) are not checked here. Scan, and the gates' test enables, are not
-exercised, since ``scan_en`` stays 0. CG-L1, CG-L3 to CG-L5, CG-L7,
+CG-T6) are not checked here. The gates' test enables are exercised only
+in the RTL by ``test_enable``, which also reaches the hold arms of the
+gated registers (section 11.6). Scan shift through the gates is left to
+the scan shift simulation of the layouts. CG-L1, CG-L3 to CG-L5, CG-L7,
 CG-L9, CG-T1, CG-T3 and CG-T6 get no case of their own and are covered
 only as every packet and read is.
+
+11.6 Coverage of the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register behind a gate whose enable is its own load condition takes
+its hold arm only when the gate passes an edge without that condition.
+With ``scan_en`` low that never happens, so the locked testbench alone
+leaves 14 such arms of the lane and one of the top (the host read data
+of the bias engine) uncovered, together with the bias receiver's restart
+(``else if (!bias_valid)``), whose gate opens with ``bias_valid`` low
+only in a gap within a frame. ``test_enable`` opens every gate, and the
+arms are then taken as in release 1.1.1. The figures of the sign-off's
+coverage check on release 1.2 are given in the following table, with the
+same uncovered points as release 1.1.1 left over in both levels.
+
+==========================  ====================  ====================  ====================
+Level and testbenches       Lines                 Branches              Release 1.1.1
+==========================  ====================  ====================  ====================
+top, with the gate cases    99.484% (1543/1551)   97.972% (628/641)     99.477%, 97.933%
+top, locked testbench       99.355% (1541/1551)   95.632% (613/641)
+lane, with the gate cases   99.141% (923/931)     97.150% (375/386)     99.126%, 97.098%
+lane, locked testbench      98.926% (921/931)     93.523% (361/386)
+==========================  ====================  ====================  ====================
+
+At a release run the gate cases don't count, and the locked testbench's
+figures bind there. They stay above the 90% bar but below release
+1.1.1's, because of the hold arms above, which no run of that testbench
+can reach.

@@ -52,5 +52,6 @@ files     = ["build/lp/source/rtl/common/sram_256x64.sv",
              "tests/gating/gating_tests.sv",
              "tests/gating/cicely_trk_gating_tb.sv"]
 plusargs  = ["+case=stop_one", "+case=bias_frames", "+case=all_lanes", "+case=table_read",
-             "+case=first_report", "+case=epoch_phases", "+case=restart_doppler"]
+             "+case=first_report", "+case=epoch_phases", "+case=restart_doppler",
+             "+case=test_enable"]
 timescale = "1ns/1ps"

@@ -39,11 +39,12 @@ module cicely_trk_gating_tb;
 
   trk_bench_if bench_if ();
 
-  logic        scan_en   = 1'b0;
+  logic        scan_en;
   logic        scan_mode = 1'b0;
   logic [34:0] scan_in   = '0;
   wire  [34:0] scan_out;
 
+  assign scan_en          = test_enable;
   assign bench_if.clk_core = clk_core;
   assign bench_if.clk_ring = clk_ring;
 

@@ -15,6 +15,9 @@ package gating_tests_pkg;
   // Core cycles by which the testbench delays the sample port
   int sample_delay = 0;
 
+  // Level of scan_en, which in the RTL reaches only the gates' test enables
+  bit test_enable = 1'b0;
+
   // ===================================================================
   // Constants
   // ===================================================================
@@ -804,6 +807,20 @@ package gating_tests_pkg;
     endtask
 
     // =================================================================
+    // Case: every gate held open by its test enable
+    // =================================================================
+
+    // With scan_en high every gate passes each clock edge, as release
+    // 1.1.1's clocks did, and the registers behind it are left to their
+    // own load conditions. The packets and reads of all_lanes must not
+    // change. The netlists have scan multiplexers on scan_en, so the case
+    // is one of the RTL's alone.
+    task case_test_enable();
+      test_enable = 1'b1;
+      case_all_lanes();
+    endtask
+
+    // =================================================================
     // Run
     // =================================================================
 
@@ -829,6 +846,7 @@ package gating_tests_pkg;
         "first_report":    case_first_report();
         "epoch_phases":    case_epoch_phases();
         "restart_doppler": case_restart_doppler();
+        "test_enable":     case_test_enable();
         default:           fail($sformatf("unknown case %s", case_name));
       endcase
 
