@@ -133,6 +133,78 @@ if { $stage eq "layout" } {
   }
 }
 
+# ======================================================================
+# Hold buffers on the accumulator-to-shadow paths
+# ======================================================================
+# The fan-in of each shadow register's D pin is traced back to the
+# registers that launch it. Hold repair names its buffers holdN. The
+# limit is one buffer of the smallest kind on each of the 1,152 paths
+# (67 um2).
+
+set shadow_hold_limit_um2 67.0
+
+proc register_master { master } {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]
+}
+
+if { $level eq "trk_lane" && $stage eq "layout" } {
+  set shadow_paths 0
+  set from_accumulator 0
+  set with_hold 0
+  set hold_buffers [dict create]
+  foreach inst [$block getInsts] {
+    if { ![regexp {bank_shadow_[iq]} [$inst getName]] || ![register_master [[$inst getMaster] getName]] } {
+      continue
+    }
+    incr shadow_paths
+    set queue [list [[$inst findITerm D] getNet]]
+    set seen [dict create]
+    set held 0
+    set accumulator 0
+    while { [llength $queue] > 0 } {
+      set net   [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if { [register_master [$master getName]] } {
+          if { [regexp {tap_acc|bank_acc} [$driver getName]] } {
+            set accumulator 1
+          }
+          continue
+        }
+        if { [regexp {^hold[0-9]+$} [$driver getName]] } {
+          set held 1
+          dict set hold_buffers [$driver getName] [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+        }
+        foreach input [$driver getITerms] {
+          if { [$input isInputSignal] } {
+            lappend queue [$input getNet]
+          }
+        }
+      }
+    }
+    incr with_hold $held
+    incr from_accumulator $accumulator
+  }
+  set hold_area 0.0
+  dict for {name area} $hold_buffers {
+    set hold_area [expr { $hold_area + $area }]
+  }
+  item { $shadow_paths == 1152 && $from_accumulator == 1152 } \
+    [format "shadow registers %d, %d of them fed from the accumulators, expected 1152" $shadow_paths $from_accumulator]
+  item { $hold_area <= $shadow_hold_limit_um2 } \
+    [format "hold buffers on the accumulator-to-shadow paths %d (%.2f um2) on %d paths, limit %.0f um2" \
+       [dict size $hold_buffers] $hold_area $with_hold $shadow_hold_limit_um2]
+}
+
 if { $level ne "cicely_trk" } {
   finish
 }
