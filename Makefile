@@ -106,7 +106,7 @@ stage_defs = for stage in $(2); do \
 .PHONY: ci all synth-lane floorplan-lane global-place-lane place-lane cts-lane \
         global-route-lane route-lane gds-lane views-lane \
         synth-top floorplan-top place-top cts-top global-route-top route-top gds-top \
-        views-top images handoff signoff equivalence-lane \
+        views-top images handoff handoff-1.1.1 signoff equivalence-lane \
         check-floorplan-lane check-floorplan-top ci-checks-lane ci-flow clean
 
 all: handoff images
@@ -494,7 +494,8 @@ picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1
           openroad -exit -no_init -no_splash $(CURDIR)/flow/common/picture.tcl > $(3).log 2>&1 && \
           magick $(3).full.png -colors 32 $(3)
 
-images: doc/images/trk_lane.png doc/images/cicely_trk.png doc/images/eco_region.png doc/images/eco2_region.png
+images: doc/images/trk_lane.png doc/images/cicely_trk.png doc/images/eco_region.png doc/images/eco2_region.png \
+        doc/images/trk_lane_lp.png doc/images/cicely_trk_lp.png
 
 doc/images/trk_lane.png: $(LANE_GDS) flow/common/picture.tcl
 	mkdir -p $(LANE_BUILD)/images doc/images
@@ -506,6 +507,17 @@ doc/images/cicely_trk.png: $(ECO2_BUILD)/final.gds flow/common/picture.tcl
 	mkdir -p $(ECO2_BUILD)/images doc/images
 	$(call picture,$(ECO2_BUILD)/final.def,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(ECO2_BUILD)/images/cicely_trk.png)
 	cp $(ECO2_BUILD)/images/cicely_trk.png $@
+
+# Release 1.2's lane and top, laid out by make lp-layouts
+doc/images/trk_lane_lp.png: $(LP_LANE_BUILD)/final.gds flow/common/picture.tcl
+	mkdir -p $(LP_LANE_BUILD)/images doc/images
+	$(call picture,$(LP_LANE_BUILD)/final.def,,$(LP_LANE_BUILD)/images/trk_lane.png)
+	cp $(LP_LANE_BUILD)/images/trk_lane.png $@
+
+doc/images/cicely_trk_lp.png: $(LP_TOP_BUILD)/final.gds flow/common/picture.tcl
+	mkdir -p $(LP_TOP_BUILD)/images doc/images
+	$(call picture,$(LP_TOP_BUILD)/final.def,$(SRAM_LEF) $(LP_LANE_BUILD)/abstract/trk_lane.lef,$(LP_TOP_BUILD)/images/cicely_trk.png)
+	cp $(LP_TOP_BUILD)/images/cicely_trk.png $@
 
 # The cells that an ECO added, highlighted over the region they span
 # $(call region_picture,build,start_def,png)
@@ -611,7 +623,14 @@ handoff_view = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR)
 pin_order = PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$(1) PIN_LEFS='$(2)' PIN_ORDER=$(3) PIN_MIRROR=$(4) \
             $(call run_layout,$(CURDIR)/flow/common/pin_order.tcl,$(HANDOFF_LOGS)/$(notdir $(3)).log)
 
-handoff: $(HANDOFF)/handoff.done
+# The hand-off is release 1.2's, and make handoff-1.1.1 writes release
+# 1.1.1's into the same folder.
+handoff:
+	$(MAKE) --no-print-directory $(LP_LEVELS) HANDOFF_TOP_BUILD=$(LP_TOP_BUILD) \
+	  HANDOFF_TOP_RESULTS=$(LP_TOP_RESULTS) HANDOFF_TOP_VIEWS=$(LP_TOP_BUILD)/abstract $(HANDOFF)/handoff.done
+
+handoff-1.1.1:
+	$(MAKE) --no-print-directory $(HANDOFF)/handoff.done
 
 # The lane's constraints are written on the lane alone. The top's are
 # written twice, on the top with the lanes as blocks for the port
