@@ -518,7 +518,7 @@ Findings in building release 1.2
 Building the gates, proving them and laying out release 1.2 found the
 points in the following table (P for power recovery). None changes the
 function at the ports. P1 to P5 change what the plan of section 18 says,
-and P6 to P8 the flow.
+P6 to P8 the flow, and P9 to P11 the lane's gates and the checks.
 
 +--------+----------------------------------+-------------+--------------------------------+------------------------------+
 | ID     | Finding                          | Severity    | Fix                            | Test or run                  |
@@ -563,4 +563,22 @@ and P6 to P8 the flow.
 |        | its cell area, which the gates   |             | outline.                       | L10 passed.                  |
 |        | raised, so the outline grew by   |             |                                |                              |
 |        | 0.3 um and 82 pins moved.        |             |                                |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P9     | The correlator's operand gate    | low         | The operand stage's clock is   | ``runs/lp_equivalence_lane``,|
+|        | gave the unit a clock output     |             | made in the channel control    | section 3: every lane unit   |
+|        | that release 1.1.1 lacks, so it  |             | beside the strobe, step and    | equal.                       |
+|        | could not stand as a box in the  |             | prepare clocks, and the        |                              |
+|        | lane's proof.                    |             | correlator keeps its ports.    |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P10    | A gated register's hold arm is   | low         | The gate case ``test_enable``  | Coverage with the gate cases |
+|        | taken only when its gate passes  |             | runs ``all_lanes`` with        | at release 1.1.1's uncovered |
+|        | an edge without its load         |             | ``scan_en`` high, as release   | points (verification, 11.6). |
+|        | condition, so the locked         |             | 1.1.1's clocks ran. The locked |                              |
+|        | testbench left 15 new branches   |             | testbench's own figures stay   |                              |
+|        | uncovered.                       |             | below release 1.1.1's.         |                              |
++--------+----------------------------------+-------------+--------------------------------+------------------------------+
+| P11    | Hold buffers on the 1,152        | low         | The targets check traces each  | L6 and release 1.2's lane:   |
+|        | accumulator-to-shadow paths      |             | shadow register's fan-in and   | none. A renamed copy fails.  |
+|        | were planned but not counted by  |             | counts them against 67 um2.    |                              |
+|        | any check.                       |             |                                |                              |
 +--------+----------------------------------+-------------+--------------------------------+------------------------------+
