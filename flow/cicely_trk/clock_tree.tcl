@@ -173,15 +173,19 @@ foreach inst [$block getInsts] {
   }
   set iterm [$inst findITerm clk]
 
-  # A gated SRAM stays on its clock gate, which the builder clocks as a
-  # sink beside the flops.
+  # An SRAM behind a clock gate of its own stays on it, and the builder
+  # clocks the gate as a sink beside the flops. The divided clocks also
+  # leave a gate, so only a gate whose one sink is this SRAM counts.
   set gated 0
-  foreach driver [[$iterm getNet] getITerms] {
-    if { [$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+  set sinks 0
+  foreach pin [[$iterm getNet] getITerms] {
+    if { [$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]] } {
       set gated 1
+    } elseif { [$pin isInputSignal] } {
+      incr sinks
     }
   }
-  if { $gated } {
+  if { $gated && $sinks == 1 } {
     continue
   }
   lappend ::sram_clock_nets [list [$inst getName] [[$iterm getNet] getName]]
