@@ -430,16 +430,26 @@ timeout-edge: sim-models $(TIMEOUT_EDGE_SOURCE)/patched
 
 COLLECTOR_DIR      := $(CHECKS_DIR)/collector_unit
 COLLECTOR_SOURCE   ?= $(CHECK_SOURCE)
-COLLECTOR_RTL      := rtl/common/trk_pkg.sv rtl/common/sync_2ff.sv rtl/top/dump_collector.sv
+COLLECTOR_RTL      := rtl/common/trk_pkg.sv rtl/common/sync_2ff.sv rtl/common/clock_gate.sv \
+                      rtl/top/dump_collector.sv
 
 .PHONY: collector-unit
 
-collector-unit: $(if $(filter $(CHECK_SOURCE),$(COLLECTOR_SOURCE)),$(CHECK_SOURCE)/patched)
+# Release 1.2's collector has the word gates' scan_en, which the unit
+# testbench of release 1.1.1 leaves open, so the check's copy of the
+# testbench ties it low.
+collector-unit: sim-models $(if $(filter $(CHECK_SOURCE),$(COLLECTOR_SOURCE)),$(CHECK_SOURCE)/patched)
 	rm -rf $(COLLECTOR_DIR) && mkdir -p $(COLLECTOR_DIR)/source
 	cp -r $(COLLECTOR_SOURCE)/rtl $(COLLECTOR_DIR)/source/
 	$(if $(COLLECTOR_PATCH),patch -s -d $(COLLECTOR_DIR)/source -p1 < $(COLLECTOR_PATCH))
-	printf '%s\n' $(addprefix $(COLLECTOR_DIR)/source/,$(COLLECTOR_RTL)) \
-	  $(COLLECTOR_SOURCE)/tb/dump_collector_tb.sv > $(COLLECTOR_DIR)/files.f
+	if grep -q '^ *input  *logic  *scan_en,' $(COLLECTOR_DIR)/source/rtl/top/dump_collector.sv; then \
+	  perl -pe 's/^(  dump_collector dut \()$$/$$1\n    .scan_en             (1\x27b0),/' \
+	    $(COLLECTOR_SOURCE)/tb/dump_collector_tb.sv > $(COLLECTOR_DIR)/dump_collector_tb.sv; \
+	else \
+	  cp $(COLLECTOR_SOURCE)/tb/dump_collector_tb.sv $(COLLECTOR_DIR)/dump_collector_tb.sv; \
+	fi
+	{ cat $(MODELS_DIR)/models.f; printf '%s\n' $(addprefix $(COLLECTOR_DIR)/source/,$(COLLECTOR_RTL)) \
+	  $(COLLECTOR_DIR)/dump_collector_tb.sv; } > $(COLLECTOR_DIR)/files.f
 	@status=0; \
 	( cd $(COLLECTOR_DIR) && $(SIMULATOR) sim -f files.f --top dump_collector_tb --seed 1 > sim.log 2>&1 ) || status=1; \
 	grep -E ': TIMEOUT_COUNT [0-9]|timeouts in all|packets checked' $(COLLECTOR_DIR)/sim.log || true; \
