@@ -15,6 +15,7 @@ import sys
 INSERTION_LIMIT_PS  = {"clk_core": 595.0, "clk_half": 714.0, "clk_qtr": 714.0}
 BLOCK_SKEW_LIMIT_PS = 100.0
 LANE_SKEW_LIMIT_PS  = 80.0
+OFFSET_LIMIT_PS     = 40.0
 
 CLOCKS              = ["clk_core", "clk_half", "clk_qtr"]
 CORNERS             = ["slow", "fast"]
@@ -73,6 +74,9 @@ def figures(arrivals):
                     row["to_top", corner] = skew_between(own, top)
                     row["checks"].append(("skew within the lane", corner, own[2] - own[1], LANE_SKEW_LIMIT_PS))
                     row["checks"].append(("skew to the top's", corner, row["to_top", corner], BLOCK_SKEW_LIMIT_PS))
+                if clock != "clk_core":
+                    row["to_core", corner] = skew_between(own, groups[("clk_core", partition)])
+                    row["checks"].append(("offset to clk_core", corner, row["to_core", corner], OFFSET_LIMIT_PS))
             rows.append(row)
 
         row = {"clock": clock, "partition": "block", "checks": []}
@@ -115,13 +119,15 @@ def write_table(path, rows, arrivals):
     header = ["Clock", "Partition", "Sinks",
               "Insertion slow", "Insertion fast",
               "Skew slow", "Skew fast",
-              "To top's slow", "To top's fast", "Limits"]
+              "To top's slow", "To top's fast",
+              "To core's slow", "To core's fast", "Limits"]
     body = []
     for row in rows:
         body.append([row["clock"], row["partition"], str(row["sinks"]),
                      cell(row, "insertion", "slow"), cell(row, "insertion", "fast"),
                      cell(row, "spread", "slow"), cell(row, "spread", "fast"),
                      cell(row, "to_top", "slow"), cell(row, "to_top", "fast"),
+                     cell(row, "to_core", "slow"), cell(row, "to_core", "fast"),
                      verdict(row)])
     widths = [max(len(line[i]) for line in [header] + body) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -152,7 +158,9 @@ def write_table(path, rows, arrivals):
     text.append("5% derates are left out. The limits are the specification's: insertion")
     text.append("at most 595 ps for ``clk_core`` and 714 ps for ``clk_half`` and")
     text.append("``clk_qtr``, skew at most 100 ps across the block and to the top's")
-    text.append("clocks, and at most 80 ps within a lane.")
+    text.append("clocks, at most 80 ps within a lane, and at most 40 ps between the")
+    text.append("core and divided sinks of one partition (the core-to-divided offset,")
+    text.append("given in the rows of ``clk_half`` and ``clk_qtr``).")
     text.append("")
     text.append("The figures come from the flat timing in the functional mode, made")
     text.append("in a checkout of commit ``%s``. The views were taken as follows." % commit())
