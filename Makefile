@@ -905,19 +905,31 @@ ci-flow:
 # lock, the design files, the bench with its coverage and mutants at both
 # levels, the lane's flow through global placement with its checks and
 # equivalence, and the early sign-off of both levels (constraints and
-# taps).
+# taps). The three parts run side by side, with the cores shared out, so
+# that the mutant runs of one level overlap the other's model builds.
 CI_OUT             := build/ci
 CI_CORES           := $(shell nproc)
+CI_TOP_JOBS        := $(shell echo $$(( $(CI_CORES) / 2 > 1 ? $(CI_CORES) / 2 : 1 )))
+CI_LANE_JOBS       := $(shell echo $$(( $(CI_CORES) / 3 > 1 ? $(CI_CORES) / 3 : 1 )))
+CI_FLOW_CORES      := 4
 
-ci:
+.PHONY: ci-top ci-lane ci-layout
+
+ci: lp-source
+	$(MAKE) --no-print-directory -k -j 3 ci-top ci-lane ci-layout
+
+ci-top:
+	signoff run signoff/cicely_trk_lp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top -j $(CI_TOP_JOBS)
+
+ci-lane:
+	signoff run signoff/trk_lane_lp.toml --only lock,design,coverage,mutants --out $(CI_OUT)/lane -j $(CI_LANE_JOBS)
+
+ci-layout:
 	status=0; \
-	$(MAKE) --no-print-directory lp-source || status=1; \
-	signoff run signoff/cicely_trk_lp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top -j $(CI_CORES) || status=1; \
-	signoff run signoff/trk_lane_lp.toml --only lock,design,coverage,mutants --out $(CI_OUT)/lane -j $(CI_CORES) || status=1; \
-	$(MAKE) --no-print-directory $(LP_LEVELS) ci-flow || status=1; \
-	$(MAKE) --no-print-directory $(LP_LEVELS) synth-top || status=1; \
-	signoff run signoff/trk_lane_lp.toml --early $(LP_LANE_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/lane_early -j $(CI_CORES) || status=1; \
-	signoff run signoff/cicely_trk_lp.toml --early $(LP_TOP_BUILD)/synth.v --out $(CI_OUT)/top_early -j $(CI_CORES) || status=1; \
+	$(MAKE) --no-print-directory $(LP_LEVELS) NUM_CORES=$(CI_FLOW_CORES) ci-flow || status=1; \
+	$(MAKE) --no-print-directory $(LP_LEVELS) NUM_CORES=$(CI_FLOW_CORES) synth-top || status=1; \
+	signoff run signoff/trk_lane_lp.toml --early $(LP_LANE_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/lane_early -j $(CI_FLOW_CORES) || status=1; \
+	signoff run signoff/cicely_trk_lp.toml --early $(LP_TOP_BUILD)/synth.v --out $(CI_OUT)/top_early -j $(CI_FLOW_CORES) || status=1; \
 	exit $$status
 
 clean:
