@@ -906,7 +906,9 @@ ci-flow:
 # levels, the lane's flow through global placement with its checks and
 # equivalence, and the early sign-off of both levels (constraints and
 # taps). The three parts run side by side, with the cores shared out, so
-# that the mutant runs of one level overlap the other's model builds.
+# that the mutant runs of one level overlap the other's model builds. The
+# flow's stages depend on each other through files that make can't see,
+# so its make calls run one job at a time.
 CI_OUT             := build/ci
 CI_CORES           := $(shell nproc)
 CI_TOP_JOBS        := $(shell echo $$(( $(CI_CORES) / 2 > 1 ? $(CI_CORES) / 2 : 1 )))
@@ -926,8 +928,8 @@ ci-lane:
 
 ci-layout:
 	status=0; \
-	$(MAKE) --no-print-directory $(LP_LEVELS) NUM_CORES=$(CI_FLOW_CORES) ci-flow || status=1; \
-	$(MAKE) --no-print-directory $(LP_LEVELS) NUM_CORES=$(CI_FLOW_CORES) synth-top || status=1; \
+	$(MAKE) --no-print-directory -j 1 $(LP_LEVELS) NUM_CORES=$(CI_FLOW_CORES) ci-flow || status=1; \
+	$(MAKE) --no-print-directory -j 1 $(LP_LEVELS) NUM_CORES=$(CI_FLOW_CORES) synth-top || status=1; \
 	signoff run signoff/trk_lane_lp.toml --early $(LP_LANE_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/lane_early -j $(CI_FLOW_CORES) || status=1; \
 	signoff run signoff/cicely_trk_lp.toml --early $(LP_TOP_BUILD)/synth.v --out $(CI_OUT)/top_early -j $(CI_FLOW_CORES) || status=1; \
 	exit $$status
