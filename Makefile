@@ -902,18 +902,19 @@ ci-flow:
 	$(MAKE) --no-print-directory equivalence-lane
 
 # Continuous integration judges the newest release, release 1.2: the
-# lock, the design files, the bench with its coverage and mutants at both
-# levels, the lane's flow through global placement with its checks and
-# equivalence, and the early sign-off of both levels (constraints and
-# taps). The three parts run side by side, with the cores shared out, so
-# that the mutant runs of one level overlap the other's model builds. The
-# flow's stages depend on each other through files that make can't see,
-# so its make calls run one job at a time.
+# lock, the design files, the bench with its coverage at both levels and
+# the top's mutants, whose draw spans the lane's RTL too, the lane's flow
+# through global placement with its checks and equivalence, and the early
+# sign-off of both levels (constraints and taps). The lane's own draw
+# is left to make signoff, since with it CI took 29 to 31 minutes. The
+# three parts run side by side, with the cores shared out. The flow's
+# stages depend on each other through files that make can't see, so its
+# make calls run one job at a time.
 CI_OUT             := build/ci
 CI_CORES           := $(shell nproc)
-CI_TOP_JOBS        := $(shell echo $$(( $(CI_CORES) / 2 > 1 ? $(CI_CORES) / 2 : 1 )))
-CI_LANE_JOBS       := $(shell echo $$(( $(CI_CORES) / 3 > 1 ? $(CI_CORES) / 3 : 1 )))
 CI_FLOW_CORES      := 4
+CI_LANE_JOBS       := 2
+CI_TOP_JOBS        := $(shell echo $$(( $(CI_CORES) - 6 > 1 ? $(CI_CORES) - 6 : 1 )))
 
 .PHONY: ci-top ci-lane ci-layout
 
@@ -924,7 +925,7 @@ ci-top:
 	signoff run signoff/cicely_trk_lp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top -j $(CI_TOP_JOBS)
 
 ci-lane:
-	signoff run signoff/trk_lane_lp.toml --only lock,design,coverage,mutants --out $(CI_OUT)/lane -j $(CI_LANE_JOBS)
+	signoff run signoff/trk_lane_lp.toml --only lock,design,coverage --out $(CI_OUT)/lane -j $(CI_LANE_JOBS)
 
 ci-layout:
 	status=0; \
