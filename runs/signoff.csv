@@ -41,6 +41,20 @@ cicely_trk_eco2,setup_slack_ns,0.138672
 cicely_trk_eco2,synth_cells,8828
 cicely_trk_eco2,timed_endpoints,10914
 cicely_trk_eco2,wire_length_um,157520
+cicely_trk_lp,bench_core_cycles_per_sample,8
+cicely_trk_lp,cell_area_um2,2061.77
+cicely_trk_lp,core_area_um2,88670.1
+cicely_trk_lp,die_area_um2,90040.3
+cicely_trk_lp,excepted_endpoints,996
+cicely_trk_lp,exceptions,15
+cicely_trk_lp,hold_slack_ns,0.007903
+cicely_trk_lp,max_delays_ns,0.94117
+cicely_trk_lp,period_ns,0.94117
+cicely_trk_lp,power_mw,36.2436
+cicely_trk_lp,setup_slack_ns,0.11892
+cicely_trk_lp,synth_cells,9115
+cicely_trk_lp,timed_endpoints,10983
+cicely_trk_lp,wire_length_um,152156
 trk_lane,bench_core_cycles_per_sample,8
 trk_lane,cell_area_um2,4452.32
 trk_lane,core_area_um2,7583.47
@@ -56,16 +70,16 @@ trk_lane,synth_cells,24049
 trk_lane,timed_endpoints,27318
 trk_lane,wire_length_um,159314
 trk_lane_lp,bench_core_cycles_per_sample,8
-trk_lane_lp,cell_area_um2,4488.22
+trk_lane_lp,cell_area_um2,4532.97
 trk_lane_lp,core_area_um2,7583.47
 trk_lane_lp,die_area_um2,7965.11
 trk_lane_lp,excepted_endpoints,2540
 trk_lane_lp,exceptions,15
-trk_lane_lp,hold_slack_ns,0.008564
+trk_lane_lp,hold_slack_ns,0.006172
 trk_lane_lp,max_delays_ns,0.94117
 trk_lane_lp,period_ns,0.94117
-trk_lane_lp,power_mw,2.59247
-trk_lane_lp,setup_slack_ns,0.061045
-trk_lane_lp,synth_cells,24392
+trk_lane_lp,power_mw,2.731
+trk_lane_lp,setup_slack_ns,0.058648
+trk_lane_lp,synth_cells,24250
 trk_lane_lp,timed_endpoints,27439
-trk_lane_lp,wire_length_um,168004
+trk_lane_lp,wire_length_um,174675
