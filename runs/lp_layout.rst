@@ -15,7 +15,8 @@ lane and the top are laid out anew (specification, section 18.7).
 chain to a copy of the tree in ``build/lp/source`` and runs the lane's
 and the top's flow targets on it in ``build/lp``, with the same flow
 scripts, floorplan, power grid and pin placement as L6 and T14. The
-layouts of this release are named L7 to L10 (lane) and T15 to T18 (top).
+layouts of this release are named L7 to L11 (lane) and T15 to T19 (top),
+and L11 and T19 are release 1.2's.
 The following table lists them. Setup is the worst clk_core slack at the
 slow corner on extracted wires (``reports/final_timing.rpt``).
 
@@ -31,6 +32,9 @@ L9      trk_lane    sign-off        +55.5     L6's outline, every check passed b
 T17     cicely_trk  GDS             --        not judged, built on L9
 L10     trk_lane    sign-off        +31.9     the gates as committed, section 4
 T18     cicely_trk  sign-off        +132.0    the gates as committed, section 4
+L11     trk_lane    sign-off        +27.5     release 1.2: operand gate in the channel control,
+                                              section 5
+T19     cicely_trk  sign-off        +138.7    release 1.2 on L11, section 5
 ======  ==========  ==============  ========  ======================================================
 
 2. Causes and fixes
@@ -119,8 +123,89 @@ Coverage, lines / branches          99.1% / 97.1%   98.9% / 93.3%
 ==================================  ==============  ==============
 
 The lane's power goal of 3.2 mW is met with 0.61 mW to spare. The gated
-lane's coverage is lower because a register behind a gate that opens
-only when it loads never takes its hold branch, so each such ``else``
-is now unreachable. These branches are not yet excluded with their
-reason, and the coverage of release 1.1.1 is not reached. The mutant
-figures count the clock gate cases beside the bench.
+lane's coverage was lower because a register behind a gate that opens
+only when it loads never takes its hold branch. The clock gate case
+``test_enable``, added after L10, reaches these branches (section 5). The
+mutant figures count the clock gate cases beside the bench.
+
+5. Release 1.2's layouts L11 and T19
+------------------------------------
+
+L11 is the lane of the final lane patch, in which the operand stage's
+gate of CG-L7 sits in the channel control beside the other stage gates
+(design review, P9), so that the correlator keeps release 1.1.1's ports.
+T19 is the top on L11's views. The first build of T19 showed that the
+change of the top's clock tree script for T15 also kept release 1.1.1's
+SRAMs on the divider gates, whose outputs are gates too, so T14 rebuilt
+with another checksum (``cdc10a54`` against ``b13553c1``). The script
+now keeps an SRAM on a gate only when the SRAM is the gate's one sink,
+which rebuilt T14, E10 and E11 with their release checksums and left
+T19 as it was (``e3142457``).
+
+L11 was judged by a development run of the sign-off command with
+``--record`` (``signoff run signoff/trk_lane_lp.toml --record --out
+build/signoff_lane_lp -j 4``), whose verdict line was::
+
+    SIGNOFF PASS trk_lane_lp: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Its main figures are given in the following table against L10's.
+
+==================================  ==============  ==============
+Figure                              L10             L11
+==================================  ==============  ==============
+Power, workload run (TT, func)      2.59 mW         2.73 mW
+Setup, func, SS / TT / FF (ps)      +61.0 / +108.9  +58.6 / +98.2
+                                    / +130.1        / +118.8
+Setup, shift, SS (ps)               +515.0          +491.7
+Hold, SS / TT / FF (ps)             +23.5 / +13.5   +21.1 / +15.5
+                                    / +8.6          / +6.2
+Synthesized cells                   24,392          24,250
+Cell area, routed                   4,488 um2       4,533 um2
+Utilization, routed                 59.2%           60.2%
+Wire length                         168,004 um      174,675 um
+IR drop, VDD / VSS                  0.13% / 0.09%   0.10% / 0.11%
+Skew at the registers               14.6 ps         14.6 ps
+Mutants, all / control              28/30, 17/20    28/30, 18/20
+Coverage, lines / branches          98.9% / 93.3%   99.14% / 97.15%
+==================================  ==============  ==============
+
+The worst func setup paths of L11 end at the scan outputs in the
+functional mode (``sat_start_next_count[6]`` to ``scan_out[0]`` at SS),
+and the worst hold at FF is the ``sample_l2[0]`` port into its port
+register, within its port budget. L11's clock tree arrives at its
+clk_core registers at 212.5 ps on average at the slow corner (205.6 to
+218.6 ps), 14 ps later than L10's, with 13.0 ps of spread.
+
+T19 was judged by development runs of the sign-off command on the same
+content: the checks that record its figures (``--record --only
+bench,size,placement,routing,power,slack,exceptions,constrained,levels,goals,ir``),
+with L11's run as the lane's, and the other checks except ``drc`` in a
+run of their own, all of which passed. Its main figures are given in the
+following table against E11's, from the clean run of release 1.1.1.
+
+==================================  ==============  ==============
+Figure                              E11             T19
+==================================  ==============  ==============
+Power, workload run (TT, func)      80.76 mW        36.24 mW
+Setup, func, SS / TT / FF (ps)      +138.7 / +264.0 +118.9 / +265.0
+                                    / +313.4        / +320.2
+Setup, shift, SS (ps)               +681.1          +688.8
+Hold, SS / TT / FF (ps)             +22.6 / +15.2   +34.3 / +19.1
+                                    / +9.1          / +7.9
+Synthesized cells, top's own        8,828           9,115
+Cell area, routed, top's own        1,934.8 um2     2,061.8 um2
+Wire length                         157,520 um      152,156 um
+IR drop, VDD / VSS                  1.82% / 1.05%   1.30% / 0.71%
+==================================  ==============  ==============
+
+The block's power goal of 42 mW is met with 5.76 mW to spare. Flat
+timing gave +88.9 ps and +9.2 ps on E11, and the flat timing of T19 with the lanes' netlists and wires (``make
+flat-timing``) gave a worst setup slack of +86.8 ps at the slow corner
+and a worst hold slack of +5.8 ps at the fast corner in the functional
+mode. Its clock table gives the latest clk_core sink at 467.1 ps (slow
+corner, limit 595 ps), the latest divided sink at 468.5 ps (limit
+714 ps), 15.1 ps of skew within a lane (limit 80 ps), 43.0 ps across
+the block (fast corner, limit 100 ps) and a core-to-divided offset of
+at most 17.9 ps (limit 40 ps). No hold buffer sits on the lane's 1,152
+accumulator-to-shadow paths (``make targets``).
+

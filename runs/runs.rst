@@ -56,6 +56,8 @@ L9      trk_lane    sign-off        +55.5     0.0     n/r     0         0      4
 T17     cicely_trk  GDS             n/r       n/r     n/r     0         0      n/r         ``lp_layout.rst``
 L10     trk_lane    sign-off        +31.9     0.0     n/r     0         0      4,488       ``lp_layout.rst``
 T18     cicely_trk  sign-off, part  +132.0    0.0     n/r     0         0      n/r         ``lp_layout.rst``
+L11     trk_lane    sign-off        +27.5     0.0     n/r     0         0      4,533       ``lp_layout.rst``
+T19     cicely_trk  sign-off        +138.7    0.0     n/r     0         0      2,062       ``lp_layout.rst``
 ======  ==========  ==============  ========  ======  ======  ========  =====  ==========  ================================
 
 L1's figures are from global route, since its flow had no final timing
