@@ -179,8 +179,10 @@ clk_core registers at 212.5 ps on average at the slow corner (205.6 to
 T19 was judged by development runs of the sign-off command on the same
 content: the checks that record its figures (``--record --only
 bench,size,placement,routing,power,slack,exceptions,constrained,levels,goals,ir``),
-with L11's run as the lane's, and the other checks except ``drc`` in a
-run of their own, all of which passed. Its main figures are given in the
+with L11's run as the lane's, the other checks but ``drc``, ``mutants``
+and ``coverage`` in a second run, and the mutant and coverage checks in
+runs of their own, all of which passed. ``drc`` was left to the clean
+run. Its main figures are given in the
 following table against E11's, from the clean run of release 1.1.1.
 
 ==================================  ==============  ==============
