@@ -582,6 +582,7 @@ ENABLES = [
     (r"u_chip_history\.history$", "channel running"),
     (r"u_pcode_gen\.(state|next_count|period_end)$", "channel running"),
     (r"u_correlator\.g_bank\[\d\]\.bank_acc_[iq]$", "channel running"),
+    (r"u_correlator\.g_bank\[\d\]\.g_tap\[\d\]\.tap_acc_[iq]$", "channel running"),
     (r"u_carrier_nco\.word$", "epoch"),
     (r"u_code_nco\.word$", "epoch"),
     (r"u_correlator\.g_bank\[\d\]\.bank_shadow_[iq]$", "epoch"),
