@@ -92,8 +92,11 @@ status snapshot its gate, which T18 has, CG-T7 saves 81 uW less than planned and
 98 uW less, while CG-T6 saves more than planned once its data nets are
 counted (sections 3 and 4).
 
-The targets are judged on the sign-off's power of release 1.2, which
-this record does not hold.
+The targets are judged on the sign-off's power of release 1.2's layouts
+L11 and T19 (``lp_layout.rst``, section 5): 2.731 mW for the lane and
+36.244 mW for the block, 0.005 mW and 0.144 mW from run P3's totals on
+the development layouts L7 and T16. Both meet their targets, by
+0.469 mW and 5.756 mW.
 
 3. Clock gates
 --------------
@@ -237,15 +240,15 @@ about 450 uW, more than planned.
 4.3 CG-T3
 ~~~~~~~~~
 
-CG-T3 has no gate. The top instantiates its status snapshot without the
+CG-T3 has no gate in T16. The top instantiates its status snapshot without the
 gate, because that gate sits in the common module ``status_snapshot``,
 whose ``GATED`` parameter only the lane sets, and the top's patch leaves
 it out ("Equivalence of the top's clock gates, release 1.2", section 1).
 The snapshot's 81 flops draw 110.1 uW at their clock pins and 30.2 uW on
 their leaf nets in run P1, and 103.1 uW and 28.0 uW in run P3 (largest
 register groups of the top in both runs). Setting ``GATED`` in the
-top's ring node would add the gate, which saves 349.2 uW in the lane as
-CG-L5. That change belongs to the top's patch.
+top's ring node adds the gate, which saves 349.2 uW in the lane as
+CG-L5. The top's patch now sets it, and T18 and T19 have the gate.
 
 5. A tracking lane
 ------------------
@@ -332,11 +335,16 @@ line.
 7. What was not measured
 ------------------------
 
-The sign-off's power of release 1.2, on which the targets are judged, is
-not part of this record. P3 and P4 read different layouts of release 1.2
-(section 1), so no run measures P4's layouts over the whole workload
-run, and none measures the lane's latest patch, whose layouts have not
-been built. The gate table counts the gate cells, not their enable logic,
+P3 and P4 read development layouts of release 1.2 (section 1), not
+the released L11 and T19, whose power is given by the sign-off alone
+(section 2). Run P1 was made again for L11 and T19's comparison and gave
+the same lane (7.668 mW), top's cells (3.138 mW) and SRAMs (4.806 mW) as
+above. Run P3 on L11 and T19 was started with the power breakdown's
+rule for the lane's renamed accumulator groups (``tap_acc``), but was
+stopped in its netlist run to leave the machine to the clean sign-off
+run, so each gate's saving on the released layouts is not measured.
+L11 differs from L7 in the operand gate's place (design review, P9),
+and T19 from T16 in CG-T3's gate (section 4.3), which T19 has. The gate table counts the gate cells, not their enable logic,
 which falls among the combinational cells, nor the hold buffers. An
 SRAM's clock pin is taken as the macro's whole internal power, which
 includes its data pins' internal energy (0.013 pJ a transition against
