@@ -1031,7 +1031,7 @@ GATE_PLANS = [
     ("trk_lane", "CG-L5", 350, [r"u_lane_ring_node\.u_status_snapshot\.g_gated\.u_snapshot_gate"]),
     ("trk_lane", "CG-L6", 752, [r"g_channel\[\d\]\.g_l[12]\.u_carrier_nco\.u_phase_gate",
                                 r"g_code\[\d\]\.u_code_nco\.u_code_gate"]),
-    ("trk_lane", "CG-L7", 326, [r"u_channel_control\.u_(strobe|step|prepare)_gate",
+    ("trk_lane", "CG-L7", 326, [r"u_channel_control\.u_(strobe|step|prepare|operand)_gate",
                                 r"u_correlator\.u_operand_gate"]),
     ("trk_lane", "CG-L8", 290, [r"u_loop_engine\.g_satellite\[\d\]\.u_sat_gate"]),
     ("trk_lane", "CG-L9", 283, [r"u_loop_engine\.u_datapath_gate"]),
@@ -1044,7 +1044,7 @@ GATE_PLANS = [
     ("cicely_trk", "CG-T4", 113, [r"u_bias_engine\.u_bias_sender\.u_output_gate"]),
     ("cicely_trk", "CG-T5", 0, []),
     ("cicely_trk", "CG-T6", 349, [r"u_sample_fanout\.u_(west|central|column)_gate"]),
-    ("cicely_trk", "CG-T7", 339, [r"u_bias_engine\.u_(queue|m|capture)_gate",
+    ("cicely_trk", "CG-T7", 339, [r"u_bias_engine\.u_(queue|r|m|capture)_gate",
                                   r"u_bias_engine\.u_bias_sender\.u_frame_gate"]),
     ("cicely_trk", "CG-T8", 182, [r"u_dump_collector\.g_link\[\d\]\.u_word_gate"]),
 ]
@@ -1154,8 +1154,13 @@ def sink_power(level, sink):
     return sink_clock_power(level.instances[sink]) + leaf_share(level, sink)
 
 
+# Release 1.2's tap accumulators are the bits of release 1.1's bank
+# accumulators, tap by tap, 24 bits a tap.
 def register_name(name):
-    return re.sub(r"\$_.*$", "", name)
+    bare = re.sub(r"\$_.*$", "", name)
+    return re.sub(r"g_tap\[(\d+)\]\.tap_acc_([iq])\[(\d+)\]",
+                  lambda match: "bank_acc_%s[%d]" % (match.group(2), 24 * int(match.group(1)) + int(match.group(3))),
+                  bare)
 
 
 # The clock network of one run split into the gated sinks with the gates
