@@ -625,6 +625,36 @@ Placed cells, whole block       230,396
 Scan shift simulation           512 bits through each of the 35 chains, passed
 ==============================  ================================================
 
+11.5 Release 1.2
+~~~~~~~~~~~~~~~~
+
+Release 1.2's layouts are the lane L11 and the top T19. Their figures
+are given in the following table, from release 1.2's sign-off runs and
+flat timing ("Release 1.2", section 2), beside release 1.1.1's (L6 and
+E11). Slack and clock figures are in ps.
+
+============================================  ==============  ==============  =======
+Figure                                        Release 1.1.1   Release 1.2     Limit
+============================================  ==============  ==============  =======
+Power, whole block (workload run, TT)         80.76 mW        36.24 mW        42 mW
+Power, one lane (workload run, TT)            7.60 mW         2.73 mW         3.2 mW
+Setup, func, slow corner, top / lane          +138.7 / +75.1  +118.9 / +58.6  0
+Hold, fast corner, top / lane                 +9.1 / +8.4     +7.9 / +6.2     0
+Setup, func, slow corner, flat                +88.9           +86.8           +20
+Hold, func, fast corner, flat                 +9.2            +5.8            0
+clk_core insertion, latest sink (slow)        450.6           467.1           595
+clk_half and clk_qtr insertion (slow)         455.5           468.5           714
+Skew across the block (fast)                  44.4            43.0            100
+Skew within a lane (fast)                     14.1            15.0            80
+Core-to-divided offset                        -               17.9            40
+IR drop, lane, VDD / VSS                      0.10% / 0.10%   0.10% / 0.11%   1.0%
+IR drop, top, VDD / VSS                       1.82% / 1.05%   1.30% / 0.71%   2.0%
+Scan flops in the 35 chains                   56,808          56,840          -
+============================================  ==============  ==============  =======
+
+The block's IR drop on VDD is now 1.40% (top and lane added), which
+leaves 1.60% of the 3% to the chip.
+
 -------------
 12 Known gaps
 -------------
@@ -647,10 +677,11 @@ each view's tables is not compared. Nothing is open in the sign-off
 13 Releases
 -----------
 
-The releases differ only in the top's dump collector. Pins, pin order,
-outline, clocks, port budgets, registers and their addresses, the lane
-and the format of the hand-off files are the same in all three, so a chip
-that has taken one can take a later one as a drop-in replacement. The
+Releases 1.0 to 1.1.1 differ only in the top's dump collector, and
+release 1.2 in the clocking of both levels. Pins, pin order, outline,
+clocks, port budgets, registers and their addresses and the format of
+the hand-off files are the same in all four, so a chip that has taken
+one can take a later one as a drop-in replacement. The
 releases are given in the following table.
 
 =======  =====================================================================
@@ -661,10 +692,12 @@ Release  Change for the chip
          and ``STATUS`` bits 6 and 7 (interface specification, sections 5,
          9 and 10)
 1.1.1    correction of release 1.1's fill age, with no new register
+1.2      clock gates on idle register groups and SRAMs, new lane and top
+         layouts in the same floorplan, with no new register address
 =======  =====================================================================
 
-Release 1.2, in development, stops the clock of register groups and
-SRAMs that hold their value (specification, section 18). For the chip,
+Release 1.2 stops the clock of register groups and SRAMs that hold
+their value (specification, section 18). For the chip,
 it keeps the pins, pin order, outline, clocks, modes, port budgets,
 registers, their addresses and the function at the ports, cycle for
 cycle, so it too drops in for an earlier release. What changes is given

@@ -1853,6 +1853,62 @@ P2 less the same measures, with no saving from CG-L11). The
 requirements set no power or battery target, so these targets are the
 specification's own.
 
+18.9 Release 1.2 as built
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is built as sections 18.3 to 18.7 plan it, with the changes
+recorded in the design review (P1 to P11). Its lane is layout L11 and
+its top T19, laid out in release 1.1.1's floorplan with the same flow
+scripts, power grid and pins. The figures of its clean sign-off run
+("Release 1.2", section 2) are given in the following table against the
+plan and the limits.
+
+===================================  ======================  ======================  ===============
+Figure                               Plan                    Release 1.2             Limit
+===================================  ======================  ======================  ===============
+lane power, workload run (TT)        2.72 mW                 2.731 mW                3.2 mW
+block power, sign-off's counting     36.2 mW                 36.244 mW               42 mW
+insertion, clk_core (SS)             about 450 ps            467.1 ps                595 ps
+insertion, divided clocks (SS)       about 455 ps            468.5 ps                714 ps
+skew in a lane (FF)                  under 30 ps             15.0 ps                 80 ps
+skew across the block (FF)           as today (44.2 ps)      43.0 ps                 100 ps
+core-to-divided offset               within the skew         17.9 ps                 40 ps
+setup, func, SS, lane / top          --                      +58.6 / +118.9 ps       0 ps
+hold, FF, lane / top                 repaired by the flow    +6.2 / +7.9 ps          0 ps
+flat setup (SS) / hold (FF)          --                      +86.8 / +5.8 ps         +20 / 0 ps
+hold buffers on the 1,152            none, at most one a     none                    67 um2
+accumulator-to-shadow paths          path (67 um2)
+scan flops in the 35 chains          release 1.1.1's and     56,840 (56,808 and 32   full scan
+                                     the new capture delays  capture delay flops)
+lane cells at the floorplan          about 58.1%             58.3% (4,419 um2)       57.5 to 58.5%
+lane cells, routed                   about 60.4%             60.2%                   outline kept
+top's own cells, routed              about +10 um2           2,061.8 um2 (+127.0)    strip kept
+static IR drop, lane                 lower than 0.10%        0.10% VDD, 0.11% VSS    1.0%
+static IR drop, top                  about 1.8%              1.30% VDD, 0.71% VSS    2.0%
+===================================  ======================  ======================  ===============
+
+The top's cells grew by more than planned, because synthesis maps the
+whole top again: 9,115 cells against release 1.1.1's 8,828, of which the
+23 gates and their enable logic are a part and the rest is the mapping's
+drift. The block's power meets its target with 5.76 mW to spare and the
+lane's with 0.47 mW. Each gate's measured saving against its plan is
+given in "Power of release 1.2", section 3: the lane's gates save
+4,638 uW of the planned 4,745 uW and the top's 5,176 of 5,442 uW (run P3
+on L11 and T19), and only CG-T6 saves less than half of its plan, since
+its plan counts the pipeline's data nets too.
+
+Each changed unit was proven equal to release 1.1.1's by the equivalence
+tool (``make lp-equivalence-lane`` and ``make lp-equivalence-top``):
+every lane unit, CG-L11 included, and every top unit with the gates of
+CG-T1 and CG-T6 replaced by buffers. CG-T4 and the read stage of CG-T7
+are proven from a core reset. The CG-T1 and CG-T6 gates are judged at
+the ports by the bench and the clock gate cases, and CG-T6 and CG-T4
+also by the open-tool proofs of the top's record. The release run of the
+top, which counts the locked testbench alone, catches 25 of the 30 drawn
+mutants against the bar of 26 ("Cicely-TRK testbench and limits",
+section 11.7, lists the survivors), while with the clock gate cases the
+draw is 26 of 30 and 18 of 20.
+
 -------------
 19 References
 -------------
@@ -1876,4 +1932,9 @@ The documents cited are listed in the following table, by title and section.
 |                                          | group, runs P1 and P2)                       |
 +------------------------------------------+----------------------------------------------+
 | Bias receiver bytes at constant offsets  | 3 (the proof by equivalence)                 |
++------------------------------------------+----------------------------------------------+
+| Release 1.2                              | 2 (clean sign-off run), 3 (release runs)     |
++------------------------------------------+----------------------------------------------+
+| Power of release 1.2                     | 2 and 3 (power against the targets, saving   |
+|                                          | of each gate)                                |
 +------------------------------------------+----------------------------------------------+

@@ -1971,3 +1971,52 @@ At a release run the gate cases don't count, and the locked testbench's
 figures bind there. They stay above the 90% bar but below release
 1.1.1's, because of the hold arms above, which no run of that testbench
 can reach.
+
+11.7 Mutants of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant draw follows the RTL, so release 1.2 has a draw of its own at
+each level. With the clock gate cases beside the locked testbench, the
+top's draw catches 26 of 30 and 18 of 20 and the lane's 28 of 30 and 18
+of 20, which meets the bars. ``test_enable`` alone catches three of the
+top's mutants (3, 92 and 108), each a load condition that its gate
+makes redundant while ``scan_en`` is low, such as ``write_group``
+stuck at 1 in an accumulator's hold arm. The survivors are given in the
+following table.
+
+=======  =======  ==========================================================  ==================================================
+Level    Mutant   Change                                                      Reason
+=======  =======  ==========================================================  ==================================================
+top      1        beat count term inverted in a CG-T8 word gate's enable      the beat count is other than 0 with the link's
+                                                                              valid bit low only when a lane's word is cut,
+                                                                              which no port can do; the project's link fault
+                                                                              check, which cuts one, fails on it
+top      11       one bit of the bias engine's queue slot inverted            not analysed
+top      17       ``!table_done`` stuck at 1 in the ring node's table finish  not analysed
+top      21       a bit of a P-code generator's next count stuck at 1 after   long counter: the next count after a period end
+                  the period end                                              is reached only after 5.11 million chips
+top      96       the queue's second-slot arrival condition stuck at 1        not analysed; "Equivalence of the top's clock
+                                                                              gates, release 1.2", section 5, expected the
+                                                                              gate cases to catch it, and they don't here
+top      100      the top's status snapshot loads on every edge of its gate   CG-T3's gate passes other edges only at a core or
+                                                                              ring reset, when the ring reads no status
+lane     16       a status synchronizer's reset stuck at 0                    reset race whose edge the specification leaves
+                                                                              open, as in release 1.1.1
+lane     26       a bit of a satellite's output word stuck at 1 in the        not analysed
+                  engine's update pass
+lane     93       the discriminator load condition inverted                   not analysed
+lane     99       the value that the armed STOP takes at a boundary stuck at  not analysed
+                  0
+=======  =======  ==========================================================  ==================================================
+
+At a release run the clock gate cases don't count. The locked
+testbench then catches 25 of 30 and 18 of 20 of the top's draw, where
+mutant 3 (a bit of a satellite's active gains stuck at 0, which only
+``test_enable`` catches) survives too, and
+28 of 30 and 17 of 20 of the lane's, where mutant 92 (``boundary``
+stuck at 1 in a hold arm, caught by ``test_enable``) survives and 108 is
+set aside by the command's rule for scan mode. The top's first figure lies below the bar of 26
+of 30, which is a listed miss of release 1.2 ("Release 1.2", section
+3): the locked testbench can't be changed, and the mutants that
+only ``test_enable`` catches need ``scan_en`` high. The survivors marked
+"not analysed" were not worked in this release.

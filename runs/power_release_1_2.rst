@@ -23,7 +23,7 @@ Run   Release      Layouts      Activity
 ====  ===========  ===========  ======================================
 P1    1.1          L6, E10      whole workload run
 P2    1.1          L6, E10      from 48,082.977 ns to the end
-P3    1.2          L7, T16      whole workload run
+P3    1.2          L11, T19     whole workload run
 P4    1.2          L9, T17      from 48,082.977 ns to the end
 ====  ===========  ===========  ======================================
 
@@ -48,10 +48,14 @@ P2 and P4 take their activity from that edge on, as P2 of release 1.1
 did, and give the power of a lane that tracks two satellites on both
 bands.
 
-P3 and P4 read different development layouts of release 1.2
-(``lp_layout.rst``). P3 read L7 and T16 (the lane's DEF holds 61,330
-components), and P4 read L9 and T17 (60,607 components), whose DEF
-checksums are::
+P3 reads release 1.2's layouts L11 and T19, whose DEF checksums are
+``87701227...`` and ``e3142457...`` (``release_1_2.rst``). It was first
+made on the development layouts L7 and T16, and made again on L11 and
+T19 with the breakdown's names for the final lane (the operand gate in
+the channel control, the bias engine's read-stage gate, and the tap
+accumulators, which are matched bit by bit to release 1.1's bank
+accumulators). P4 read the development layouts L9 and T17 (60,607
+components), whose DEF checksums are::
 
     1c0f981bb06186b6094f3f52b350d20492cbd2c61c59943080e6d4d1d2b2ade6  build/lp/trk_lane/final.def
     4bba8eba17c3097da8b5577bc0997c5c8e1c9ff59c022fe08caac24ba52abb3f  build/lp/cicely_trk/final.def
@@ -76,27 +80,25 @@ stated 3.0 mW.
 ==============================  ======  ========  ======  ======  ======
 Figure                          Run P1  Estimate  Run P3  Target  Margin
 ==============================  ======  ========  ======  ======  ======
-lane (lane 0)                    7.668      2.72   2.726     3.2   0.474
-top's own cells                  3.138      1.75   1.875       -       -
+lane (lane 0)                    7.668      2.72   2.779     3.2   0.421
+top's own cells                  3.138      1.75   1.694       -       -
 SRAMs by their Liberty           4.806      0.71   0.702       -       -
 SRAMs as stated                 12.000     12.00  12.000       -       -
-block                           81.286      36.2  36.388    42.0   5.612
+block                           81.286      36.2  36.628    42.0   5.372
 ==============================  ======  ========  ======  ======  ======
 
-The lane draws 2.726 mW, within 0.01 mW of its estimate and 0.474 mW
-under its target. The block draws 36.39 mW against 42 mW, and 36.24 mW
-with each lane at its own activity (run P3's totals). The top's own
-cells are 0.125 mW above their estimate. CG-T3 has no gate in T16 (136 uW
-planned), whose top patch predates the setting that gives the top's
-status snapshot its gate, which T18 has, CG-T7 saves 81 uW less than planned and the top's shared tree
-98 uW less, while CG-T6 saves more than planned once its data nets are
-counted (sections 3 and 4).
+The lane draws 2.779 mW, 0.06 mW above its estimate and 0.421 mW under
+its target. The block draws 36.63 mW against 42 mW, and 36.48 mW with
+each lane at its own activity (run P3's totals). The top's own cells are
+0.056 mW under their estimate. CG-T7 saves 58 uW less than planned and
+the top's shared tree 76 uW less, while CG-T6 saves more than planned
+once its data nets are counted (sections 3 and 4).
 
-The targets are judged on the sign-off's power of release 1.2's layouts
-L11 and T19 (``lp_layout.rst``, section 5): 2.731 mW for the lane and
-36.244 mW for the block, 0.005 mW and 0.144 mW from run P3's totals on
-the development layouts L7 and T16. Both meet their targets, by
-0.469 mW and 5.756 mW.
+The targets are judged on the sign-off's power of L11 and T19
+(``lp_layout.rst``, section 5): 2.731 mW for the lane and 36.244 mW for
+the block, 0.048 mW and 0.384 mW under run P3's figures in the same
+counting. The sign-off's workload run spans 104,323 ns and P3's
+activity 103,763 ns. Both meet their targets, by 0.469 mW and 5.756 mW.
 
 3. Clock gates
 --------------
@@ -108,8 +110,8 @@ for CG-T1, and assigns it to its gate of the specification by the
 instance path of its wrapper. A gate cell that matches no pattern, or
 two, fails the table. Each register is matched with run P1's by its
 name without the suffix that synthesis gives for the flop's kind.
-Release 1.2's lane holds 39 register gates besides its two divider
-gates, and its top 21. The following table is generated from runs P1
+Release 1.2's lane holds 41 register gates besides its two divider
+gates, and its top 23. The following table is generated from runs P1
 and P3, in uW, lane 0's for the lane. The pins and leaf columns hold the
 sinks' clock pins and their share of the leaf clock nets, and the gates
 and buffers columns the gates and the clock buffers below them without
@@ -120,37 +122,36 @@ in run P3.
 ===============  =====  =====  ===  ======  ============  ============  ========  ==========  ======  ====  =========
 gate             gates  sinks  new  open %  P1 pins+leaf  P3 pins+leaf  P3 gates  P3 buffers  saving  plan  % of plan
 ===============  =====  =====  ===  ======  ============  ============  ========  ==========  ======  ====  =========
-CG-L1                4   1152    0     0.1         515.7           2.0       2.5         1.0   510.3   499        102
-CG-L2                8   1152    0     7.2         511.7         137.0       7.8        50.2   316.7   362         87
-CG-L3                2    556    0     0.1         872.6           0.7       1.4         0.4   870.1   866        100
-CG-L4                2    368    0     0.1         587.3           0.7       1.3         0.4   584.9   582        101
-CG-L5                1    232    0     1.7         358.1           6.2       0.8         2.0   349.2   350        100
-CG-L6                6    546    0     7.8         827.4          66.8       5.5        21.8   733.4   752         98
-CG-L7                4    262    0    11.8         397.1          47.0       3.9        11.1   335.1   326        103
-CG-L8                2    554    0     0.6         317.3           2.7       0.6         0.9   313.1   290        108
-CG-L9                1    353    0     1.1         285.3           3.1       0.4         0.6   281.1   283         99
-CG-L10               1    189    0     0.7         150.5           1.0       0.4         0.3   148.8   145        103
-CG-L11               8    440    0    56.8         686.6         400.7      24.4       141.1   120.4   290         42
-trk_lane, all       39   5804    0       -        5509.6         667.8      48.9       229.8  4563.1  4745         96
-CG-T1                4      4    0     6.1        4310.1         186.7       1.3         0.0  4122.1  4100        101
-CG-T2                1    138    0     0.1         224.2           0.3       0.4         0.1   223.4   223        100
-CG-T3                0      0    0       -           0.0           0.0       0.0         0.0     0.0   136          0
-CG-T4                1     72    0     4.4         121.1           5.2       3.0         1.0   111.9   113         99
+CG-L1                4   1152    0     0.1         515.7           2.0       2.9         0.5   510.3   499        102
+CG-L2                8   1152    0     7.2         511.7         136.2       8.5        27.1   340.0   362         94
+CG-L3                4    556    0     0.1         872.6           0.7       2.0         0.2   869.7   866        100
+CG-L4                2    368    0     0.1         587.3           0.7       1.3         0.2   585.1   582        101
+CG-L5                1    232    0     1.7         358.1           6.1       0.8         1.1   350.1   350        100
+CG-L6                6    546    0     7.8         827.4          66.9       5.2        15.2   740.0   752         98
+CG-L7                4    257    0    11.8         389.4          45.9       6.9         5.1   331.5   326        102
+CG-L8                2    554    0     0.6         317.3           2.7       1.0         0.4   313.2   290        108
+CG-L9                1    353    0     1.1         285.3           3.2       0.4         0.7   281.0   283         99
+CG-L10               1    189    0     0.7         150.5           1.0       0.4         0.2   148.9   145        103
+CG-L11               8    440    0    56.8         686.6         404.8      36.9        77.0   167.8   290         58
+trk_lane, all       41   5799    0       -        5501.9         670.2      66.3       127.6  4637.8  4745         98
+CG-T1                4      4    0     6.1        4310.1         186.7       1.8         0.0  4121.6  4100        101
+CG-T2                1    138    0     0.1         224.2           0.3       0.7         0.1   223.1   223        100
+CG-T3                1     81    0     1.7         140.3           2.2       0.8         0.5   136.9   136        101
+CG-T4                1     72    0     4.4         121.1           5.1       0.8         2.7   112.5   113        100
 CG-T5                0      0    0       -           0.0           0.0       0.0         0.0     0.0     0          -
-CG-T6                3     96    0    11.8         146.7          16.9       5.7         2.4   121.6   349         35
-CG-T7                4    326    0     0.7         261.8           1.9       2.0         0.2   257.8   339         76
-CG-T8                8    496    0     6.4         194.9          12.4       2.7         1.2   178.5   182         98
-cicely_trk, all     21   1132    0       -        5258.7         223.3      15.1         4.9  5015.4  5442         92
+CG-T6                3     96    0    11.8         146.7          16.8       2.8         3.4   123.7   349         35
+CG-T7                5    355    0     0.8         285.1           2.3       1.6         0.4   280.7   339         83
+CG-T8                8    496    0     6.4         194.9          12.5       2.5         2.6   177.2   182         97
+cicely_trk, all     23   1242    0       -        5422.3         225.9      11.0         9.8  5175.6  5442         95
 ===============  =====  =====  ===  ======  ============  ============  ========  ==========  ======  ====  =========
 
-The lane's gates save 4,563 uW against the 4,745 uW planned (96%), and
-the top's 5,015 uW against 5,442 uW (92%). Every planned gate but three
-saves at least three quarters of its plan. CG-L11, CG-T6 and CG-T3 save
-less than half (section 4). CG-T7 saves 76%, because its four gates
-clock 326 of the planned 423 flops and two of its groups stay on
-clk_half ("Equivalence of the top's clock gates, release 1.2", section
-1). CG-L2 saves 87%, since the 103 buffers below its eight gates draw
-50.2 uW. No sink of a gate is new in release 1.2.
+The lane's gates save 4,638 uW against the 4,745 uW planned (98%), and
+the top's 5,176 uW against 5,442 uW (95%). Every planned gate but one
+saves more than half of its plan. CG-T6 saves 35% (section 4). CG-L11
+saves 58%, because its gates and the buffers below them switch in more
+than half of the cycles, and CG-T7 83%, because its five gates clock 355
+of the planned 423 flops ("Equivalence of the top's clock gates, release
+1.2", section 1). No sink of a gate is new in release 1.2.
 
 The clock network of each level is split in the following table, also
 generated from runs P1 and P3, in uW. The first part is the sum of the
@@ -164,31 +165,33 @@ specification (section 18.4).
 ==========  ===========================  ======  ======  ======  ====
 level       part                         run P1  run P3  saving  plan
 ==========  ===========================  ======  ======  ======  ====
-trk_lane    gated sinks, gates, buffers  5509.6   946.5  4563.1  4745
-trk_lane    ungated sinks                 449.6   460.4   -10.7     -
-trk_lane    shared tree                   360.7   163.1   197.5   250
-trk_lane    other clock cells             367.3   184.1   183.2     -
-trk_lane    clock network                6687.2  1754.1  4933.1  4995
-cicely_trk  gated sinks, gates, buffers  5258.7   243.3  5015.4  5442
-cicely_trk  ungated sinks                 885.8   867.1    18.6     -
-cicely_trk  shared tree                   366.9   354.9    12.0   110
-cicely_trk  other clock cells             144.6   155.7   -11.0     -
-cicely_trk  clock network                6655.9  1621.0  5035.0  5552
+trk_lane    gated sinks, gates, buffers  5501.9   864.1  4637.8  4745
+trk_lane    ungated sinks                 457.3   472.9   -15.6     -
+trk_lane    shared tree                   360.7   177.7   183.0   250
+trk_lane    other clock cells             367.3   202.7   164.5     -
+trk_lane    clock network                6687.2  1717.5  4969.7  4995
+cicely_trk  gated sinks, gates, buffers  5422.3   246.7  5175.6  5442
+cicely_trk  ungated sinks                 722.1   707.1    15.0     -
+cicely_trk  shared tree                   366.9   332.5    34.4   110
+cicely_trk  other clock cells             144.6   168.4   -23.7     -
+cicely_trk  clock network                6655.9  1454.6  5201.3  5552
 ==========  ===========================  ======  ======  ======  ====
 
-The lane's whole clock network saves 4,933 uW against the 4,995 uW
-planned (99%). Its shared tree and other clock cells save 380.7 uW
+The lane's whole clock network saves 4,970 uW against the 4,995 uW
+planned (99%). Its shared tree and other clock cells save 347.5 uW
 together against the 250 uW planned for the smaller tree, in part
 because leaf buffers of release 1.1's tree now sit below the gates,
-where they count against the gates. The unit tables count the shared tree
-with its leaf nets, 993.2 uW of the lane in run P1 (the plan's 0.99 mW)
-and 239.6 uW in run P3. The top's network saves 5,035 uW against
-5,552 uW (91%), and its shared tree only 12.0 uW against 110 uW. Its
-clk_core tree has 71 buffers in run P3 against 46 in run P1 (clock
-domain tables of both runs), so it did not shrink as planned.
+where they count against the gates. The top's network saves 5,201 uW
+against 5,552 uW (94%), and its shared tree only 34.4 uW against
+110 uW, so the top's tree did not shrink as planned.
 
 4. Gates under half their plan
 ------------------------------
+
+Sections 4.1 to 4.3 were written on run P3 of the development layouts
+L7 and T16, where CG-L11 saved 42% of its plan and CG-T3 had no gate. On
+L11 and T19, CG-L11 saves 58%, CG-T3 101% and CG-T6 35% (123.7 uW), so
+CG-T6 alone stays under half, for the reason of section 4.2.
 
 4.1 CG-L11
 ~~~~~~~~~~
@@ -335,16 +338,11 @@ line.
 7. What was not measured
 ------------------------
 
-P3 and P4 read development layouts of release 1.2 (section 1), not
-the released L11 and T19, whose power is given by the sign-off alone
-(section 2). Run P1 was made again for L11 and T19's comparison and gave
-the same lane (7.668 mW), top's cells (3.138 mW) and SRAMs (4.806 mW) as
-above. Run P3 on L11 and T19 was started with the power breakdown's
-rule for the lane's renamed accumulator groups (``tap_acc``), but was
-stopped in its netlist run to leave the machine to the clean sign-off
-run, so each gate's saving on the released layouts is not measured.
-L11 differs from L7 in the operand gate's place (design review, P9),
-and T19 from T16 in CG-T3's gate (section 4.3), which T19 has. The gate table counts the gate cells, not their enable logic,
+P4 read the development layouts L9 and T17 (section 1), not the
+released L11 and T19. A P4 on L11 and T19 was started but had not ended
+when this record was written. Run P1 was made again for P3's comparison
+and gave the same lane (7.668 mW), top's cells (3.138 mW) and SRAMs
+(4.806 mW) as before. The gate table counts the gate cells, not their enable logic,
 which falls among the combinational cells, nor the hold buffers. An
 SRAM's clock pin is taken as the macro's whole internal power, which
 includes its data pins' internal energy (0.013 pJ a transition against
