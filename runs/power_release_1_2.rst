@@ -24,7 +24,7 @@ Run   Release      Layouts      Activity
 P1    1.1          L6, E10      whole workload run
 P2    1.1          L6, E10      from 48,082.977 ns to the end
 P3    1.2          L11, T19     whole workload run
-P4    1.2          L9, T17      from 48,082.977 ns to the end
+P4    1.2          L11, T19     from 48,082.977 ns to the end
 ====  ===========  ===========  ======================================
 
 The runs are made by the following calls, in the order of the table::
@@ -54,8 +54,8 @@ made on the development layouts L7 and T16, and made again on L11 and
 T19 with the breakdown's names for the final lane (the operand gate in
 the channel control, the bias engine's read-stage gate, and the tap
 accumulators, which are matched bit by bit to release 1.1's bank
-accumulators). P4 read the development layouts L9 and T17 (60,607
-components), whose DEF checksums are::
+accumulators). P4 was first made on the development layouts L9 and T17
+(60,607 components), whose DEF checksums are::
 
     1c0f981bb06186b6094f3f52b350d20492cbd2c61c59943080e6d4d1d2b2ade6  build/lp/trk_lane/final.def
     4bba8eba17c3097da8b5577bc0997c5c8e1c9ff59c022fe08caac24ba52abb3f  build/lp/cicely_trk/final.def
@@ -64,9 +64,11 @@ Both hold the same 6,819 registers and 41 gate cells in the lane and
 2,358 registers and 23 gate cells in the top. The lane's patch changed
 after P4's layouts were built, so ``make lp-source`` would have patched
 the source folder anew and the RTL run would have read other RTL than
-the layouts. P4 was therefore made by the call that ``make
+the layouts. That first P4 was therefore made by the call that ``make
 lp-power-tracking`` runs, with ``POWER_SOURCE`` set to a copy of the
-source folder from which the layouts were built.
+source folder from which the layouts were built. P3 and P4 on L11 and
+T19 were made by ``make lp-power`` and ``make lp-power-tracking`` as
+they stand.
 
 2. Lane and block against the targets
 -------------------------------------
@@ -264,25 +266,28 @@ in section 2.
 ==============================  ======  ========  ======
 Figure                          Run P2  Estimate  Run P4
 ==============================  ======  ========  ======
-lane (lane 0)                    8.844       3.8   3.390
-  clock network                  2.269         -   0.919
-  registers                      5.706         -   1.576
-  combinational                  0.869         -   0.895
-top's own cells                  3.175         -   1.841
+lane (lane 0)                    8.844       3.8   3.598
+  clock network                  2.269         -   1.007
+  registers                      5.706         -   1.626
+  combinational                  0.869         -   0.965
+top's own cells                  3.175         -   1.723
 SRAMs by their Liberty           4.802         -   0.736
-block                           90.725         -  41.699
+block                           90.725         -  43.243
 ==============================  ======  ========  ======
 
-The tracking lane draws 3.390 mW, 0.41 mW under the estimate. The
-estimate starts from release 1.1's record of run P2 (9.24 mW on the
-earlier testbench), while run P2 on this testbench gives 8.844 mW, which
-accounts for most of the difference. Release 1.2 lowers the tracking
-lane by 5.454 mW, more than the lane over the whole run (4.942 mW),
-because release 1.1's bank and satellite gates were open with every
-running channel. The gates of runs P2 and P4 are given in the following
-table, generated in the same terms as in section 3 by ``make
-lp-power-gates LP_GATES_BEFORE=$PWD/build/power_p2
-LP_GATES_AFTER=$PWD/build/power_lp_p4``.
+Run P4 reads L11 and T19. The tracking lane draws 3.598 mW, 0.20 mW
+under the estimate. The estimate starts from release 1.1's record of run
+P2 (9.24 mW on the earlier testbench), while run P2 on this testbench
+gives 8.844 mW. Release 1.2 lowers the tracking lane by 5.246 mW, more
+than the lane over the whole run (4.889 mW), because release 1.1's bank
+and satellite gates were open with every running channel. A block in
+which every lane tracked so would draw 43.24 mW, above the 42 mW that
+the target sets for the workload run. The gates of runs P2 and P4 are
+given in the following table. It was generated in the same terms as in
+section 3 by ``make lp-power-gates LP_GATES_BEFORE=$PWD/build/power_p2
+LP_GATES_AFTER=$PWD/build/power_lp_p4`` on the earlier P4 of the
+development layouts L9 and T17 (3.390 mW), and was not made again on
+L11 and T19, because run P2's folder was not rebuilt.
 
 ===============  =====  =====  ===  ======  ============  ============  ========  ==========  ======  ====  =========
 gate             gates  sinks  new  open %  P2 pins+leaf  P4 pins+leaf  P4 gates  P4 buffers  saving  plan  % of plan
@@ -338,9 +343,8 @@ line.
 7. What was not measured
 ------------------------
 
-P4 read the development layouts L9 and T17 (section 1), not the
-released L11 and T19. A P4 on L11 and T19 was started but had not ended
-when this record was written. Run P1 was made again for P3's comparison
+The gate table of the tracking span (section 5) is that of the
+development layouts L9 and T17. Run P1 was made again for P3's comparison
 and gave the same lane (7.668 mW), top's cells (3.138 mW) and SRAMs
 (4.806 mW) as before. The gate table counts the gate cells, not their enable logic,
 which falls among the combinational cells, nor the hold buffers. An
