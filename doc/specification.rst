@@ -1895,7 +1895,9 @@ lane's with 0.47 mW. Each gate's measured saving against its plan is
 given in "Power of release 1.2", section 3: the lane's gates save
 4,638 uW of the planned 4,745 uW and the top's 5,176 of 5,442 uW (run P3
 on L11 and T19), and only CG-T6 saves less than half of its plan, since
-its plan counts the pipeline's data nets too.
+its plan counts the pipeline's data nets too. A lane that tracks on all
+four band-channels draws 3.598 mW (run P4 on L11 and T19), against the
+3.8 mW expected in section 18.8.
 
 Each changed unit was proven equal to release 1.1.1's by the equivalence
 tool (``make lp-equivalence-lane`` and ``make lp-equivalence-top``):
