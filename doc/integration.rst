@@ -641,10 +641,10 @@ Power, one lane (workload run, TT)            7.60 mW         2.73 mW         3.
 Setup, func, slow corner, top / lane          +138.7 / +75.1  +118.9 / +58.6  0
 Hold, fast corner, top / lane                 +9.1 / +8.4     +7.9 / +6.2     0
 Setup, func, slow corner, flat                +88.9           +86.8           +20
-Hold, func, fast corner, flat                 +9.2            +5.8            0
-clk_core insertion, latest sink (slow)        450.6           467.1           595
-clk_half and clk_qtr insertion (slow)         455.5           468.5           714
-Skew across the block (fast)                  44.4            43.0            100
+Hold, func, fast corner, flat                 +9.2            -2.3 (missed)   0
+clk_core insertion, latest sink (slow)        450.6           483.0           595
+clk_half and clk_qtr insertion (slow)         455.5           480.7           714
+Skew across the block (fast)                  44.4            52.2            100
 Skew within a lane (fast)                     14.1            15.0            80
 Core-to-divided offset                        -               17.9            40
 IR drop, lane, VDD / VSS                      0.10% / 0.10%   0.10% / 0.11%   1.0%
@@ -653,7 +653,9 @@ Scan flops in the 35 chains                   56,808          56,840          -
 ============================================  ==============  ==============  =======
 
 The block's IR drop on VDD is now 1.40% (top and lane added), which
-leaves 1.60% of the 3% to the chip.
+leaves 1.60% of the 3% to the chip. The flat hold miss at the
+``dump_tready`` pin is open, so release 1.2 is not yet signed off, and
+a chip should take release 1.1.1's hand-off until it is.
 
 -------------
 12 Known gaps

@@ -1868,14 +1868,14 @@ Figure                               Plan                    Release 1.2        
 ===================================  ======================  ======================  ===============
 lane power, workload run (TT)        2.72 mW                 2.731 mW                3.2 mW
 block power, sign-off's counting     36.2 mW                 36.244 mW               42 mW
-insertion, clk_core (SS)             about 450 ps            467.1 ps                595 ps
-insertion, divided clocks (SS)       about 455 ps            468.5 ps                714 ps
+insertion, clk_core (SS)             about 450 ps            483.0 ps                595 ps
+insertion, divided clocks (SS)       about 455 ps            480.7 ps                714 ps
 skew in a lane (FF)                  under 30 ps             15.0 ps                 80 ps
-skew across the block (FF)           as today (44.2 ps)      43.0 ps                 100 ps
+skew across the block (FF)           as today (44.2 ps)      52.2 ps                 100 ps
 core-to-divided offset               within the skew         17.9 ps                 40 ps
 setup, func, SS, lane / top          --                      +58.6 / +118.9 ps       0 ps
 hold, FF, lane / top                 repaired by the flow    +6.2 / +7.9 ps          0 ps
-flat setup (SS) / hold (FF)          --                      +86.8 / +5.8 ps         +20 / 0 ps
+flat setup (SS) / hold (FF)          --                      +86.8 / -2.3 ps         +20 / 0 ps
 hold buffers on the 1,152            none, at most one a     none                    67 um2
 accumulator-to-shadow paths          path (67 um2)
 scan flops in the 35 chains          release 1.1.1's and     56,840 (56,808 and 32   full scan
@@ -1887,6 +1887,11 @@ static IR drop, lane                 lower than 0.10%        0.10% VDD, 0.11% VS
 static IR drop, top                  about 1.8%              1.30% VDD, 0.71% VSS    2.0%
 ===================================  ======================  ======================  ===============
 
+The flat hold at the fast corner misses its bar by 2.3 ps on the path
+from ``dump_tready`` to the dump buffer's ``oldest_buffer`` register,
+whose input delay counts from the mean ``clk_qtr`` arrival of all the
+block's sinks, the lanes' earlier ones included. Release 1.2 is not
+signed off until that path gets a hold delay ("Release 1.2", section 2).
 The top's cells grew by more than planned, because synthesis maps the
 whole top again: 9,115 cells against release 1.1.1's 8,828, of which the
 23 gates and their enable logic are a part and the rest is the mapping's

@@ -202,9 +202,11 @@ IR drop, VDD / VSS                  1.82% / 1.05%   1.30% / 0.71%
 
 The block's power goal of 42 mW is met with 5.76 mW to spare. Flat
 timing gave +88.9 ps and +9.2 ps on E11, and the flat timing of T19 with the lanes' netlists and wires (``make
-flat-timing``) gave a worst setup slack of +86.8 ps at the slow corner
-and a worst hold slack of +5.8 ps at the fast corner in the functional
-mode. Its clock table gives the latest clk_core sink at 467.1 ps (slow
+flat-timing``), on the top's flow extraction, gave a worst setup slack
+of +86.8 ps at the slow corner and a worst hold slack of +5.8 ps at the
+fast corner in the functional mode. On the sign-off's extraction, in the
+clean run, the hold slack was -2.3 ps ("Release 1.2", section 2). The
+development clock table gave the latest clk_core sink at 467.1 ps (slow
 corner, limit 595 ps), the latest divided sink at 468.5 ps (limit
 714 ps), 15.1 ps of skew within a lane (limit 80 ps), 43.0 ps across
 the block (fast corner, limit 100 ps) and a core-to-divided offset of
