@@ -121,7 +121,9 @@ The block has two reset domains. ``rst_core_n`` covers the ``clk_core``,
 and the configuration registers. Both pins are asynchronous and each passes
 a two-flop synchronizer in the top. Every flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one, so ``clk_core`` and
-``clk_ring`` must run while their resets are asserted.
+``clk_ring`` must run while their resets are asserted. Each reset pin must
+stay low for at least one period of its clock (``clk_core`` for
+``rst_core_n``, ``clk_ring`` for ``rst_ring_n``).
 
 3.1 Core reset
 ~~~~~~~~~~~~~~
@@ -170,11 +172,14 @@ the core reset are ignored and not counted.
 The ring reset returns the ring nodes, the configuration registers,
 ``TEMP_BIN`` and the table registers to their reset values, and holds
 ``ring_out_valid`` at 0. It does not hold the core domain, but it arms a
-stop on both satellites of each lane, which acts at the next epoch
-boundary. Start
-commands must therefore be written after the first boundary that follows a
-ring reset. The outcomes of each reset are given in full in the Cicely-TRK
-interface specification, section 10.4.
+stop on both satellites of each lane, which acts at the next epoch boundary.
+Start commands must therefore be written after the first boundary that
+follows a ring reset. Seen at the pins, ``ring_out_valid`` is 0 from the
+fifth ``clk_ring`` edge after ``rst_ring_n`` falls, and a packet whose first
+byte is taken at the fourth ``clk_ring`` edge after ``rst_ring_n`` rises, or
+later, with ``ring_in_valid`` low at the third, is served; a burst that runs
+across the third edge is dropped whole. The outcomes of each reset are given
+in full in the Cicely-TRK interface specification, section 10.4.
 
 ------------------------------
 4 Epoch strobe and dump stream
@@ -217,8 +222,8 @@ stopped its samples.
 ``clk_qtr`` edge, and ``dump_tready`` is sampled at those edges. A consumer
 on ``clk_core`` therefore takes a word and changes ``dump_tready`` only at
 core edges at which ``div_phase`` becomes 3. One packet holds the 192
-words of one epoch, with ``dump_tlast`` on the last and one idle cycle
-between packets. A gap in the epoch tags shows an epoch lost for want of a
+words of one epoch, with ``dump_tlast`` on the last and at least three
+idle cycles between packets. A gap in the epoch tags shows an epoch lost for want of a
 buffer, and a packet cut short and followed by tag 0 shows a core reset.
 The packet format is given in the Cicely-TRK interface specification,
 section 5.

@@ -271,10 +271,12 @@ Bits   Field
 =====  =====================================
 
 ``dump_tlast`` is high on word ``PACKET_WORDS`` - 1 only. ``dump_tvalid``
-stays low until a buffer has been filled since reset, and it rises two
-``clk_qtr`` cycles after the buffer's full flag. While ``dump_tvalid`` is
-high and ``dump_tready`` low, ``dump_tdata`` and ``dump_tlast`` hold. One
-idle cycle separates two packets. Packets leave in the order of their
+stays low until a buffer has been filled since reset. The first
+``dump_tvalid`` of a packet rises three ``clk_qtr`` cycles after the
+buffer's full flag, or three cycles after the last handshake of the packet
+before it if that is later, so at least three idle cycles separate two
+packets. While ``dump_tvalid`` is high and ``dump_tready`` low,
+``dump_tdata`` and ``dump_tlast`` hold. Packets leave in the order of their
 epochs. A gap in the tags shows an epoch dropped for want of a buffer, and a
 packet that ends before word ``PACKET_WORDS`` - 1, followed by tag 0, shows
 a core reset.
@@ -428,9 +430,16 @@ read of a write-only register (``CTRL``, ``TBL_CMD``) returns 0 with status
 reached through ring-domain copies. Status values reach the ring domain by a
 snapshot handshake that refreshes them every six ``clk_ring`` cycles (60
 ns), with all bits of one register from the same core cycle. Commands and
-table accesses are posted by a four-phase handshake. A ``CTRL`` write
-reaches the lane's core domain 2 to 4 core cycles after the ring edge at
-which the lane takes the status byte (specification section 6.1).
+table accesses are posted by a four-phase handshake. A command or table
+access is pending for at most six ``clk_ring`` cycles after the ring edge at
+which its node takes the status byte, and a table access posted during the
+accumulator clear sweep until the sweep has ended. A status copy is at most
+nine ``clk_ring`` cycles old when a read takes it. A node answers as in a
+core reset from at most four ``clk_ring`` cycles after ``rst_core_n`` falls
+until at most four ``clk_ring`` cycles after the logic leaves reset
+(specification section 12.1). A ``CTRL`` write reaches the lane's core
+domain 2 to 4 core cycles after the ring edge at which the lane takes the
+status byte (specification section 6.1).
 
 7.3 Busy status
 ~~~~~~~~~~~~~~~
@@ -592,8 +601,9 @@ address answers status 03.
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
 | 0x12     | TBL_WDATA_HI   | RW      | ring        | 0x0         | [31:0] write word bits 63:32        |
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
-| 0x13     | TBL_CMD        | W       | half        | -           | 1 read or 2 write, each starting    |
-|          |                |         |             |             | one access, reads 0                 |
+| 0x13     | TBL_CMD        | W       | half        | -           | [31:0] 1 read or 2 write, each      |
+|          |                |         |             |             | starting one access; any other      |
+|          |                |         |             |             | value starts nothing; reads 0       |
 +----------+----------------+---------+-------------+-------------+-------------------------------------+
 | 0x14     | TBL_RDATA_LO   | R       | half        | 0x0         | [31:0] word of the last completed   |
 |          |                |         |             |             | read, bits 31:0                     |
@@ -715,6 +725,11 @@ table.
 | An epoch is accepted while one   | The empty buffer is filled. Fill and drain run         |
 | buffer is being drained and the  | together.                                              |
 | other is empty.                  |                                                        |
++----------------------------------+--------------------------------------------------------+
+| An epoch strobe is captured at   | The emptied buffer is filled. A strobe captured one    |
+| the clk_qtr edge of the last     | edge earlier finds no empty buffer, and OVERRUN        |
+| handshake of a packet, while the | increments.                                            |
+| other buffer is full.            |                                                        |
 +----------------------------------+--------------------------------------------------------+
 | A lane does not report.          | The fill closes FILL_TIMEOUT cycles after the          |
 |                                  | delivery. The lane's words are marked missing in the   |
@@ -843,7 +858,9 @@ the specification, section 6.2.
 10.4 Resets
 ~~~~~~~~~~~
 
-The outcomes around resets are given in the following table.
+Each reset pin must stay low for at least one period of its clock
+(``clk_core`` for ``rst_core_n``, ``clk_ring`` for ``rst_ring_n``). The
+outcomes around resets are given in the following table.
 
 +----------------------------------+--------------------------------------------------------+
 | Case                             | Outcome                                                |
@@ -857,8 +874,8 @@ The outcomes around resets are given in the following table.
 |                                  | delivered after it. A command accepted more than about |
 |                                  | four core cycles before the reset starts reaches the   |
 |                                  | core before it, and the reset then clears it. One that |
-|                                  | is accepted just before the ring node sees the reset   |
-|                                  | may be dropped.                                        |
+|                                  | is accepted within four ``clk_ring`` cycles after      |
+|                                  | ``rst_core_n`` falls may be dropped.                   |
 +----------------------------------+--------------------------------------------------------+
 | A ring reset while a command is  | The command is dropped, or armed if the core had       |
 | pending.                         | already taken it. In both cases the stop that the ring |
@@ -893,8 +910,9 @@ The outcomes around resets are given in the following table.
 | A core reset during a report or  | Both ends of every link are reset together, and the    |
 | bias frame.                      | frame is abandoned. The biases return to 0.            |
 +----------------------------------+--------------------------------------------------------+
-| A ring reset in the middle of a  | Bytes in the ring are lost and ring_out_valid is 0. A  |
-| ring packet.                     | burst that is still running when the reset ends is     |
+| A ring reset in the middle of a  | Bytes in the ring are lost, and ring_out_valid is 0    |
+| ring packet.                     | from the fifth clk_ring edge after rst_ring_n falls. A |
+|                                  | burst that is still running when the reset ends is     |
 |                                  | dropped whole and leaves no bytes on the ring.         |
 +----------------------------------+--------------------------------------------------------+
 | An access in the first cycle     | Core reset: a sample strobe or epoch strobe captured   |
@@ -902,7 +920,11 @@ The outcomes around resets are given in the following table.
 |                                  | section 12.1). Ring reset: a packet whose first byte   |
 |                                  | reaches a node in its first cycle out of reset is      |
 |                                  | served, provided that the node's input was idle in its |
-|                                  | last reset cycle.                                      |
+|                                  | last reset cycle. Seen at the pins, a packet whose     |
+|                                  | first byte is taken at the fourth clk_ring edge after  |
+|                                  | rst_ring_n rises, or later, with ring_in_valid low at  |
+|                                  | the third, is served; a burst that runs across the     |
+|                                  | third edge is dropped whole.                           |
 +----------------------------------+--------------------------------------------------------+
 
 10.5 Other cases

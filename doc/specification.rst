@@ -724,10 +724,12 @@ on.
 ~~~~~~~~~~
 
 The stream drains the full buffers in the order in which they were filled,
-one packet per buffer. The first ``dump_tvalid`` of a packet follows the
-full flag by two ``clk_qtr`` cycles. A packet carries one word per
-``clk_qtr`` cycle while ``dump_tready`` is high, one idle cycle separates
-two packets, and the buffer becomes empty at the handshake of its last word.
+one packet per buffer. The first ``dump_tvalid`` of a packet rises three
+``clk_qtr`` cycles after the buffer's full flag, or three cycles after the
+last handshake of the packet before it if that is later, so at least three
+idle cycles separate two packets. A packet carries one word per
+``clk_qtr`` cycle while ``dump_tready`` is high, and the buffer becomes
+empty at the handshake of its last word.
 The packet format is given in the Cicely-TRK interface specification,
 section 5. With ``dump_tready`` held high a packet takes ``PACKET_WORDS`` =
 192 ``clk_qtr`` cycles (0.72 us), so the two buffers absorb a stall of about
@@ -764,19 +766,20 @@ that never reported, or an accepted epoch that no sample strobe followed,
 held the fill open until a core reset. From release 1.1 a fill also closes
 when the time in the top register ``FILL_TIMEOUT`` has passed.
 
-The collector keeps a fill age on ``clk_qtr``. In what follows the age at
-an edge is the value held before that edge. The edge that accepts the epoch
-(A) sets the age to 1, and so does the delivery edge (D), the first
-``clk_qtr`` edge at which the collector sees that the tagged sample has
-left the west register. At every other edge the age counts up by one, and
-it holds at 65,535. The fill closes by timeout at the first edge at which
-it is still open, not every lane has sent its 4 x ``TAPS`` + 2 words, and
-the age is at least ``FILL_TIMEOUT``. Without a pause the fill therefore
-closes at edge D + ``FILL_TIMEOUT`` at the latest. The limit is compared at
-every edge, so a new value acts on the fill that is running. At an edge at
-which a delivery or a new limit arrives, the age before the edge and the
-old limit decide, so a delivery on the timeout edge does not save the
-fill.
+The collector keeps a fill age on ``clk_qtr``. In what follows the age at an
+edge is the value held before that edge. The edge that accepts the epoch (A)
+sets the age to 1, and so does the delivery edge (D), the first ``clk_qtr``
+edge at least two core edges after the core edge at which the west input
+register captures the tagged sample. At every other edge the age counts up
+by one, and it holds at 65,535. The fill closes by timeout at the first edge
+at which it is still open, not every lane has sent its 4 x ``TAPS`` + 2
+words, and the age is at least ``FILL_TIMEOUT``. The fill is open from edge
+A + 1, so it closes by timeout at A + 2 at the earliest. Without a pause the
+fill therefore closes at edge D + ``FILL_TIMEOUT`` at the latest. The limit
+is compared at every edge, so a new value acts on the fill that is running.
+At an edge at which a delivery or a new limit arrives, the age before the
+edge and the old limit decide, so a delivery on the timeout edge does not
+save the fill.
 
 The word counts of the lanes stop at the edge at which the fill closes,
 and a word counted at that edge is written. When a fill with a buffer
@@ -802,7 +805,8 @@ until all of the following hold:
 1. the fill has closed and its completion has ended,
 2. the epoch has been delivered, and
 3. the report window of ``REPORT_WINDOW_QTR`` = 8 x ``SLOT_QTR`` + 64 =
-   928 cycles after the delivery has passed.
+   928 cycles after the delivery has passed, so a strobe captured at edge
+   D + 928 or later is not held off by it.
 
 Words that reach the collector after the fill has closed are late. Late
 dump words are not written, and late satellite words are served by the bias
