@@ -428,14 +428,33 @@ lp-top: lp-lane
 
 lp-layouts: lp-top
 
-# Each unit that release 1.2 changes is proven equal to release 1.1.1's
+# Each unit that release 1.2 changes is proven equal to release 1.1.1's.
+# Release 1.2 also holds the top's ring return register in reset for
+# the ring edge at which the lanes enter and leave their ring reset
+# (lp/03_ring_return_reset_rtl.patch), so the top's units are proven
+# against release 1.1.1 with that one patch applied, which the short
+# ring reset case of tests/ring_reset judges at the ports.
 LP_BASE_SOURCE     := $(ECO2_SOURCE)
+LP_RING_PATCH      := lp/03_ring_return_reset_rtl.patch
+LP_TOP_BASE_SOURCE := $(LP_BUILD)/base_source
+LP_TOP_BASE_PATCHES := $(ECO2_PATCHES) $(LP_RING_PATCH)
+
+.PHONY: lp-top-base-source lp-top-base-digest
+lp-top-base-source: $(LP_TOP_BASE_SOURCE)/patched
+
+$(LP_TOP_BASE_SOURCE).sha256: lp-top-base-digest ;
+
+lp-top-base-digest:
+	$(call source_digest,$(LP_TOP_BASE_SOURCE),$(LP_TOP_BASE_PATCHES))
+
+$(LP_TOP_BASE_SOURCE)/patched: $(LP_TOP_BASE_SOURCE).sha256
+	$(call patched_source,$(LP_TOP_BASE_SOURCE),$(LP_TOP_BASE_PATCHES))
 
 -include tools/lp_equivalence.mk
 -include tools/lp_equivalence_top.mk
 
 # Release 1.2's own project checks, beside those of every release
-LP_CHECK_NAMES     := gating-cases lp-equivalence-lane lp-equivalence-top
+LP_CHECK_NAMES     := gating-cases ring-reset-case lp-equivalence-lane lp-equivalence-top
 
 # Release 1.2's power breakdown (runs P3 and P4), on its layouts as make
 # leaves them and on its sign-off runs
@@ -837,7 +856,7 @@ BASE_CHECKS         = CHECK_NAMES='$(filter-out link-fault collector-unit timeou
 
 .PHONY: lp-checks eco-checks eco2-checks signoff-1.0 signoff-1.1 signoff-1.1.1
 
-lp-checks: lp-source eco2-source
+lp-checks: lp-source eco2-source lp-top-base-source
 	$(MAKE) --no-print-directory checks $(LP_CHECKS)
 
 eco2-checks: eco2-source

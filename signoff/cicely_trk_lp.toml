@@ -57,3 +57,23 @@ plusargs  = ["+case=stop_one", "+case=bias_frames", "+case=all_lanes", "+case=ta
              "+case=first_report", "+case=epoch_phases", "+case=restart_doppler",
              "+case=test_enable"]
 timescale = "1ns/1ps"
+
+# ======================================================================
+# Short ring reset case
+# ======================================================================
+# A ring reset of one to three clk_ring cycles while an answer passes
+# lane 3 and the top's return path, beside the bench in the mutant and
+# coverage checks.
+
+[[extra_bench]]
+top       = "cicely_trk_ring_reset_tb"
+files     = ["build/lp/source/model/trk_model_pkg.sv",
+             "build/lp/source/tb/trk_bench_pkg.sv",
+             "build/lp/source/tb/trk_bench_if.sv",
+             "build/lp/source/tb/ring_host.sv",
+             "build/lp/source/tb/stream_monitor.sv",
+             "build/lp/source/tb/trk_bench_tests.sv",
+             "tests/ring_reset/ring_reset_tests.sv",
+             "tests/ring_reset/cicely_trk_ring_reset_tb.sv"]
+plusargs  = ["+case=ring_reset_pulse"]
+timescale = "1ns/1ps"
