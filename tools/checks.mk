@@ -481,28 +481,31 @@ GATING_BENCH       := model/trk_model_pkg.sv tb/trk_bench_pkg.sv tb/trk_bench_if
 GATING_TESTS       := tests/gating/gating_tests.sv tests/gating/cicely_trk_gating_tb.sv
 GATING_NETLIST     ?= 1
 
-# $(call gating_run,name,design files,cases) runs every case, also after
-# one has failed
-define gating_run
-	mkdir -p $(GATING_DIR)/$(1); \
+# $(call directed_run,folder,name,design files,cases,testbench top,test
+# files) runs every case, also after one has failed
+define directed_run
+	mkdir -p $(1)/$(2); \
 	{ cat $(MODELS_DIR)/models.f; echo $(GATING_SOURCE)/tb/models/fakeram_256x64.sv; \
-	  for file in $(2); do echo $$file; done; \
+	  for file in $(3); do echo $$file; done; \
 	  for file in $(GATING_BENCH); do echo $(GATING_SOURCE)/$$file; done; \
-	  for file in $(GATING_TESTS); do echo $(CURDIR)/$$file; done; } > $(GATING_DIR)/$(1)/files.f; \
+	  for file in $(6); do echo $(CURDIR)/$$file; done; } > $(1)/$(2)/files.f; \
 	failed=0; \
-	for name in $(3); do \
-	  ( cd $(GATING_DIR)/$(1) && $(SIMULATOR) sim -f files.f --top cicely_trk_gating_tb -nospecify \
+	for name in $(4); do \
+	  ( cd $(1)/$(2) && $(SIMULATOR) sim -f files.f --top $(5) -nospecify \
 	      --threads $(NUM_CORES) --seed 1 +case=$$name > $$name.log 2>&1 ) || true; \
-	  log=$(GATING_DIR)/$(1)/$$name.log; \
+	  log=$(1)/$(2)/$$name.log; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "PASS  $(1) $$name"; \
+	    echo "PASS  $(2) $$name"; \
 	  else \
-	    echo "FAIL  $(1) $$name: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log || tail -1 $$log)"; \
+	    echo "FAIL  $(2) $$name: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log || tail -1 $$log)"; \
 	    failed=1; \
 	  fi; \
 	done; \
 	test $$failed -eq 0
 endef
+
+# $(call gating_run,name,design files,cases)
+gating_run = $(call directed_run,$(GATING_DIR),$(1),$(2),$(3),cicely_trk_gating_tb,$(GATING_TESTS))
 
 .PHONY: gating-cases
 
@@ -514,4 +517,33 @@ gating-cases: $(if $(filter 1,$(GATING_NETLIST)),views) sim-models $(GATING_SOUR
 	( $(call gating_run,rtl,$(addprefix $(GATING_DIR)/source/,$(FOUR_STATE_RTL)),$(GATING_CASES) $(GATING_RTL_CASES)) ) || status=1; \
 	$(if $(filter 1,$(GATING_NETLIST)),( $(call gating_run,netlist,$(GATING_DIR)/source/rtl/common/trk_pkg.sv \
 	    $(VIEWS_DIR)/trk_lane/netlist.v $(VIEWS_DIR)/cicely_trk/netlist.v,$(GATING_CASES)) ) || status=1;) \
+	exit $$status
+
+# ======================================================================
+# Short ring reset case
+# ======================================================================
+# Release 1.2's directed case of a ring reset of one to three clk_ring
+# cycles while an answer passes lane 3 and the top's return path, on
+# the RTL and on the final netlists. Where RING_RESET_PATCH names a
+# patch of tests/cases, the RTL run reads a copy of the RTL with it
+# applied and must fail.
+
+RING_RESET_DIR     := $(CHECKS_DIR)/ring_reset
+RING_RESET_PATCH   ?=
+RING_RESET_TESTS   := tests/ring_reset/ring_reset_tests.sv tests/ring_reset/cicely_trk_ring_reset_tb.sv
+RING_RESET_NETLIST ?= 1
+
+# $(call ring_reset_run,name,design files)
+ring_reset_run = $(call directed_run,$(RING_RESET_DIR),$(1),$(2),ring_reset_pulse,cicely_trk_ring_reset_tb,$(RING_RESET_TESTS))
+
+.PHONY: ring-reset-case
+
+ring-reset-case: $(if $(filter 1,$(RING_RESET_NETLIST)),views) sim-models $(GATING_SOURCE)/patched
+	rm -rf $(RING_RESET_DIR) && mkdir -p $(RING_RESET_DIR)/source
+	cp -r $(GATING_SOURCE)/rtl $(RING_RESET_DIR)/source/
+	$(if $(RING_RESET_PATCH),patch -s -d $(RING_RESET_DIR)/source -p1 < $(RING_RESET_PATCH))
+	@status=0; \
+	( $(call ring_reset_run,rtl,$(addprefix $(RING_RESET_DIR)/source/,$(FOUR_STATE_RTL))) ) || status=1; \
+	$(if $(filter 1,$(RING_RESET_NETLIST)),( $(call ring_reset_run,netlist,$(RING_RESET_DIR)/source/rtl/common/trk_pkg.sv \
+	    $(VIEWS_DIR)/trk_lane/netlist.v $(VIEWS_DIR)/cicely_trk/netlist.v) ) || status=1;) \
 	exit $$status

@@ -5,7 +5,8 @@
 
 # The top's units prove against release 1.1.1's RTL directly, in
 # seconds, so unlike the lane's jobs these need no netlist of release
-# 1.1.1 in between.
+# 1.1.1 in between. Their reference is release 1.1.1's tree with the
+# ring return path's repair applied (LP_TOP_BASE_SOURCE).
 
 LP_TOP_EQUIVALENCE_DIR  = $(LP_EQUIVALENCE_DIR)/top
 LP_TOP_BAD_INPUT       ?= tests/cases/lp_top_enable_missing_term.patch
@@ -173,7 +174,7 @@ lp-equivalence-top:
 	test -z "$$failed" || { echo "lp equivalence top: failed:$$failed"; exit 1; }
 
 $(LP_TOP_UNITS:%=lp-equivalence-top-%): lp-equivalence-top-%:
-	$(call lp_top_prove,$*,$(LP_SOURCE),$(LP_TOP_EQUIVALENCE_DIR)/$*,$(LP_BASE_SOURCE),$(LP_TOP_OPEN_$*),$(call lp_setting,TOP_START,$*,any),$*)
+	$(call lp_top_prove,$*,$(LP_SOURCE),$(LP_TOP_EQUIVALENCE_DIR)/$*,$(LP_TOP_BASE_SOURCE),$(LP_TOP_OPEN_$*),$(call lp_setting,TOP_START,$*,any),$*)
 
 $(LP_TOP_OWN_UNITS:%=lp-equivalence-top-own-%): lp-equivalence-top-own-%:
 	$(call lp_top_prove,$*,$(LP_SOURCE),$(LP_TOP_EQUIVALENCE_DIR)/own_$*,$(LP_SOURCE),,any,$* (own RTL))
@@ -192,4 +193,4 @@ lp-equivalence-top-bad:
 	  || { echo "bad input: $(LP_TOP_BAD_UNIT) did not fail with a difference"; exit 1; }
 
 lp-equivalence-top-bad-run:
-	$(call lp_top_prove,$(LP_TOP_BAD_UNIT),$(LP_TOP_BAD_DIR)/source,$(LP_TOP_BAD_DIR)/$(LP_TOP_BAD_UNIT),$(LP_BASE_SOURCE),$(LP_TOP_OPEN_$(LP_TOP_BAD_UNIT)),$(call lp_setting,TOP_START,$(LP_TOP_BAD_UNIT),any),$(LP_TOP_BAD_UNIT) (bad input))
+	$(call lp_top_prove,$(LP_TOP_BAD_UNIT),$(LP_TOP_BAD_DIR)/source,$(LP_TOP_BAD_DIR)/$(LP_TOP_BAD_UNIT),$(LP_TOP_BASE_SOURCE),$(LP_TOP_OPEN_$(LP_TOP_BAD_UNIT)),$(call lp_setting,TOP_START,$(LP_TOP_BAD_UNIT),any),$(LP_TOP_BAD_UNIT) (bad input))
