@@ -398,9 +398,11 @@ LP_TOP_RESULTS     := $(LP_TOP_BUILD)/flow/results/asap7/cicely_trk/base
 # The level targets above, run on the release 1.2 sources and folders.
 # The lane keeps release 1.1.1's outline (L6, 83.808 x 95.040 um), and
 # both levels also repair the scan enable tree's slew after placement,
-# which would change release 1.1.1's layouts.
+# which would change release 1.1.1's layouts. The top repairs the hold
+# of its clk_qtr inputs with a 25 ps margin for the timing of the top
+# with the lanes (flow/cicely_trk/post_cts.tcl).
 LP_LEVELS           = LANE_BUILD=$(LP_LANE_BUILD) TOP_BUILD=$(LP_TOP_BUILD) \
-                      FLOW_SETTINGS='REPAIR_SCAN_ENABLE=1 LANE_DIE_WIDTH=83.808 LANE_DIE_HEIGHT=95.040' \
+                      FLOW_SETTINGS='REPAIR_SCAN_ENABLE=1 LANE_DIE_WIDTH=83.808 LANE_DIE_HEIGHT=95.040 QUARTER_INPUT_HOLD_MARGIN=25' \
                       LANE_RTL='$(addprefix $(LP_SOURCE)/,$(LANE_RTL))' \
                       TOP_RTL='$(addprefix $(LP_SOURCE)/,$(TOP_RTL))'
 

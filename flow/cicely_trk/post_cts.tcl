@@ -73,4 +73,21 @@ foreach entry $::sram_clock_nets {
   incr index
 }
 
+# The hold budget of the clk_qtr inputs counts from the mean clk_qtr
+# arrival. In the timing of the top with the lanes' netlists that mean
+# also counts the lanes' own clk_qtr sinks, and the reference register
+# can lie some 10 ps earlier than in the top's own timing, which is what
+# the repair sees. Where QUARTER_INPUT_HOLD_MARGIN is set (ps), the
+# repair takes these inputs' hold against a reference that much earlier.
+# The sign-off reads the constraints unchanged.
+proc level_repair_budgets { } {
+  if { ![info exists ::env(QUARTER_INPUT_HOLD_MARGIN)] } {
+    return
+  }
+  set margin $::env(QUARTER_INPUT_HOLD_MARGIN)
+  set_input_delay -min [expr { -$margin }] {*}[at_mean_arrival clk_qtr] \
+    [get_ports {epoch_strobe dump_tready}]
+  utl::info FLW 9705 "Quarter inputs repaired for hold against a reference $margin ps earlier."
+}
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]

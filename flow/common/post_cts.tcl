@@ -12,6 +12,12 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
+# A level may tighten a port budget for its own repair alone, in a
+# procedure that its post-CTS script defines before sourcing this one.
+if { [llength [info procs level_repair_budgets]] } {
+  level_repair_budgets
+}
+
 estimate_parasitics -placement
 clock_write_report $::env(LEVEL_BUILD)/reports/cts_clocks.rpt
 
