@@ -1100,7 +1100,10 @@ While the ring reset is asserted, a node's output is idle and its input is
 ignored. A burst that is running when the reset ends is dropped whole and
 does not leave the node. A packet whose first byte reaches a node in its
 first cycle out of reset is served, provided that the node's input was idle
-in its last reset cycle.
+in its last reset cycle. The lanes take the ring reset through a register of
+their own, one ``clk_ring`` edge after the top's ring node. The top's return
+register, from lane 3 to ``ring_out``, stays in reset for that edge as well,
+so that no byte that lane 3 loaded before its own reset leaves the block.
 
 12.3 Ports in reset
 ~~~~~~~~~~~~~~~~~~~

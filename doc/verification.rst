@@ -1820,7 +1820,8 @@ main testbench. The top's entry is the following.
                  "tests/gating/gating_tests.sv",
                  "tests/gating/cicely_trk_gating_tb.sv"]
     plusargs  = ["+case=stop_one", "+case=bias_frames", "+case=all_lanes", "+case=table_read",
-                 "+case=first_report", "+case=epoch_phases", "+case=restart_doppler"]
+                 "+case=first_report", "+case=epoch_phases", "+case=restart_doppler",
+                 "+case=test_enable"]
     timescale = "1ns/1ps"
 
 The lane's entry adds the top's RTL ahead of the model, as the lane's
@@ -2020,3 +2021,67 @@ of 30, which is a listed miss of release 1.2 ("Release 1.2", section
 3): the locked testbench can't be changed, and the mutants that
 only ``test_enable`` catches need ``scan_en`` high. The survivors marked
 "not analysed" were not worked in this release.
+
+12 Short ring reset case of release 1.2
+---------------------------------------
+
+The Cicely-TRK interface specification, section 10.4, loses the bytes in
+the ring at a ring reset and drops a burst that is still running when the
+reset ends, and it gives no minimum low time for ``rst_ring_n`` beyond one
+``clk_ring`` period. The testbench ``cicely_trk_ring_reset_tb`` in
+``tests/ring_reset`` drives the shortest such resets while an answer is on
+its way out. Its case class extends release 1.1.1's ``trk_bench``, whose
+files it uses unchanged, and the design stands once as ``dut`` with the
+clocks of ``cicely_trk_tb``.
+
+12.1 Case
+~~~~~~~~~
+
+After the power-up of the locked testbench and a read of every node's ID,
+the case ``ring_reset_pulse`` sends a read of lane 7's ``LANE_ID`` (bytes
+0x88, 0x20, 0, 0, 0, 0, 0) and holds ``rst_ring_n`` low across one, two or
+three rising ``clk_ring`` edges, starting at the edge that takes byte 5, 6,
+7, 8 or 9 of the burst's span, so 15 pulses in all. The pulse starts at the
+falling edge before that rising edge and ends at a falling edge. At such
+a time the answer is passing lane 3 and the top's return register, and
+the top's ring node and return register enter their reset one edge before
+the lanes, which register the ring reset once more.
+
+- From the fifth rising ``clk_ring`` edge after ``rst_ring_n`` falls, for
+  40 ring cycles, ``ring_out_valid`` must be 0 at every falling edge.
+  Bytes of the answer that left before then are a cut answer, which a
+  reset in mid-packet may leave, and the case discards them.
+- After each pulse, a read of each of the nine nodes' IDs must come back
+  whole, from the right node with status 01 and, at a lane, the lane's
+  number. Any burst at ``ring_out`` that is not seven bytes long fails.
+
+A failing check prints ``BENCH FAIL:`` with the pulse, the time and the
+byte seen, and ends with ``$fatal``; a passing run prints ``BENCH PASS``.
+
+12.2 Running
+~~~~~~~~~~~~
+
+``make ring-reset-case`` runs the case in the team's simulator on the RTL
+of release 1.2 and on the final netlists of the top and the eight lanes,
+and it is one of release 1.2's project checks. With ``RING_RESET_PATCH``
+set to ``tests/cases/ring_return_reset_removed.patch``, which takes the
+repair out of the top's return register, the RTL run must fail. In the
+sign-off configuration of the top it is an ``[[extra_bench]]`` beside the
+clock gate cases, so the coverage and mutant checks run it too.
+
+12.3 Results
+~~~~~~~~~~~~
+
+On the RTL of release 1.2 before the repair, and on release 1.1.1's, the
+case fails at its first pulse::
+
+    BENCH FAIL: ring_reset_pulse at 2703.3 ns: pulse of 1 ring cycle(s) at byte 5: ring_out_valid high with data 88 after rising edge 5 from the fall of rst_ring_n
+
+The byte is the answer's header, which lane 3 loaded in its last cycle
+before its own reset and the top's return register, already out of reset,
+passed on. With the repair the case passes all 15 pulses
+(``ring_reset_pulse: 15 pulses, 9 ring fragments``, where the fragments
+are the cut answers that left before the reset reached the return path)
+in 2.4 s of wall time on the RTL (run of this section's development
+tree, the team's simulator on two threads).
+
