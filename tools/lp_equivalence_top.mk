@@ -173,7 +173,9 @@ lp-equivalence-top:
 	done; \
 	test -z "$$failed" || { echo "lp equivalence top: failed:$$failed"; exit 1; }
 
-$(LP_TOP_UNITS:%=lp-equivalence-top-%): lp-equivalence-top-%:
+# The reference tree is made here, so that every caller of a proof gets
+# it, make signoff's checks included.
+$(LP_TOP_UNITS:%=lp-equivalence-top-%): lp-equivalence-top-%: $(LP_TOP_BASE_SOURCE)/patched
 	$(call lp_top_prove,$*,$(LP_SOURCE),$(LP_TOP_EQUIVALENCE_DIR)/$*,$(LP_TOP_BASE_SOURCE),$(LP_TOP_OPEN_$*),$(call lp_setting,TOP_START,$*,any),$*)
 
 $(LP_TOP_OWN_UNITS:%=lp-equivalence-top-own-%): lp-equivalence-top-own-%:
@@ -192,5 +194,5 @@ lp-equivalence-top-bad:
 	  && echo "bad input: $(LP_TOP_BAD_UNIT) fails as it must" \
 	  || { echo "bad input: $(LP_TOP_BAD_UNIT) did not fail with a difference"; exit 1; }
 
-lp-equivalence-top-bad-run:
+lp-equivalence-top-bad-run: $(LP_TOP_BASE_SOURCE)/patched
 	$(call lp_top_prove,$(LP_TOP_BAD_UNIT),$(LP_TOP_BAD_DIR)/source,$(LP_TOP_BAD_DIR)/$(LP_TOP_BAD_UNIT),$(LP_TOP_BASE_SOURCE),$(LP_TOP_OPEN_$(LP_TOP_BAD_UNIT)),$(call lp_setting,TOP_START,$(LP_TOP_BAD_UNIT),any),$(LP_TOP_BAD_UNIT) (bad input))
