@@ -633,34 +633,33 @@ Scan shift simulation           512 bits through each of the 35 chains, passed
 11.5 Release 1.2
 ~~~~~~~~~~~~~~~~
 
-Release 1.2's layouts are the lane L11 and the top T19. Their figures
-are given in the following table, from release 1.2's sign-off runs and
-flat timing ("Release 1.2", section 2), beside release 1.1.1's (L6 and
-E11). Slack and clock figures are in ps.
+Release 1.2's layouts are the lane L11 and the top T20. Their figures
+are given in the following table, from release 1.2's clean sign-off run
+and its flat timing ("Release 1.2", section 2), beside release 1.1.1's
+(L6 and E11). Slack and clock figures are in ps.
 
 ============================================  ==============  ==============  =======
 Figure                                        Release 1.1.1   Release 1.2     Limit
 ============================================  ==============  ==============  =======
-Power, whole block (workload run, TT)         80.76 mW        36.24 mW        42 mW
+Power, whole block (workload run, TT)         80.76 mW        36.26 mW        42 mW
 Power, one lane (workload run, TT)            7.60 mW         2.73 mW         3.2 mW
-Setup, func, slow corner, top / lane          +138.7 / +75.1  +118.9 / +58.6  0
-Hold, fast corner, top / lane                 +9.1 / +8.4     +7.9 / +6.2     0
+Setup, func, slow corner, top / lane          +138.7 / +75.1  +90.1 / +58.6   0
+Hold, fast corner, top / lane                 +9.1 / +8.4     +9.8 / +6.2     0
 Setup, func, slow corner, flat                +88.9           +86.8           +20
-Hold, func, fast corner, flat                 +9.2            -2.3 (missed)   0
-clk_core insertion, latest sink (slow)        450.6           483.0           595
-clk_half and clk_qtr insertion (slow)         455.5           480.7           714
-Skew across the block (fast)                  44.4            52.2            100
+Hold, func, fast corner, flat                 +9.2            +9.4            0
+clk_core insertion, latest sink (slow)        450.6           467.5           595
+clk_half and clk_qtr insertion (slow)         455.5           465.9           714
+Skew across the block (fast)                  44.4            42.1            100
 Skew within a lane (fast)                     14.1            15.0            80
-Core-to-divided offset                        -               17.9            40
+Core-to-divided offset                        -               16.4            40
 IR drop, lane, VDD / VSS                      0.10% / 0.10%   0.10% / 0.11%   1.0%
 IR drop, top, VDD / VSS                       1.82% / 1.05%   1.30% / 0.71%   2.0%
-Scan flops in the 35 chains                   56,808          56,840          -
+Scan flops in the 35 chains                   56,808          56,841          -
 ============================================  ==============  ==============  =======
 
 The block's IR drop on VDD is now 1.40% (top and lane added), which
-leaves 1.60% of the 3% to the chip. The flat hold miss at the
-``dump_tready`` pin is open, so release 1.2 is not yet signed off, and
-a chip should take release 1.1.1's hand-off until it is.
+leaves 1.60% of the 3% to the chip. Release 1.2 is signed off, and it is
+the release that a chip takes (section 13).
 
 -------------
 12 Known gaps
@@ -685,11 +684,18 @@ each view's tables is not compared. Nothing is open in the sign-off
 -----------
 
 Releases 1.0 to 1.1.1 differ only in the top's dump collector, and
-release 1.2 in the clocking of both levels. Pins, pin order, outline,
-clocks, port budgets, registers and their addresses and the format of
-the hand-off files are the same in all four, so a chip that has taken
-one can take a later one as a drop-in replacement. The
-releases are given in the following table.
+release 1.2 in the clocking of both levels and in the top's ring return
+path. Pins, pin order, outline, clocks, port budgets, registers and
+their addresses and the format of the hand-off files are the same in
+all four, so a chip that has taken one can take a later one as a
+drop-in replacement. Only release 1.2 is offered to a chip. Releases
+1.0 to 1.1.1 carry a fault of the ring's return path: a ring reset that
+one ``clk_ring`` edge samples can let one byte of an answer that is
+passing lane 3 leave ``ring_out`` as a burst of its own, about six
+``clk_ring`` edges after ``rst_ring_n`` falls, and a host that matches
+answers to requests by their order (interface specification, section
+7.1) then takes it as the start of the next answer. The releases are
+given in the following table.
 
 =======  =====================================================================
 Release  Change for the chip
@@ -699,7 +705,8 @@ Release  Change for the chip
          and ``STATUS`` bits 6 and 7 (interface specification, sections 5,
          9 and 10)
 1.1.1    correction of release 1.1's fill age, with no new register
-1.2      clock gates on idle register groups and SRAMs, new lane and top
+1.2      clock gates on idle register groups and SRAMs, the ring return path
+         held in reset until the lanes have left theirs, new lane and top
          layouts in the same floorplan, with no new register address
 =======  =====================================================================
 
@@ -707,8 +714,8 @@ Release 1.2 stops the clock of register groups and SRAMs that hold
 their value (specification, section 18). For the chip,
 it keeps the pins, pin order, outline, clocks, modes, port budgets,
 registers, their addresses and the function at the ports, cycle for
-cycle, so it too drops in for an earlier release. What changes is given
-in the following table.
+cycle but for the short ring reset that it repairs, so it too drops in
+for an earlier release. What changes is given in the following table.
 
 ==================  ========================================================================
 Item                Change in release 1.2
@@ -727,6 +734,9 @@ scan                Each new gate's test enable is on ``scan_en``, so shift cloc
                     lengths change.
 SRAM clocks         Each SRAM's clock pin is behind its own gate, which is open in the
                     cycles of the macro's chip enable.
+ring reset          The top's ring return register stays in reset for the ring edge at
+                    which the lanes leave their ring reset, so that no byte of an answer
+                    in flight leaves ``ring_out`` after a ring reset (section 3.2).
 ==================  ========================================================================
 
 In release 1.1 the collector started the fill age one ``clk_qtr`` edge

@@ -1864,55 +1864,57 @@ specification's own.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 is built as sections 18.3 to 18.7 plan it, with the changes
-recorded in the design review (P1 to P11). Its lane is layout L11 and
-its top T19, laid out in release 1.1.1's floorplan with the same flow
-scripts, power grid and pins. The figures of its clean sign-off run
-("Release 1.2", section 2) are given in the following table against the
-plan and the limits.
+recorded in the design review (P1 to P11), and with the top's ring
+return register held in reset until the lanes have left theirs (section
+12.2). Its lane is layout L11 and its top T20, laid out in release
+1.1.1's floorplan with the same flow scripts, power grid and pins. The
+figures of its clean sign-off run ("Release 1.2", section 2) are given
+in the following table against the plan and the limits.
 
 ===================================  ======================  ======================  ===============
 Figure                               Plan                    Release 1.2             Limit
 ===================================  ======================  ======================  ===============
 lane power, workload run (TT)        2.72 mW                 2.731 mW                3.2 mW
-block power, sign-off's counting     36.2 mW                 36.244 mW               42 mW
-insertion, clk_core (SS)             about 450 ps            483.0 ps                595 ps
-insertion, divided clocks (SS)       about 455 ps            480.7 ps                714 ps
+block power, sign-off's counting     36.2 mW                 36.260 mW               42 mW
+insertion, clk_core (SS)             about 450 ps            467.5 ps                595 ps
+insertion, divided clocks (SS)       about 455 ps            465.9 ps                714 ps
 skew in a lane (FF)                  under 30 ps             15.0 ps                 80 ps
-skew across the block (FF)           as today (44.2 ps)      52.2 ps                 100 ps
-core-to-divided offset               within the skew         17.9 ps                 40 ps
-setup, func, SS, lane / top          --                      +58.6 / +118.9 ps       0 ps
-hold, FF, lane / top                 repaired by the flow    +6.2 / +7.9 ps          0 ps
-flat setup (SS) / hold (FF)          --                      +86.8 / -2.3 ps         +20 / 0 ps
+skew across the block (FF)           as today (44.2 ps)      42.1 ps                 100 ps
+core-to-divided offset               within the skew         16.4 ps                 40 ps
+setup, func, SS, lane / top          --                      +58.6 / +90.1 ps        0 ps
+hold, FF, lane / top                 repaired by the flow    +6.2 / +9.8 ps          0 ps
+flat setup (SS) / hold (FF)          --                      +86.8 / +9.4 ps         +20 / 0 ps
 hold buffers on the 1,152            none, at most one a     none                    67 um2
 accumulator-to-shadow paths          path (67 um2)
-scan flops in the 35 chains          release 1.1.1's and     56,840 (56,808 and 32   full scan
-                                     the new capture delays  capture delay flops)
+scan flops in the 35 chains          release 1.1.1's and     56,841 (56,808, 32      full scan
+                                     the new capture delays  capture delay flops,
+                                                             one ring return flop)
 lane cells at the floorplan          about 58.1%             58.3% (4,419 um2)       57.5 to 58.5%
 lane cells, routed                   about 60.4%             60.2%                   outline kept
-top's own cells, routed              about +10 um2           2,061.8 um2 (+127.0)    strip kept
+top's own cells, routed              about +10 um2           2,026.3 um2 (+91.5)     strip kept
 static IR drop, lane                 lower than 0.10%        0.10% VDD, 0.11% VSS    1.0%
 static IR drop, top                  about 1.8%              1.30% VDD, 0.71% VSS    2.0%
 ===================================  ======================  ======================  ===============
 
-The flat hold at the fast corner misses its bar by 2.3 ps on the path
-from ``dump_tready`` to the dump buffer's ``oldest_buffer`` register,
-whose input delay counts from the mean ``clk_qtr`` arrival of all the
-block's sinks, the lanes' earlier ones included. Release 1.2 is not
-signed off until that path gets a hold delay ("Release 1.2", section 2).
-The top's cells grew by more than planned, because synthesis maps the
-whole top again: 9,115 cells against release 1.1.1's 8,828, of which the
-23 gates and their enable logic are a part and the rest is the mapping's
-drift. The block's power meets its target with 5.76 mW to spare and the
-lane's with 0.47 mW. Each gate's measured saving against its plan is
-given in "Power of release 1.2", section 3: the lane's gates save
-4,638 uW of the planned 4,745 uW and the top's 5,176 of 5,442 uW (run P3
-on L11 and T19), and only CG-T6 saves less than half of its plan, since
-its plan counts the pipeline's data nets too. A lane that tracks on all
-four band-channels draws 3.598 mW (run P4 on L11 and T19), against the
-3.8 mW expected in section 18.8.
+The input delays of ``epoch_strobe`` and ``dump_tready`` count from the
+mean ``clk_qtr`` arrival, which in the flat timing includes the lanes'
+earlier sinks, so the top's flow repairs their hold with a 25 ps margin
+("Release 1.2 layouts", section 6). The top's cells grew by more than
+planned, because synthesis maps the whole top again: 9,087 cells against
+release 1.1.1's 8,828, of which the 23 gates and their enable logic are
+a part and the rest is the mapping's drift. The block's power meets its
+target with 5.74 mW to spare and the lane's with 0.47 mW. Each gate's
+measured saving against its plan is given in "Power of release 1.2",
+section 3: the lane's gates save 4,638 uW of the planned 4,745 uW and
+the top's 5,176 of 5,442 uW (run P3 on L11 and T19, the top before the
+ring return repair), and only CG-T6 saves less than half of its plan,
+since its plan counts the pipeline's data nets too. A lane that tracks
+on all four band-channels draws 3.598 mW (run P4 on L11 and T19),
+against the 3.8 mW expected in section 18.8.
 
 Each changed unit was proven equal to release 1.1.1's by the equivalence
-tool (``make lp-equivalence-lane`` and ``make lp-equivalence-top``):
+tool (``make lp-equivalence-lane`` and ``make lp-equivalence-top``), the
+top's units against release 1.1.1 with the ring return repair applied:
 every lane unit, CG-L11 included, and every top unit with the gates of
 CG-T1 and CG-T6 replaced by buffers. CG-T4 and the read stage of CG-T7
 are proven from a core reset. The CG-T1 and CG-T6 gates are judged at
@@ -1948,6 +1950,9 @@ The documents cited are listed in the following table, by title and section.
 | Bias receiver bytes at constant offsets  | 3 (the proof by equivalence)                 |
 +------------------------------------------+----------------------------------------------+
 | Release 1.2                              | 2 (clean sign-off run), 3 (release runs)     |
++------------------------------------------+----------------------------------------------+
+| Release 1.2 layouts                      | 6 (the top T20 and its hold margin on the    |
+|                                          | clk_qtr inputs)                              |
 +------------------------------------------+----------------------------------------------+
 | Power of release 1.2                     | 2 and 3 (power against the targets, saving   |
 |                                          | of each gate)                                |

@@ -67,9 +67,10 @@ one more core edge per table write.
 2. Method
 ---------
 
-The reference of each unit is release 1.1.1's RTL of that unit. The
-candidate is the new unit alone, built from release 1.1.1 with the
-lane's and the top's patches applied, and synthesized by the flow's
+The reference of each unit is release 1.1.1's RTL of that unit, with
+the ring return repair (``lp/03_ring_return_reset_rtl.patch``) applied,
+section 7. The candidate is the new unit alone, built from release
+1.1.1 with release 1.2's patches applied, and synthesized by the flow's
 synthesis script with the kit's SS libraries of the three thresholds,
 registers kept under their names and polarity, and a constraint file
 that names the unit's clocks. The top as a whole is checked on the
@@ -211,3 +212,38 @@ CG-T1 is proven only up to the macro's behaviour, as described above,
 and CG-T6 only on the RTL and at the lanes' sampling points. The
 enables' timing, the gated clock tree and scan shift through the new
 gates are left to the layout and its sign-off.
+
+7. Proofs with the ring return repair
+-------------------------------------
+
+Release 1.2 also holds the top's ring return register in reset for the
+ring edge after the top's ring reset ends (one flop and one OR term in
+``top_ring_node``), which changes what ``ring_out`` shows after a ring
+reset of one ``clk_ring`` cycle, by design. The top's proofs therefore
+take as reference release 1.1.1's tree with that one patch applied
+(``build/lp/base_source``, made by ``make lp-top-base-source``), so that
+they still judge every gate against release 1.1.1 and the repair is the
+only other change they admit. The repair itself is judged at the ports
+by the short ring reset case (``doc/verification.rst``, section 12).
+
+``make lp-equivalence-top`` on the development tree, with the RTL and
+scripts of commit ``f1ef671``, two threads a proof, gave every unit
+equal::
+
+    top_ring_node: Verdict: EQUIVALENT (exit 0), 3 s
+    dump_collector: Verdict: EQUIVALENT (exit 0), 1 s
+    bias_engine: Verdict: EQUIVALENT (exit 0), 5 s
+    bias_sender: Verdict: EQUIVALENT (exit 0), 2 s
+    dump_buffer: Verdict: EQUIVALENT (exit 0), 1 s
+    sample_fanout: Verdict: EQUIVALENT (exit 0), 1 s
+    cicely_trk: Verdict: EQUIVALENT (exit 0), 31 s
+    sample_fanout (own RTL): Verdict: EQUIVALENT (exit 0), 1 s
+    dump_buffer (own RTL): Verdict: EQUIVALENT (exit 0), 1 s
+
+Against release 1.1.1 without the repair (``make
+lp-equivalence-top-top_ring_node LP_TOP_BASE_SOURCE=build/eco2/source``
+with a folder of its own), the ring node's proof fails with a
+difference, as it must::
+
+    top_ring_node: Verdict: NOT-EQUIVALENT (exit 1), 3 s
+

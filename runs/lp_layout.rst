@@ -15,8 +15,9 @@ lane and the top are laid out anew (specification, section 18.7).
 chain to a copy of the tree in ``build/lp/source`` and runs the lane's
 and the top's flow targets on it in ``build/lp``, with the same flow
 scripts, floorplan, power grid and pin placement as L6 and T14. The
-layouts of this release are named L7 to L11 (lane) and T15 to T19 (top),
-and L11 and T19 are release 1.2's.
+layouts of this release are named L7 to L11 (lane) and T15 to T20 (top),
+and L11 and T20 are release 1.2's. T19 was the top of release 1.2's first
+release commit, ``0e12367``.
 The following table lists them. Setup is the worst clk_core slack at the
 slow corner on extracted wires (``reports/final_timing.rpt``).
 
@@ -34,7 +35,10 @@ L10     trk_lane    sign-off        +31.9     the gates as committed, section 4
 T18     cicely_trk  sign-off        +132.0    the gates as committed, section 4
 L11     trk_lane    sign-off        +27.5     release 1.2: operand gate in the channel control,
                                               section 5
-T19     cicely_trk  sign-off        +138.7    release 1.2 on L11, section 5
+T19     cicely_trk  sign-off        +138.7    release 1.2 on L11 at ``0e12367``, section 5; missed
+                                              flat hold by 2.3 ps in the clean run
+T20     cicely_trk  sign-off        +89.5     release 1.2 on L11: ring return repair and the
+                                              clk_qtr inputs' hold margin, section 6
 ======  ==========  ==============  ========  ======================================================
 
 2. Causes and fixes
@@ -185,31 +189,86 @@ runs of their own, all of which passed. ``drc`` was left to the clean
 run. Its main figures are given in the
 following table against E11's, from the clean run of release 1.1.1.
 
-==================================  ==============  ==============
-Figure                              E11             T19
-==================================  ==============  ==============
-Power, workload run (TT, func)      80.76 mW        36.24 mW
-Setup, func, SS / TT / FF (ps)      +138.7 / +264.0 +118.9 / +265.0
-                                    / +313.4        / +320.2
-Setup, shift, SS (ps)               +681.1          +688.8
-Hold, SS / TT / FF (ps)             +22.6 / +15.2   +34.3 / +19.1
-                                    / +9.1          / +7.9
-Synthesized cells, top's own        8,828           9,115
-Cell area, routed, top's own        1,934.8 um2     2,061.8 um2
-Wire length                         157,520 um      152,156 um
-IR drop, VDD / VSS                  1.82% / 1.05%   1.30% / 0.71%
-==================================  ==============  ==============
+==================================  ================  ================
+Figure                              E11               T19
+==================================  ================  ================
+Power, workload run (TT, func)      80.76 mW          36.24 mW
+Setup, func, SS / TT / FF (ps)      +138.7 / +264.0   +118.9 / +265.0
+                                    / +313.4          / +320.2
+Setup, shift, SS (ps)               +681.1            +688.8
+Hold, SS / TT / FF (ps)             +22.6 / +15.2     +34.3 / +19.1
+                                    / +9.1            / +7.9
+Synthesized cells, top's own        8,828             9,115
+Cell area, routed, top's own        1,934.8 um2       2,061.8 um2
+Wire length                         157,520 um        152,156 um
+IR drop, VDD / VSS                  1.82% / 1.05%     1.30% / 0.71%
+==================================  ================  ================
 
 The block's power goal of 42 mW is met with 5.76 mW to spare. Flat
 timing gave +88.9 ps and +9.2 ps on E11, and the flat timing of T19 with the lanes' netlists and wires (``make
 flat-timing``), on the top's flow extraction, gave a worst setup slack
 of +86.8 ps at the slow corner and a worst hold slack of +5.8 ps at the
 fast corner in the functional mode. On the sign-off's extraction, in the
-clean run, the hold slack was -2.3 ps ("Release 1.2", section 2). The
+clean run of ``0e12367``, the hold slack was -2.3 ps ("Release 1.2",
+section 6). The
 development clock table gave the latest clk_core sink at 467.1 ps (slow
 corner, limit 595 ps), the latest divided sink at 468.5 ps (limit
 714 ps), 15.1 ps of skew within a lane (limit 80 ps), 43.0 ps across
 the block (fast corner, limit 100 ps) and a core-to-divided offset of
 at most 17.9 ps (limit 40 ps). No hold buffer sits on the lane's 1,152
 accumulator-to-shadow paths (``make targets``).
+
+6. Release 1.2's top T20
+------------------------
+
+T20 is T19's successor on the same lane L11, with two changes.
+
+- RTL: the top's ring return register, from lane 3 to ``ring_out``, stays
+  in reset for the ring edge after the top's ring reset ends
+  (``lp/03_ring_return_reset_rtl.patch``), which adds one flop and one OR
+  term. A ring reset that one ``clk_ring`` edge samples had let the
+  register leave reset at the edge at which lane 3 entered its own reset,
+  and pass on the byte that lane 3 had loaded in its last cycle
+  (``doc/verification.rst``, section 12).
+- Flow: the top's repair after the clock tree takes the hold of its
+  ``clk_qtr`` inputs, ``epoch_strobe`` and ``dump_tready``, against a
+  reference 25 ps earlier than the constraints' mean ``clk_qtr`` arrival
+  (``QUARTER_INPUT_HOLD_MARGIN`` in release 1.2's flow settings,
+  ``flow/cicely_trk/post_cts.tcl``). In the timing of the top with the
+  lanes' netlists that mean also counts the lanes' own ``clk_qtr`` sinks,
+  and on T19 it lay 10.2 ps earlier at the fast corner than in the top's
+  own timing, which is why T19 passed its own hold (+7.9 ps) and missed
+  the flat one by 2.3 ps from ``dump_tready`` to the dump buffer's
+  ``oldest_buffer`` register (``release_1_2.rst``, section 6). The margin
+  is a setting of release 1.2 alone, so T14, E10 and E11 rebuild with
+  their release checksums, and the sign-off reads the constraints
+  unchanged.
+
+The flow's log of the clock tree stage shows the margin applied
+(``FLW-9705``); the repair after the tree inserted 226 hold buffers on
+157 endpoints and the repair after global routing 1,461 on 68, and the
+routed top holds 1,705. T20's DEF checksum is ``635b2311`` in the
+development build and in the clean run. The flow's worst clk_core setup
+slack at the slow corner is +89.5 ps, on the path from the
+``sample_l2[6]`` pin to its west register through six hold buffers that
+serve the port's 0 ps minimum input delay. The following table gives
+T20's sign-off figures (clean run, "Release 1.2", section 2) against
+T19's.
+
+==================================  ==============  ==============
+Figure                              T19             T20
+==================================  ==============  ==============
+Power, workload run (TT, func)      36.24 mW        36.26 mW
+Setup, func, SS (ps)                +118.9          +90.1
+Hold, FF (ps)                       +7.9            +9.8
+Synthesized cells, top's own        9,115           9,087
+Cell area, routed, top's own        2,061.8 um2     2,026.3 um2
+Wire length                         152,156 um      151,625 um
+IR drop, VDD / VSS                  1.30% / 0.71%   1.30% / 0.71%
+Flat setup, SS / hold, FF (ps)      +86.8 / -2.3    +86.8 / +9.4
+==================================  ==============  ==============
+
+The flat hold of T20 at the fast corner, +9.4 ps, is now a path inside
+lane 5 (a bank shadow register into a tap accumulator's scan input),
+and the ``dump_tready`` path is no longer the worst.
 

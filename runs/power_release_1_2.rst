@@ -48,8 +48,11 @@ P2 and P4 take their activity from that edge on, as P2 of release 1.1
 did, and give the power of a lane that tracks two satellites on both
 bands.
 
-P3 reads release 1.2's layouts L11 and T19, whose DEF checksums are
-``87701227...`` and ``e3142457...`` (``release_1_2.rst``). It was first
+P3 reads the layouts L11 and T19, whose DEF checksums are
+``87701227...`` and ``e3142457...`` (``release_1_2.rst``, section 6).
+Release 1.2's top is now T20, which adds the ring return repair's flop
+and OR term and was laid out again; P3 and P4 were not made on it, and
+its sign-off power is 36.260 mW against T19's 36.244 mW. P3 was first
 made on the development layouts L7 and T16, and made again on L11 and
 T19 with the breakdown's names for the final lane (the operand gate in
 the channel control, the bias engine's read-stage gate, and the tap

@@ -58,6 +58,7 @@ L10     trk_lane    sign-off        +31.9     0.0     n/r     0         0      4
 T18     cicely_trk  sign-off, part  +132.0    0.0     n/r     0         0      n/r         ``lp_layout.rst``
 L11     trk_lane    sign-off        +27.5     0.0     n/r     0         0      4,533       ``lp_layout.rst``
 T19     cicely_trk  sign-off        +138.7    0.0     n/r     0         0      2,062       ``lp_layout.rst``
+T20     cicely_trk  sign-off        +89.5     0.0     n/r     0         0      2,026       ``lp_layout.rst``
 ======  ==========  ==============  ========  ======  ======  ========  =====  ==========  ================================
 
 L1's figures are from global route, since its flow had no final timing
