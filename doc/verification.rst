@@ -1979,7 +1979,9 @@ can reach.
 The mutant draw follows the RTL, so release 1.2 has a draw of its own at
 each level. With the clock gate cases beside the locked testbench, the
 top's draw catches 26 of 30 and 18 of 20 and the lane's 28 of 30 and 18
-of 20, which meets the bars. ``test_enable`` alone catches three of the
+of 20, which meets the bars. The short ring reset case (section 12),
+added beside them at the top, leaves the top's figures and survivors as
+they are (T20's sign-off run, "Release 1.2", section 2). ``test_enable`` alone catches three of the
 top's mutants (3, 92 and 108), each a load condition that its gate
 makes redundant while ``scan_en`` is low, such as ``write_group``
 stuck at 1 in an accumulator's hold arm. The survivors are given in the

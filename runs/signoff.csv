@@ -42,19 +42,19 @@ cicely_trk_eco2,synth_cells,8828
 cicely_trk_eco2,timed_endpoints,10914
 cicely_trk_eco2,wire_length_um,157520
 cicely_trk_lp,bench_core_cycles_per_sample,8
-cicely_trk_lp,cell_area_um2,2061.77
+cicely_trk_lp,cell_area_um2,2026.27
 cicely_trk_lp,core_area_um2,88670.1
 cicely_trk_lp,die_area_um2,90040.3
 cicely_trk_lp,excepted_endpoints,996
 cicely_trk_lp,exceptions,15
-cicely_trk_lp,hold_slack_ns,0.007903
+cicely_trk_lp,hold_slack_ns,0.009812
 cicely_trk_lp,max_delays_ns,0.94117
 cicely_trk_lp,period_ns,0.94117
-cicely_trk_lp,power_mw,36.2436
-cicely_trk_lp,setup_slack_ns,0.11892
-cicely_trk_lp,synth_cells,9115
-cicely_trk_lp,timed_endpoints,10983
-cicely_trk_lp,wire_length_um,152156
+cicely_trk_lp,power_mw,36.2599
+cicely_trk_lp,setup_slack_ns,0.090093
+cicely_trk_lp,synth_cells,9087
+cicely_trk_lp,timed_endpoints,10987
+cicely_trk_lp,wire_length_um,151625
 trk_lane,bench_core_cycles_per_sample,8
 trk_lane,cell_area_um2,4452.32
 trk_lane,core_area_um2,7583.47
