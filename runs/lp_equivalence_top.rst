@@ -227,23 +227,24 @@ only other change they admit. The repair itself is judged at the ports
 by the short ring reset case (``doc/verification.rst``, section 12).
 
 ``make lp-equivalence-top`` on the development tree, with the RTL and
-scripts of commit ``f1ef671``, two threads a proof, gave every unit
-equal::
+scripts of commit ``f1ef671``, two threads a proof, proved every unit
+equal, as given in the following table.
 
-    top_ring_node: Verdict: EQUIVALENT (exit 0), 3 s
-    dump_collector: Verdict: EQUIVALENT (exit 0), 1 s
-    bias_engine: Verdict: EQUIVALENT (exit 0), 5 s
-    bias_sender: Verdict: EQUIVALENT (exit 0), 2 s
-    dump_buffer: Verdict: EQUIVALENT (exit 0), 1 s
-    sample_fanout: Verdict: EQUIVALENT (exit 0), 1 s
-    cicely_trk: Verdict: EQUIVALENT (exit 0), 31 s
-    sample_fanout (own RTL): Verdict: EQUIVALENT (exit 0), 1 s
-    dump_buffer (own RTL): Verdict: EQUIVALENT (exit 0), 1 s
+=========================  ==============  ========
+Unit                       Verdict         Time (s)
+=========================  ==============  ========
+top_ring_node              equal           3
+dump_collector             equal           1
+bias_engine                equal           5
+bias_sender                equal           2
+dump_buffer                equal           1
+sample_fanout              equal           1
+cicely_trk                 equal           31
+sample_fanout, own RTL     equal           1
+dump_buffer, own RTL       equal           1
+=========================  ==============  ========
 
 Against release 1.1.1 without the repair (``make
 lp-equivalence-top-top_ring_node LP_TOP_BASE_SOURCE=build/eco2/source``
-with a folder of its own), the ring node's proof fails with a
-difference, as it must::
-
-    top_ring_node: Verdict: NOT-EQUIVALENT (exit 1), 3 s
-
+with a folder of its own), the ring node's proof ended with a difference
+(exit code 1) in 3 s, as it must.

@@ -80,10 +80,10 @@ their lines::
     PASS  rtl ring_reset_pulse
     PASS  netlist ring_reset_pulse
     PASS  netlist restart_doppler
-    top_ring_node: Verdict: EQUIVALENT (exit 0), 2 s
-    cicely_trk: Verdict: EQUIVALENT (exit 0), 22 s
 
-The clock table of this run, on the sign-off's parasitics, is the one
+The proofs of the top's units against release 1.1.1 with the repair
+were all equal, the ring node's in 2 s and the whole top's in 22 s. The
+clock table of this run, on the sign-off's parasitics, is the one
 committed (``doc/clock_table.rst``): the latest ``clk_core`` sink at
 467.5 ps (limit 595), the latest divided sink at 465.9 ps (limit 714),
 15.2 ps of skew within a lane (limit 80), 42.1 ps across the block
@@ -216,9 +216,9 @@ The other checks gave, among their lines::
     PASS  timeout edge
     PASS  rtl test_enable
     PASS  netlist restart_doppler
-    cicely_trk: Verdict: EQUIVALENT (exit 0), 54 s
 
-The clock table of this run, on the sign-off's parasitics, gave the
+The whole top's proof against release 1.1.1 was equal in 54 s. The
+clock table of this run, on the sign-off's parasitics, gave the
 latest ``clk_core`` sink at 483.0 ps (limit 595), the latest divided
 sink at 480.7 ps (limit 714), 15.1 ps of skew within a lane (limit 80),
 52.2 ps across the block (fast corner, limit 100) and a core-to-divided
