@@ -434,12 +434,14 @@ table accesses are posted by a four-phase handshake. A command or table
 access is pending for at most six ``clk_ring`` cycles after the ring edge at
 which its node takes the status byte, and a table access posted during the
 accumulator clear sweep until the sweep has ended. A status copy is at most
-nine ``clk_ring`` cycles old when a read takes it. A node answers as in a
-core reset from at most four ``clk_ring`` cycles after ``rst_core_n`` falls
-until at most four ``clk_ring`` cycles after the logic leaves reset
-(specification section 12.1). A ``CTRL`` write reaches the lane's core
-domain 2 to 4 core cycles after the ring edge at which the lane takes the
-status byte (specification section 6.1).
+nine ``clk_ring`` cycles old when a read takes it. A node has its first
+status copy at most seven ``clk_ring`` cycles after the logic leaves a core
+reset, and at most eleven ``clk_ring`` cycles after ``rst_ring_n`` rises.
+A node answers as in a core reset from at most four ``clk_ring`` cycles
+after ``rst_core_n`` falls until at most four ``clk_ring`` cycles after the
+logic leaves reset (specification section 12.1). A ``CTRL`` write reaches
+the lane's core domain 2 to 4 core cycles after the ring edge at which the
+lane takes the status byte (specification section 6.1).
 
 7.3 Busy status
 ~~~~~~~~~~~~~~~
@@ -459,7 +461,8 @@ write until its handshake completes.
 | LOOP_GAINS, LOCK_MIN, LOCK_EPOCHS, write     | (writes during a core reset are taken)   |
 +----------------------------------------------+------------------------------------------+
 | Lane STATUS, L1_WORD, L2_WORD, CODE_WORD,    | the core domain is in reset, and until   |
-| EPOCH_SAMPLES, read                          | the node's first status copy after it    |
+| EPOCH_SAMPLES, read                          | the node's first status copy after a     |
+|                                              | core or ring reset                       |
 +----------------------------------------------+------------------------------------------+
 | Top STATUS, OVERRUN, EPOCH_IGNORED,          | the core domain is in reset, and until   |
 | EPOCH_COUNT, DIV_MISMATCH, TIMEOUT_COUNT,    | the node's first status copy after a     |

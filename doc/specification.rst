@@ -1484,7 +1484,9 @@ Release 1.2 keeps the following, and the bench judges it unchanged:
 - the outline, the pins and the pin order of the lane and the top, and
   the floorplan of section 14, with the power grid of section 15,
 - the clocks and their periods, the modes and the ports,
-- the function at the ports, cycle for cycle, in both modes,
+- the function at the ports, cycle for cycle, in both modes, but for the
+  top's ring return register, which stays in reset for one more ring edge
+  (section 12.2),
 - every target of the requirements, the sign-off limits and the
   specification's budgets, among them the insertion, skew and offset
   limits of section 11,
